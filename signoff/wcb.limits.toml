@@ -92,3 +92,8 @@ min = 64.0
 [[goal]]
 figure = "bench_snoops_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: core 215.46 x 135.00 um (1.60:1) at 47% utilization, die with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 30890.0

@@ -83,8 +83,3 @@ reason = "configuration held stable in the pclk domain from the request until it
 scheme = "qualified"
 from = ["u_regs.rec_type", "u_regs.rec_line", "u_regs.rec_entry", "u_regs.tx_rec", "u_regs.tx_flags"]
 reason = "error record and flags held stable in the clk domain while the record is offered; the pclk side loads them when the synchronized request arrives"
-
-# OUTLINE AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-max = 30890
