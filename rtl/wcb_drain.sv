@@ -341,7 +341,19 @@ module wcb_drain #(
   end
 
   // QUEUE CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(back_push && back_count == 3'(BACK)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(back_any && !out_valid));
+  // Registers start at random in a two-state simulation, so the checks wait until this domain's
+  // reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(back_push && back_count == 3'(BACK)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(back_any && !out_valid));
 
 endmodule

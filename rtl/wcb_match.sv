@@ -392,17 +392,29 @@ module wcb_match #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid || $onehot0(wmatch));
+  // Registers start at random in a two-state simulation, so the checks wait until this domain's
+  // reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !head_valid || $onehot0(wmatch));
   for (genvar group = 0; group < 4; group++) begin : g_group_check
     logic [ENTRIES-1:0] in_group;
     for (genvar e = 0; e < ENTRIES; e++) begin : g_member
       assign in_group[e] = s1_hit[e] & (line_q[e][1:0] == 2'(group));
     end
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(in_group));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(in_group));
   end
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !sel_fire || ($onehot(sel_onehot) && |(sel_onehot & closed_q)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !hs_fire || |(hs_onehot & reading_q));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) cand_valid_q == |(cand_q & free_vec));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((open_q & closed_q) | (open_q & reading_q) | (closed_q & reading_q)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !sel_fire || ($onehot(sel_onehot) && |(sel_onehot & closed_q)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !hs_fire || |(hs_onehot & reading_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) cand_valid_q == |(cand_q & free_vec));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) ((open_q & closed_q) | (open_q & reading_q) | (closed_q & reading_q)) == '0);
 
 endmodule

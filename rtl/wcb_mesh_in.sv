@@ -139,8 +139,20 @@ module wcb_mesh_in (
   assign slot_line   = {line_q[1], line_q[0]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !head_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && slot_valid[tail_q]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid || (head_line_q == line_q[head_q] && head_chunks_q == chunks_q[head_q]));
+  // Registers start at random in a two-state simulation, so the checks wait until this domain's
+  // reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(accept && slot_valid[tail_q]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !head_valid || (head_line_q == line_q[head_q] && head_chunks_q == chunks_q[head_q]));
 
 endmodule

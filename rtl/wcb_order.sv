@@ -308,6 +308,18 @@ module wcb_order #(
   end
 
   // CHECKS
+  // Registers start at random in a two-state simulation, so the checks wait until this domain's
+  // reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [ENTRIES-1:0] w2_decoded;
 
   always_comb begin
@@ -316,11 +328,11 @@ module wcb_order #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) w2_decoded == w2_hold);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !s1_take || |slot_free);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit_take & ~slot_ready) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !sel_fire || |(sel_onehot & eligible));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w1_fire && s1_skid_hit[head_slot]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (slot_owed & ~slot_valid_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) w2_decoded == w2_hold);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !s1_take || |slot_free);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (hit_take & ~slot_ready) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !sel_fire || |(sel_onehot & eligible));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(w1_fire && s1_skid_hit[head_slot]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (slot_owed & ~slot_valid_q) == '0);
 
 endmodule

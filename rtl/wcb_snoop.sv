@@ -223,7 +223,19 @@ module wcb_snoop #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s1_miss && !s1_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s1_valid && miss_count_q == 3'(MISS_DEPTH)));
+  // Registers start at random in a two-state simulation, so the checks wait until this domain's
+  // reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(s1_miss && !s1_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(s1_valid && miss_count_q == 3'(MISS_DEPTH)));
 
 endmodule
