@@ -104,12 +104,18 @@ ci-early: $(FLOW_OUT)/6_detail_place.odb
 
 # SIGN-OFF
 # The whole flow to GDS, the 900 MHz ECO round on the routed base, one sign-off run for each
-# revision, and the project's own checks of the routed block.
-.PHONY: signoff signoff-checks
+# revision, and the project's own checks of the routed block. A release runs the same steps
+# under the release bars, at which nothing may be open.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-checks release
 signoff: route eco equivalence-eco
-	$(SIGNOFF) run signoff/wcb.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/wcb_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/wcb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/wcb_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-checks: route
 	$(MAKE) check-xprop check-vt check-scan check-layers clock-report
