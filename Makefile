@@ -59,6 +59,7 @@ all: synth
 -include model/model.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -118,5 +119,5 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-checks: route
-	$(MAKE) check-xprop check-vt check-scan check-layers clock-report
+	$(MAKE) check-xprop check-vt check-scan check-layers clock-report check-cases
 	$(PYTHON) checks/floorplan_check.py $(FINAL_DIR)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)

@@ -38,3 +38,106 @@ check-scan:
 # RESERVED M7 STRIPES
 check-layers:
 	@$(PYTHON) checks/layers_check.py $(CHECK_DEF) --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF)
+
+# CHECK CASES
+# Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
+# scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
+CASES_OUT := $(CHECKS_OUT)/cases
+CHECK_CASES := floorplan layers scan vt xprop clock
+
+.PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
+
+check-cases:
+	@missed=0; for name in $(CHECK_CASES); do \
+	    $(MAKE) --no-print-directory check-case-$$name || missed=$$((missed + 1)); \
+	done; \
+	if [ $$missed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "check cases: $$(($(words $(CHECK_CASES)) - missed)) of $(words $(CHECK_CASES)) checks failed on their bad inputs: $$verdict"; \
+	test $$missed -eq 0
+
+# $(call case_inputs,FILES) stops a case whose built inputs are missing.
+case_inputs = for file in $(1); do \
+	    test -f $$file || { echo "$$file is missing, so this case needs the layout of the block: FAIL"; exit 1; }; \
+	done
+
+# $(call case_copy,SCRIPT,INPUT,COPY) applies a sed script to a copy of a built input.
+# A script that no longer matches would hand the check a good input, so an unchanged copy stops the case.
+case_copy = $(call case_inputs,$(2)); \
+	sed -f $(1) $(2) > $(3); \
+	if cmp -s $(2) $(3); then echo "$(1) changes nothing in $(2): FAIL"; exit 1; fi
+
+# $(call case_verdict,NAME) judges $(CASES_OUT)/NAME.log after a check exited with $$status. The check must
+# exit non-zero and print a line matching CASE_LINE, and no other line matching CASE_FAILING, so that a
+# check which stops on its input is not taken for one that found the fault.
+case_verdict = line=$$(grep -E -m 1 '$(CASE_LINE)' $(CASES_OUT)/$(1).log); \
+	other=$$(grep -E '$(CASE_FAILING)' $(CASES_OUT)/$(1).log | grep -E -v '$(CASE_LINE)' | head -1); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ] && [ -z "$$other" ]; then \
+	    echo "case $(1) caught: $$line"; \
+	else \
+	    echo "case $(1) missed (exit $$status): $${other:-no expected failing line}, see $(CASES_OUT)/$(1).log: FAIL"; \
+	    exit 1; \
+	fi
+
+# FLOORPLAN
+# An east port moved to the west edge of the placed DEF
+check-case-floorplan: CASE_LINE = ^FAIL pins: port rwd_valid is at .*, not on the east edge$$
+check-case-floorplan: CASE_FAILING = ^FAIL
+check-case-floorplan: tests/cases/floorplan_pin_edge.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan.log 2>&1; status=$$?; $(call case_verdict,floorplan)
+
+# RESERVED M7 STRIPES
+# A signal net with M7 wiring in the first reserved stripe, beside one in a free column
+check-case-layers: CASE_LINE = ^m7_stripes [1-9][0-9]* signal shapes in .*: FAIL$$
+check-case-layers: CASE_FAILING = ^m7_stripes
+check-case-layers: tests/cases/layers_m7_stripe.def
+	@mkdir -p $(CASES_OUT)
+	@$(PYTHON) checks/layers_check.py $< --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF) \
+	    > $(CASES_OUT)/layers.log 2>&1; status=$$?; $(call case_verdict,layers)
+
+# SCAN SHIFT
+# One flop of the routed netlist has its scan input tied low, which cuts its chain
+check-case-scan: CASE_LINE = ^scan_chains 15 of 16 shift through at their lengths .*: FAIL$$
+check-case-scan: CASE_FAILING = ^scan_chains
+check-case-scan: tests/cases/scan_broken_link.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_inputs,$(CHECK_CHAINS)); $(call case_copy,$<,$(CHECK_NETLIST),$(CASES_OUT)/scan.v)
+	@$(PYTHON) checks/scan_check.py --netlist $(CASES_OUT)/scan.v --chains $(CHECK_CHAINS) \
+	    --cells $(CHECK_CELL_MODELS) --macro rtl/models/fakeregfile_64x64.sv --work $(CASES_OUT)/scan \
+	    > $(CASES_OUT)/scan.log 2>&1; status=$$?; $(call case_verdict,scan)
+
+# THRESHOLD VOLTAGE MIX
+# Two SLVT cells among six, with SLVT fill and a tap that are not counted
+check-case-vt: CASE_LINE = ^slvt_share [0-9.]+% of [0-9]+ cells .*: FAIL$$
+check-case-vt: CASE_FAILING = ^slvt_share
+check-case-vt: tests/cases/vt_slvt_share.def
+	@mkdir -p $(CASES_OUT)
+	@$(PYTHON) checks/vt_check.py $< --limit $(SLVT_LIMIT_PCT) > $(CASES_OUT)/vt.log 2>&1; \
+	status=$$?; $(call case_verdict,vt)
+
+# X PROPAGATION
+# The mesh skid buffer's slot valids lose their reset in a copy of the RTL
+check-case-xprop: CASE_LINE = ^xprop [1-9][0-9]* unknown of [0-9]+ output checks over [0-9]+ cycles: FAIL$$
+check-case-xprop: CASE_FAILING = ^xprop
+check-case-xprop: tests/cases/xprop_slot_valid_reset.patch $(XPROP_FILES)
+	$(if $(simulate),,$(error no four-state simulator command is defined))
+	@rm -rf $(CASES_OUT)/xprop
+	@mkdir -p $(CASES_OUT)/xprop
+	@cp -r rtl $(CASES_OUT)/xprop/rtl
+	@patch -s -p1 -d $(CASES_OUT)/xprop < $< || { echo "$< does not apply to rtl/: FAIL"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/%,$(CASES_OUT)/xprop/rtl/%,$(XPROP_FILES)) > $(CASES_OUT)/xprop/files.f
+	@$(call simulate,$(CASES_OUT)/xprop/files.f,xprop_tb) > $(CASES_OUT)/xprop.log 2>&1; \
+	status=$$?; $(call case_verdict,xprop)
+
+# CLOCK REPORT
+# A window for the macros' clock lead that the tree cannot meet, on the routed database
+check-case-clock: CASE_LINE = ^  macro clock pin .* leads the register mean by .* ps at .*, outside .* ps$$
+check-case-clock: CASE_FAILING = ^  |^\[ERROR
+check-case-clock: tests/cases/clock_lead_range.txt
+	@mkdir -p $(CASES_OUT)
+	@$(call case_inputs,$(FLOW_OUT)/9_drt.odb $(FLOW_OUT)/9_drt.spef)
+	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
+	    CLOCK_REPORT_LEAD_RANGE="$$(cat $<)" $(PNR) checks/clock_report.tcl > $(CASES_OUT)/clock.log 2>&1; \
+	status=$$?; $(call case_verdict,clock)
