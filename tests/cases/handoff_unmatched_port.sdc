@@ -1,0 +1,5 @@
+create_clock -name clk -period 1149.0000 [get_ports {clk}]
+create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
+set_propagated_clock [get_clocks {clk pclk}]
+set_input_delay 573.9255 -clock [get_clocks {clk}] -max [get_ports {mesh_wr_vld}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min [get_ports {mesh_wr_vld}]
