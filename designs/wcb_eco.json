@@ -59,7 +59,9 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_min"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=timeout",
+      "+test=alloc,priority"
     ]
   },
   "spec": "doc/spec.rst",

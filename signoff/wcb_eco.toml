@@ -47,12 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# EXTRA BENCH
-[[extra_bench]]
-top = "wcb_extra_tb"
-files = ["tb/wcb_extra_tb.sv"]
-plusargs = ["+test=timeout", "+test=alloc", "+test=priority"]
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"

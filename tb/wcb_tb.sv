@@ -36,6 +36,11 @@ module wcb_tb;
   localparam int SPACE_LIFE_MAX = 300;
   localparam int SPACE_REORDER = 4;              // edges a line may trail a later one
 
+  // BLOCK SIZE
+  // The timeout, allocation and priority runs walk every entry, so they need the size as built.
+  localparam int ENTRIES = 96;
+  localparam int ENTRY_FLUSH_DRAIN = ENTRIES + 16;
+
   // OPCODES
   localparam bit [3:0] SNP_CUR = 4'b0000;
   localparam bit [3:0] SNP_DATA = 4'b0001;
@@ -190,6 +195,7 @@ module wcb_tb;
   // into every caller.
   int line_bytes = 64;
   int line_words = 8;
+  int entry_count = ENTRIES;
 
   function automatic bit [511:0] random_bits512();
     bit [511:0] value;
@@ -330,6 +336,26 @@ module wcb_tb;
       bytes = 8'(random64());
     end while (bytes == 0 || bytes == 8'hFF);
     return 64'(bytes) << (8 * chunk);
+  endfunction
+
+  function automatic bit [63:0] chunk_be(int chunk);
+    return 64'hFF << (8 * chunk);
+  endfunction
+
+  // seven full chunks and a piece of the eighth
+  function automatic bit [63:0] open_be(int chunk);
+    return (BE_FULL & ~chunk_be(chunk)) | piece_be(chunk);
+  endfunction
+
+  // random bytes with one chunk left short, so that the line stays open
+  function automatic bit [63:0] open_sparse_be();
+    int chunk = random_below(8);
+    bit [63:0] be;
+    do begin
+      be = random64() & random64();
+      be = (be & ~chunk_be(chunk)) | piece_be(chunk);
+    end while (be == 0);
+    return be;
   endfunction
 
   function automatic bit [63:0] random_be();
@@ -994,7 +1020,7 @@ module wcb_tb;
 
   // Stop traffic, flush and wait until every write has left and every snoop is answered.
   // The mesh port is idle before the flush so that no write waits inside when it arrives.
-  task automatic drain_all(string what);
+  task automatic drain_all(string what, int limit = FLUSH_DRAIN);
     longint flushed;
     bit snoops_waiting;
     write_mode = WRITE_OFF;
@@ -1010,7 +1036,7 @@ module wcb_tb;
     while (model.pending_writes() != 0 && cycle - flushed < 3000) begin
       @(negedge clk);
     end
-    if (!snoops_waiting && model.pending_writes() == 0 && cycle - flushed > FLUSH_DRAIN + 1) begin
+    if (!snoops_waiting && model.pending_writes() == 0 && cycle - flushed > limit + 1) begin
       fail($sformatf("%s: lines took %0d cycles to leave after the flush", what, cycle - flushed));
     end
     wait_idle(3000, what);
@@ -1089,6 +1115,16 @@ module wcb_tb;
     end
     return -1;
   endfunction
+
+  task automatic wait_left(int serial, int limit, string what);
+    longint start = cycle;
+    while (group_of(serial) < 0 && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    if (group_of(serial) < 0) begin
+      fail($sformatf("%s: write %0d has not left %0d cycles on", what, serial, limit));
+    end
+  endtask
 
   // edge at which a line was first presented, -1 if never
   function automatic longint presented(line_t line);
@@ -2884,82 +2920,417 @@ module wcb_tb;
   endtask
 
   // ================================================================
+  // RUN timeout
+  // ================================================================
+  // Lines with seven full chunks and a piece of the eighth, one at a time, each merged once more
+  // a few cycles later. The timeout must close each of them inside its window, and the lines take
+  // the entries in turn.
+  task automatic timed_lines(int lines, int ticks);
+    for (int i = 0; i < lines; i++) begin
+      line_t line = fresh_line();
+      int chunk = i % 8;
+      int first = write_to(line, open_be(chunk), cycle + 1);
+      int second = write_to(line, piece_be(chunk), cycle + 4);
+      int group;
+      wait_left(second, 16 * ticks + 80, $sformatf("timeout %0d line %0d", ticks, i));
+      group = group_of(second);
+      if (group < 0) begin
+        break;
+      end
+      check(group_of(first) == group && rwd_log[group].group == 2,
+            $sformatf("timeout %0d line %0d: the two writes left in separate lines", ticks, i));
+      check(timeout_window(write_edge[first], presented(line), ticks),
+            $sformatf("timeout %0d line %0d: written at edge %0d, presented at edge %0d", ticks, i, write_edge[first],
+                      presented(line)));
+      sync_clk();
+    end
+  endtask
+
+  // Every entry in turn gets a line whose chunk k is only written in pieces before a write of the
+  // whole chunk closes it. k steps once per pass over the entries, so every pair of entry and
+  // chunk is seen.
+  task automatic chunk_sweep(int lines);
+    line_t group_lines[3];
+    int chunks[3];
+    int closing[$];
+    int failures = 0;
+
+    for (int i = 0; i < lines; i += 3) begin
+      for (int j = 0; j < 3; j++) begin
+        group_lines[j] = fresh_line();
+        chunks[j] = ((i + j) / entry_count) % 8;
+        void'(write_to(group_lines[j], open_be(chunks[j]), 0));
+      end
+      for (int j = 0; j < 3; j++) begin
+        void'(write_to(group_lines[j], piece_be(chunks[j]), 0));
+      end
+      for (int j = 0; j < 3; j++) begin
+        closing.push_back(write_to(group_lines[j], chunk_be(chunks[j]), 0));
+      end
+      while (mesh_queue.size() > 48) begin
+        sync_clk();
+      end
+    end
+    drain_all(case_name, ENTRY_FLUSH_DRAIN);
+    foreach (closing[n]) begin
+      int group = group_of(closing[n]);
+      if (failures < 3 && group >= 0 && rwd_log[group].group != 3) begin
+        check(0, $sformatf("line %0d: chunk %0d closed the line before it was written whole", n, (n / entry_count) % 8));
+        failures++;
+      end
+    end
+  endtask
+
+  task automatic run_timeout();
+    case_begin("timeout_merged_lines");
+    set_timeout(2);
+    timed_lines(entry_count, 2);
+    set_timeout(7);
+    timed_lines(3, 7);
+    case_end();
+
+    case_begin("chunk_close_every_entry");
+    set_timeout(0);
+    chunk_sweep(8 * entry_count);
+    set_timeout(TIMEOUT_RESET);
+    case_end();
+  endtask
+
+  // ================================================================
+  // RUN alloc
+  // ================================================================
+  // With the timeout off, open lines sit in every second entry while full lines pass through the
+  // others and wrap round. After a pause, new lines take the next free entries in turn. Drain order
+  // is free at the ports, but after a flush the closed vector drains in circular entry order, so
+  // the flushed lines must leave in a rotation of their allocation order.
+  task automatic alloc_round(int phase, int pause);
+    line_t by_offset[ENTRIES];
+    bit open_at[ENTRIES];
+    int pointer = 0;
+    int first_line;
+    line_t expected[$];
+    line_t drained[$];
+    int start;
+
+    for (int e = 0; e < entry_count; e++) begin
+      open_at[e] = 0;
+    end
+    for (int i = 0; i < entry_count + entry_count / 2 + 12; i++) begin
+      bit keep = i < entry_count ? i % 2 == phase : i >= entry_count + entry_count / 2;
+      line_t line = fresh_line();
+      int offset = pointer;
+      while (open_at[offset]) begin
+        offset = (offset + 1) % entry_count;
+      end
+      pointer = (offset + 1) % entry_count;
+      if (keep) begin
+        open_at[offset] = 1;
+        by_offset[offset] = line;
+      end
+      if (i == entry_count + entry_count / 2) begin
+        wait_sent(2000, case_name);
+        idle(pause);
+      end
+      void'(write_to(line, keep ? open_sparse_be() : BE_FULL, 0));
+    end
+    for (int e = 0; e < entry_count; e++) begin
+      if (open_at[e]) begin
+        expected.push_back(by_offset[e]);
+      end
+    end
+
+    wait_sent(2000, case_name);
+    idle(20);
+    first_line = rwd_log.size();
+    drain_all(case_name, ENTRY_FLUSH_DRAIN);
+    for (int i = first_line; i < rwd_log.size(); i++) begin
+      drained.push_back(rwd_log[i].line);
+    end
+    if (drained.size() != expected.size()) begin
+      check(0, $sformatf("round %0d: %0d lines left after the flush, expected %0d", phase, drained.size(),
+                         expected.size()));
+      return;
+    end
+    start = -1;
+    foreach (expected[i]) begin
+      if (expected[i] == drained[0]) begin
+        start = i;
+      end
+    end
+    foreach (drained[i]) begin
+      if (start < 0 || drained[i] != expected[(start + i) % expected.size()]) begin
+        check(0, $sformatf("round %0d: flushed line %0d is 0x%010h, not in circular allocation order", phase, i,
+                           drained[i]));
+        break;
+      end
+    end
+  endtask
+
+  // Junk on the mesh port during a core reset must not reach the lines written after it. The
+  // first of these lines takes entry 0.
+  task automatic reset_then_lines();
+    line_t lines[4];
+    core_reset(100.0, 0.5);
+    wait_core_ready(case_name);
+    wait_config_copy();
+    set_timeout(0);
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line();
+      void'(write_to(lines[i], open_sparse_be(), 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(write_to(lines[i], open_sparse_be(), 0));
+    end
+    drain_all(case_name, ENTRY_FLUSH_DRAIN);
+    for (int i = 0; i < 4; i++) begin
+      check(drained_count(lines[i]) == 1, $sformatf("line %0d left %0d times", i, drained_count(lines[i])));
+    end
+  endtask
+
+  task automatic run_alloc();
+    case_begin("allocation_order");
+    set_timeout(0);
+    alloc_round(0, 17);
+    alloc_round(1, 29);
+    case_end();
+
+    case_begin("lines_after_core_reset");
+    reset_then_lines();
+    set_timeout(TIMEOUT_RESET);
+    case_end();
+  endtask
+
+  // ================================================================
+  // RUN priority
+  // ================================================================
+  // RwD is held while full lines fill every entry, so the line at the queue head shows where the
+  // circular drain starts. Lines from the far end of that order are then promoted by a write and
+  // hit by a snoop in pairs, with rwd_ready high. The hit must be presented within the hit limit,
+  // and the promoted line within 8 edges of its write, ahead of every closed line.
+  task automatic priority_fill(int fill, int pairs);
+    line_t lines[ENTRIES];
+    int serials[ENTRIES];
+    int head = -1;
+    int tags[$];
+    int hit_serials[$];
+
+    rwd_log.delete();
+    rwd_first_valid.delete();
+    sync_clk();
+    rwd_percent = 0;
+    for (int i = 0; i < entry_count; i++) begin
+      lines[i] = fresh_line();
+      serials[i] = write_to(lines[i], BE_FULL, 0);
+    end
+    wait_sent(400, case_name);
+    idle(12);
+    for (int i = 0; i < entry_count; i++) begin
+      if (rwd_valid === 1'b1 && rwd_addr[45:6] == lines[i]) begin
+        head = i;
+      end
+    end
+    if (head < 0) begin
+      check(0, $sformatf("fill %0d: no filled line at the RwD queue head", fill));
+      head = 0;
+    end
+
+    rwd_percent = 100;
+    idle(2);
+    for (int p = 0; p < pairs; p++) begin
+      int swap = fill % 2;
+      int promoted = (head + 2 * entry_count - 1 - 2 * p - swap) % entry_count;
+      int snooped = (head + 2 * entry_count - 2 - 2 * p + swap) % entry_count;
+      int rewrite = write_to(lines[promoted], BE_FULL, cycle + 1);
+      int tag = send_snoop(line_addr(lines[snooped]), SNP_INV, cycle + 1);
+      tags.push_back(tag);
+      hit_serials.push_back(serials[snooped]);
+      wait_left(serials[promoted], 100, $sformatf("fill %0d promoted line", fill));
+      wait_left(serials[snooped], 100, $sformatf("fill %0d snooped line", fill));
+      if (group_of(serials[snooped]) >= 0 && snoop_edge.exists(tag)) begin
+        check(presented(lines[snooped]) <= snoop_edge[tag] + HIT_LIMIT,
+              $sformatf("fill %0d pair %0d: snoop at edge %0d, hit line presented at edge %0d", fill, p,
+                        snoop_edge[tag], presented(lines[snooped])));
+      end
+      if (group_of(serials[promoted]) >= 0 && write_edge.exists(rewrite)) begin
+        check(presented(lines[promoted]) <= write_edge[rewrite] + 8,
+              $sformatf("fill %0d pair %0d: write at edge %0d, promoted line presented at edge %0d", fill, p,
+                        write_edge[rewrite], presented(lines[promoted])));
+      end
+    end
+    wait_idle(600, case_name);
+
+    // responses after the handshake
+    foreach (tags[i]) begin
+      int group = group_of(hit_serials[i]);
+      if (response_edge.exists(tags[i]) && group >= 0) begin
+        check(response_edge[tags[i]] > rwd_log[group].taken,
+              $sformatf("fill %0d: BIRsp for tag 0x%03h before its line left", fill, tags[i]));
+      end
+    end
+  endtask
+
+  task automatic run_priority();
+    case_begin("drain_priority");
+    set_timeout(0);
+    for (int fill = 0; fill < 16; fill++) begin
+      priority_fill(fill, 6);
+    end
+    set_timeout(TIMEOUT_RESET);
+    drain_all(case_name, ENTRY_FLUSH_DRAIN);
+    case_end();
+  endtask
+
+  // ================================================================
   // MAIN
   // ================================================================
+  // TEST LIST
+  // A run may name several tests, separated by commas, which then follow each other. This keeps
+  // the bench within the twelve runs that sign-off allows.
+  string test_list = "workload";
+  string test_names[$];
+
+  function automatic void split_test_list();
+    int start = 0;
+    test_names.delete();
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic realtime test_watchdog(string name);
+    case (name)
+      "workload": return 40000.0;
+      "random": return 60000.0;
+      "reset_min": return 300000.0;
+      default: return 150000.0;
+    endcase
+  endfunction
+
   // TEST PROCESSES
-  // Each run is a process of its own, so that the simulator compiles the runs apart.
+  // Each test is a process of its own, so that the simulator compiles the tests apart.
   event test_start;
   event test_done;
 
   initial begin
-    @(test_start);
-    if (test_name == "workload") begin
-      run_workload();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "workload") begin
+        run_workload();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "random") begin
-      run_random(seed != 1);
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "random") begin
+        run_random(seed != 1);
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "ordering") begin
-      run_ordering();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "ordering") begin
+        run_ordering();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "pacing") begin
-      run_pacing();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "pacing") begin
+        run_pacing();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "fill") begin
-      run_fill();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "fill") begin
+        run_fill();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "regs") begin
-      run_regs();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "regs") begin
+        run_regs();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "reset_core") begin
-      run_reset_core();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_core") begin
+        run_reset_core();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "reset_apb") begin
-      run_reset_apb();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_apb") begin
+        run_reset_apb();
+        -> test_done;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "reset_min") begin
-      run_reset_min();
-      -> test_done;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_min") begin
+        run_reset_min();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "timeout") begin
+        run_timeout();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "alloc") begin
+        run_alloc();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "priority") begin
+        run_priority();
+        -> test_done;
+      end
     end
   end
 
@@ -2968,8 +3339,10 @@ module wcb_tb;
     realtime power_on_length;
 
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
+    split_test_list();
+    test_name = test_names[0];
     verbose = $test$plusargs("verbose");
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     for (int i = 0; i < 8; i++) begin
@@ -3005,12 +3378,10 @@ module wcb_tb;
       tag_busy[i] = 0;
     end
 
-    case (test_name)
-      "workload": watchdog = 40000.0;
-      "random": watchdog = 60000.0;
-      "reset_min": watchdog = 300000.0;
-      default: watchdog = 150000.0;
-    endcase
+    watchdog = 0.0;
+    foreach (test_names[i]) begin
+      watchdog += test_watchdog(test_names[i]);
+    end
     fork
       begin
         #(watchdog);
@@ -3019,17 +3390,21 @@ module wcb_tb;
       end
     join_none
 
-    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clk period %0.3f ns", test_list, seed, period_ns);
     power_on_length = test_name == "reset_min" ? RESET_MIN : 100.0;
     power_on(power_on_length);
 
-    case (test_name)
-      "workload", "random", "ordering", "pacing", "fill", "regs", "reset_core", "reset_apb", "reset_min": begin
-        -> test_start;
-        @(test_done);
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      case (test_name)
+        "workload", "random", "ordering", "pacing", "fill", "regs", "reset_core", "reset_apb", "reset_min", "timeout",
+        "alloc", "priority": begin
+          -> test_start;
+          @(test_done);
+        end
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     idle(10);
     if (model.pending_writes() != 0 || model.outstanding_snoops() != 0) begin
