@@ -20,6 +20,8 @@ run   commit     stage reached               setup            TNS       hold    
 8     d64a9aa    whole sign-off, 1.149 ns    +68.2 ps         0         +7.2 ps                       0     30,612 um2 die    `07_third_signoff.rst`_
 9     c78fbb4    whole sign-off, PASS        +82.2 ps         0         +7.1 ps                       0     30,620 um2 die    `08_base_signoff_pass.rst`_
 10    4b00bc1    ECO sign-off, 1.111 ns      +65.7 ps         0         +11.4 ps                      0     30,620 um2 die    `09_eco_900.rst`_
+11    198bc85    make signoff, base, PASS    +82.2 ps         0         +7.1 ps                       0     30,620 um2 die    `11_make_signoff.rst`_
+12    198bc85    make signoff, ECO, PASS     +65.7 ps         0         +11.4 ps                      0     30,620 um2 die    `11_make_signoff.rst`_
 ====  =========  ==========================  ===============  ========  ========  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -31,7 +33,14 @@ run   commit     stage reached               setup            TNS       hold    
 .. _07_third_signoff.rst: 07_third_signoff.rst
 .. _08_base_signoff_pass.rst: 08_base_signoff_pass.rst
 .. _09_eco_900.rst: 09_eco_900.rst
+.. _11_make_signoff.rst: 11_make_signoff.rst
+
+The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
+is not a layout run and has no row.
+
+.. _10_check_cases.rst: 10_check_cases.rst
 
 ``img/wcb_routed.png`` is drawn by ``flow/route_picture.tcl`` from the routed
-DEF of run 9 and scaled to 640 pixels. ``signoff.csv`` is written by
+DEF of run 9 and scaled to 640 pixels. Run 11 drew the same picture, byte for
+byte. ``signoff.csv`` is written by
 ``signoff run --record``.
