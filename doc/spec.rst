@@ -703,10 +703,10 @@ measured area at RTL freeze.
 - Signals route on M2 to M7 (M1 only inside cells and for pin access). The top
   level runs the mesh's crossing links over the block on M7. In every 120 M7
   tracks (7.68 um at the 64 nm pitch) one stripe of 40 tracks (2.56 um) stays
-  free of our wires and vias, across the whole width. The stripes start at the
-  first M7 track from the west edge of the block, and the top level lays its
-  links on the same phase. That is 28 stripes across 215 um, and it leaves two
-  thirds of M7 to us.
+  free of our wires and vias, over the whole height of the block. Counted from
+  the block's first M7 track at its west edge, tracks 40 to 79 of each period
+  are reserved, and the top level lays its links on the same phase. That is 29
+  stripes across the die's 219.78 um, and it leaves two thirds of M7 to us.
 
 
 Power grid and IR drop
@@ -730,10 +730,13 @@ Power grid and IR drop
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit ``f3890a1``. One change followed, for a failing
-sign-off report: the test-mode bypass of ``wcb_reset_sync`` became a library
+The RTL was frozen at commit ``f3890a1``. Two changes followed. For a failing
+sign-off report, the test-mode bypass of ``wcb_reset_sync`` became a library
 AND-OR cell (commit ``a2161d9``), because synthesis had merged it into gates
-that kept the port reset visible to the crossing check. The signed-off base
+that kept the port reset visible to the crossing check. For the random-start
+bench run, the RTL assertions are held off until their domain's reset has been
+seen (commit ``a37041b``). That change touches simulation-only code, and the
+synthesized netlist stayed the same file, byte for byte. The signed-off base
 (run record "Base sign-off passes at 870 MHz") measured the outline below,
 which is the goal on ``die_area_um2``. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -1052,3 +1055,69 @@ mask, and a BIRsp is allowed only after every write accepted at or before its
 snoop's edge has left on RwD, in a later cycle. Its self-test
 (``python3 model/wcb_model.py --self-test``) runs six legal and five illegal
 transcripts, one of them the stale read above.
+
+
+Verification
+------------
+
+The self-checking testbench drives the ports with protocol models of the mesh,
+the device and the APB host, and compares every RwD line, BIRsp and register
+read with a reference model of the buffer. Its runs are the bench entries of
+the design description, one test or a list of tests each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - one write, one snoop and one drained line every cycle for 2,048
+       cycles, which gives the throughput figures and the activity for power
+   * - ``random`` (seeds 1 and 2)
+     - random writes, snoops and backpressure on every interface
+   * - ``ordering``
+     - the cases of the interface specification where requests meet on one
+       line, and the stale-read case of the pipeline model
+   * - ``pacing``, ``fill``
+     - drain pacing, a full buffer and the eight free entries
+   * - ``regs``
+     - the register map, error injection, parity and the error record
+   * - ``reset_core``, ``reset_apb``
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+   * - ``reset_min``
+     - both resets at their minimum length, alone and together, from a random
+       two-state start of every register
+   * - ``timeout``
+     - timeout and chunk-full closing on every entry
+   * - ``alloc,priority``
+     - allocation order after wrap-round and reset, and a snooped or promoted
+       line drained ahead of the others
+
+The RTL assertions are held off until the synchronized reset of their clock
+domain has been seen, by a flag that only simulation sets. A two-state
+simulator starts every register at random, and before the synchronizer has
+filled a check could compare values that no reset has defined.
+
+On the bench alone, sign-off measures 99.4% of lines and 99.1% of branches.
+The lines left are the two cases in ``wcb_regs`` where a configuration copy
+is lost while a flush or an injection waits. It catches 30 of 30 mutants drawn
+over the whole design and 19 of 20 drawn in control logic.
+
+The survivor resets ``w2_valid`` to 1 in ``wcb_write_path``. No port can show
+it. While ``rst`` is high, and at the first edge after it falls, the W2
+registers then name entry 0 (``w2_entry`` resets to 0) with the allocate flag
+clear, so bank 0 writes word 0 of its data, mask and parity macros with a
+stale skid head. No read can meet these writes, because ``d0_valid`` resets to
+0 and entry 0 is FREE after the reset, while D0 selects only a CLOSED entry.
+Entry 0 is the first allocation candidate after a reset. Its allocation write
+comes at least two edges after the last stray write and rewrites the whole
+mask word, and the drain ignores data and parity of bytes whose mask bit is
+clear. Only the W2 check in ``wcb_order`` sees the mutant, at the first edge
+after every core reset, and sign-off draws its mutants without assertions.
+Every bench run was repeated on the RTL and on a copy with the mutant, both
+without assertions, from a zero, an all-ones and two random starts. The
+outputs were equal at every ``clk`` edge in all 48 pairs, while the copy had
+``w2_valid`` set with ``rst`` high on 86 to 2,405 edges a run. The mutant stays
+listed as a survivor.
