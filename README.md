@@ -15,56 +15,65 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from commit `c78fbb4` (base sign-off, run 9 of [runs/](runs/README.rst))
-unless a row names another run. "Sign-off" is the installed `signoff` command.
+Figures come from run 11 of [runs/](runs/README.rst), one `make signoff` from a
+clean checkout of commit `198bc85`, which rebuilt both revisions and gave
+SIGNOFF PASS at both. "Sign-off" is the installed `signoff` command. Runs 9 and
+10, made step by step, gave the same figures to the last digit.
 
 | target (requirements) | limit | measured | from |
 |---|---|---|---|
-| core clock, base | 870 MHz (1.149 ns), SS 0.63 V 100 C, 5% OCV | setup +82.2 ps, hold +7.1 ps in both modes at every corner | sign-off, run 9: SIGNOFF PASS |
-| core clock, ECO revision | 900 MHz (1.111 ns) | setup +65.7 ps, hold +11.4 ps in both modes at every corner | ECO sign-off, run 10 (commit `4b00bc1`): SIGNOFF PASS |
-| ECO changes | under 3% of instances | 1,427 cells (2.15% in sign-off): 318 resized, 1,109 hold buffers added | ECO sign-off, run 10 |
-| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | met, shift setup +4.03 ns | sign-off, run 9 |
-| uncertainty, derates | 34.5 ps setup, 8 ps hold, 5% cells and nets, 10% macros | in the SDC, `sdc` check passed | sign-off, run 9 |
-| port budgets | shares of the period from the mean clock arrival | met, port registers 45 ps off the mean | sign-off, run 9 |
+| core clock, base | 870 MHz (1.149 ns), SS 0.63 V 100 C, 5% OCV | setup +82.2 ps, hold +7.1 ps in both modes at every corner | base sign-off: SIGNOFF PASS |
+| core clock, ECO revision | 900 MHz (1.111 ns) | setup +65.7 ps, hold +11.4 ps in both modes at every corner | ECO sign-off: SIGNOFF PASS |
+| ECO changes | under 3% of instances | 1,427 cells (2.15% in sign-off): 318 resized, 1,109 hold buffers added | ECO sign-off |
+| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | met, shift setup +4.03 ns | sign-off |
+| uncertainty, derates | 34.5 ps setup, 8 ps hold, 5% cells and nets, 10% macros | in the SDC, `sdc` check passed | sign-off |
+| port budgets | shares of the period from the mean clock arrival | met, port registers 45 ps off the mean | sign-off |
 | throughput | one write, one snoop and one drained line a cycle | 64.000 write and 64.000 drain bytes, 1.000 snoops a cycle over 2,048 cycles | bench `test=workload` |
 | snoop latency | miss BIRsp within 4 cycles, hit `rwd_valid` within 6 | asserted on every snoop in every run, all pass | bench |
-| SLVT share | at most 25% of cells | 2.1% | `make check-vt`, run 9 |
-| outline | about 1.6:1 at 47% utilization | core 215.46 x 135.00 um (1.596), 46.9% at floorplan, die 30,620 um2 | floorplan check, sign-off |
+| SLVT share | at most 25% of cells | 2.1% | `make check-vt` |
+| outline | about 1.6:1 at 47% utilization | core 215.46 x 135.00 um (1.596), 46.9% at floorplan, die 30,620 um2 (goal 30,890) | floorplan check, sign-off |
 | pin sides | mesh west, CXL east, APB south | all ports on their edges | floorplan check |
 | routing layers | signals on M1 to M7, a third of M7 free | 0 signal shapes in 29 reserved stripes, nothing above M7 | `make check-layers`, sign-off routing |
-| static IR drop | within 3% per rail at 1.5 mW per macro | 2.20% (15.4 mV) on VDD | sign-off, run 9 |
-| DRC, LVS | no error class beyond a stock block's | 0 router markers, drc and lvs passed | sign-off, run 9 |
-| full scan | every register but the reset synchronizers | 13,606 scan flops in 16 chains, all shift through | `make check-scan`, run 9 |
+| static IR drop | within 3% per rail at 1.5 mW per macro | VDD 2.20%, VSS 1.44% (ECO 2.26%, 1.48%), estimates | sign-off |
+| DRC, LVS | no error class beyond a stock block's | 0 router markers, drc and lvs passed | sign-off |
+| full scan | every register but the reset synchronizers | 13,606 scan flops in 16 chains, all shift through | `make check-scan` |
 | reset | no control output unknown after reset | 0 unknown in 3,187 checks | `make check-xprop` |
-| size | about 50,000 cells, 20 macros | 51,404 cells at synthesis (ENTRIES = 96), 20 macros | sign-off, run 9 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed; 30 of 30 and 19 of 20 caught | sign-off, run 9 |
+| size | about 50,000 cells, 20 macros | 51,404 cells at synthesis (ENTRIES = 96), 20 macros | sign-off |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4% and 99.1%; 30 of 30 and 19 of 20 by the main bench alone | sign-off `--only bench,coverage,mutants` on commit `66cc2bc` |
 
 
 ## Status
 
-The base revision signs off: SIGNOFF PASS at 870 MHz (run 9). The RTL is frozen
-at `f3890a1`, with one later change for a failing report (`a2161d9`, the reset
-bypass as a library cell), and the specification records the outline.
+Both revisions are signed off. One `make signoff` from a clean checkout
+rebuilt the base, the 900 MHz ECO round and both proofs, and gave SIGNOFF PASS
+at 870 MHz and at 900 MHz with every project check passing (run 11, 52.8
+minutes). The RTL is frozen at `f3890a1`. Two changes followed, each with its
+reason in the specification: the reset bypass as a library cell (`a2161d9`),
+and assertions held off until reset (`a37041b`, netlist unchanged).
 
-The ECO revision signs off: SIGNOFF PASS at 900 MHz (run 10), a round of
-`eco/eco_900.tcl` on the routed base, proved equal to the frozen RTL. Both
-revisions are signed off. `make signoff` holds every step of these runs, but
-it was not run end to end as a single command from a clean checkout.
+`make handoff` builds the views that chip integration takes (GDS, LEF,
+Liberty, netlists, SPEF and SDC) for both revisions, and
+[doc/integration.rst](doc/integration.rst) describes them.
 
 Open and known weaknesses:
 
 - The macros' clock pins lead the register mean by 1 to 61 ps, short of the
-  plan's 60 ps at most pins. Hold into the macros is met at every corner.
-- One mutant of the write path (the reset value of `w2_valid`), drawn in the first runs, changes no port,
-  and no test catches it; the bars are met without it.
-- The RTL assertions can fire in the first two clock edges when a two-state
-  simulator starts every register at random (`make sim` with its random
-  start), before the reset synchronizer has filled. Sign-off's bench, the gate
-  simulations and the four-state check are not affected.
+  plan's 60 ps at most pins. Hold into the macros is met at every corner. The
+  clock tree stays as it is.
+- One mutant (the reset value of `w2_valid`) changes no port. The
+  specification's verification section gives the argument and the runs behind
+  it, and the mutant stays listed as a survivor.
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
-- The protocol models run outside CI (`make model`), and the pipeline model
-  checks no deadlock (see the specification's section on the protocol models).
+- The protocol models run outside CI (`make model`).
+- Each project check has been seen to fail on one bad input (`make
+  check-cases`, runs/10), but only for one of its rules. The clock report's
+  port-register limit and the floorplan check's outline, macro, strap and scan
+  rules have no bad input yet. The layers check reads signal nets only, so a
+  signal written as a special net would pass it. The four-state check judges
+  the outputs only.
+- The timing models keep five arcs from the port resets through the test-mode
+  bypass, which the integration notes ask the top level to declare false.
 
 
 ## Building
@@ -79,7 +88,9 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 |---|---|
 | `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the whole flow from a clean checkout, the sign-off run, and the project's own checks |
+| `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the equivalence proofs, the sign-off run of each revision, and the project's own checks with their bad-input cases (`make check-cases`) |
+| `make release` | `make signoff` with both sign-off runs under the release bars, at which nothing may be open |
+| `make handoff` | the hand-off views of both revisions under `build/handoff/base/` and `build/handoff/eco/`, and their read-back check |
 | `make sim`, `make model` | the testbench in Verilator, and the two protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
@@ -90,12 +101,14 @@ content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the macro's behavioural model in `rtl/models/` |
-| `tb/` | the self-checking testbench, an extra bench for mutants, and the clock-gate cell model for the project's own simulations |
+| `tb/` | the self-checking testbench with its reference package, and the clock-gate and AND-OR cell models for the project's own simulations |
 | `model/` | the Murphi protocol and pipeline models and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, and `flow.mk` with the settings by stage |
-| `checks/` | the project's own checks for what sign-off does not measure |
+| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, and `flow.mk` with the settings by stage |
+| `checks/` | the project's own checks for what sign-off does not measure, and the hand-off read-back check |
+| `tests/cases/` | bad inputs on which each project check must fail |
+| `eco/` | the 900 MHz ECO round and its make include |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface specification, review table |
+| `doc/` | specification, interface specification, integration notes, review table |
