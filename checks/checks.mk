@@ -43,7 +43,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers scan vt xprop clock
+CHECK_CASES := floorplan layers layers-special scan vt xprop clock
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -96,6 +96,14 @@ check-case-layers: tests/cases/layers_m7_stripe.def
 	@mkdir -p $(CASES_OUT)
 	@$(PYTHON) checks/layers_check.py $< --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF) \
 	    > $(CASES_OUT)/layers.log 2>&1; status=$$?; $(call case_verdict,layers)
+
+# A clock net written as a special net, with M7 wiring in the first reserved stripe
+check-case-layers-special: CASE_LINE = ^m7_stripes [1-9][0-9]* signal shapes in .*: FAIL$$
+check-case-layers-special: CASE_FAILING = ^m7_stripes
+check-case-layers-special: tests/cases/layers_m7_special.def
+	@mkdir -p $(CASES_OUT)
+	@$(PYTHON) checks/layers_check.py $< --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF) \
+	    > $(CASES_OUT)/layers-special.log 2>&1; status=$$?; $(call case_verdict,layers-special)
 
 # SCAN SHIFT
 # One flop of the routed netlist has its scan input tied low, which cuts its chain

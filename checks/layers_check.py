@@ -139,6 +139,66 @@ def net_shapes(statement, widths, vias):
             raise ValueError(f"unknown word '{token}'")
 
 
+# Special wiring states its width after the layer, and may repeat a via as an array.
+def special_shapes(statement, vias):
+    tokens = re.findall(r"\(|\)|[^\s()]+", statement)
+    index = 0
+    layer = None
+    half = 0
+    point = previous = None
+    in_routing = False
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token == "+":
+            word = tokens[index]
+            in_routing = word in ROUTING_STARTS or word == "SHIELD"
+            if in_routing:
+                index += 3 if word == "SHIELD" else 1
+                layer, half = tokens[index], int(tokens[index + 1]) // 2
+                point = previous = None
+                index += 2
+            elif word in ("RECT", "POLYGON"):
+                shape_layer = tokens[index + 1]
+                end = len(tokens) if "+" not in tokens[index:] else tokens.index("+", index)
+                xs = [int(value) for value in re.findall(r"-?\d+", " ".join(tokens[index + 2:end]))][0::2]
+                index = end
+                yield shape_layer, min(xs), max(xs)
+            elif word in ("SHAPE", "STYLE", "MASK"):
+                index += 2
+                in_routing = True
+            continue
+        if not in_routing:
+            continue
+        if token == "NEW":
+            layer, half = tokens[index], int(tokens[index + 1]) // 2
+            point = previous = None
+            index += 2
+        elif token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index:end]
+            index = end + 1
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            previous, point = point, (x, y)
+            if previous is not None:
+                yield layer, min(previous[0], x) - half, max(previous[0], x) + half
+        elif token in vias:
+            if index < len(tokens) and tokens[index] in ORIENTS:
+                index += 1
+            span = 0
+            if index < len(tokens) and tokens[index] == "DO":
+                columns, step_x = int(tokens[index + 1]), int(tokens[index + 5])
+                span = (columns - 1) * step_x
+                index += 7
+            for via_layer, left, _, right, _ in vias[token]:
+                reach = max(abs(left), abs(right))
+                yield via_layer, point[0] - reach, point[0] + span + reach
+            previous = None
+        else:
+            raise ValueError(f"unknown word '{token}'")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Signal wiring against the reserved M7 stripes of a routed DEF.")
     parser.add_argument("def_file")
@@ -204,6 +264,26 @@ def main():
                 offenders.append(name)
     if routed == 0:
         fail(f"no routed signal net in {args.def_file}")
+
+    # SPECIAL SIGNAL NETS
+    # A signal or clock net can also be written as a special net. Supply straps are placed by the grid script
+    # and held to the stripes by the floorplan check.
+    for statement in section(text, "SPECIALNETS", args.def_file):
+        if re.search(r"\+ USE (POWER|GROUND)\b", statement):
+            continue
+        name = statement.split()[1]
+        try:
+            shapes = list(special_shapes(statement, vias))
+        except (ValueError, IndexError, KeyError, TypeError) as error:
+            fail(f"cannot read the special routing of net {name} in {args.def_file} ({error})")
+        routed += bool(shapes)
+        for layer, left, right in shapes:
+            if layer != LAYER:
+                continue
+            on_layer += 1
+            if any(left < stripe_right and right > stripe_left for stripe_left, stripe_right in stripes):
+                inside += 1
+                offenders.append(name)
 
     # A DEF with no signal wiring on M7 fails as well, because its stripes would be judged on nothing.
     for name in sorted(set(offenders))[:10]:

@@ -81,10 +81,15 @@ Weaknesses
   over 600 cycles: PASS``, because the unknown reaches no port. ``make
   check-xprop`` still failed, but only because an assertion in ``wcb_order``
   fired in the same run.
-- The layers check reads the ``NETS`` section alone. A clock or signal net
+- The layers check read the ``NETS`` section alone. A clock or signal net
   written under ``SPECIALNETS`` with M7 wiring in a reserved stripe passed
-  (``0 signal shapes``). The routed block has only ``VDD`` and ``VSS`` there
-  today.
+  (``0 signal shapes in 29 reserved stripes, 3 on M7 over 1 routed nets:
+  PASS``). The routed block has only ``VDD`` and ``VSS`` there. The check now
+  reads special nets other than the supplies too, and a seventh case
+  (``layers_m7_special.def``, a clock net on M7 in the first stripe) fails
+  with ``m7_stripes 2 signal shapes in 29 reserved stripes, 5 on M7 over 2
+  routed nets: FAIL``. On the routed block its line is unchanged. The supply
+  straps on M7 are left to the floorplan check.
 - Each case fails one rule of its check. The clock report's port-register
   limit (5% of the period, at least 30 ps) is fixed in the script, so no
   setting can make it fail, and it has not been seen to fail. The floorplan

@@ -69,9 +69,7 @@ Open and known weaknesses:
 - Each project check has been seen to fail on one bad input (`make
   check-cases`, runs/10), but only for one of its rules. The clock report's
   port-register limit and the floorplan check's outline, macro, strap and scan
-  rules have no bad input yet. The layers check reads signal nets only, so a
-  signal written as a special net would pass it. The four-state check judges
-  the outputs only.
+  rules have no bad input yet. The four-state check judges the outputs only.
 - The timing models keep five arcs from the port resets through the test-mode
   bypass, which the integration notes ask the top level to declare false.
 
