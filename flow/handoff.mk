@@ -94,7 +94,7 @@ HANDOFF_CHECK_ARGS = --design $(DESIGN) --settings flow/flow.mk --tech-lef $(CHE
     --fast-libs $(HANDOFF_LIBS_fast) --pnr "$(PNR)" --sta "$(STA) -no_splash -exit"
 
 .PHONY: handoff check-handoff check-handoff-cases
-handoff: check-handoff
+handoff: check-handoff check-handoff-cases
 
 check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST $(HANDOFF_DEF_$(level)))
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$(level) \
