@@ -166,16 +166,16 @@ Each interface assumes that the outside uses the share of the core period
 below, from the mean clock arrival at the block's port registers, with a
 minimum external delay of 0. The same shares hold at 870 MHz.
 
-=============  =========  ========  ========
-interface      share      ps 900    ps 870
-=============  =========  ========  ========
-mesh write     49.95%     555       574
-BISnp          40.05%     445       460
-RwD            40.05%     445       460
-BIRsp          45%        500       517
-APB            50% of pclk  5,000   5,000
-scan ports     40.05%     445       460
-=============  =========  ========  ========
+=============  ==============  ========  ========
+interface      share           ps 900    ps 870
+=============  ==============  ========  ========
+mesh write     49.95%          555       574
+BISnp          40.05%          445       460
+RwD            40.05%          445       460
+BIRsp          45%             500       517
+APB            50% of pclk     5,000     5,000
+scan ports     40.05%          445       460
+=============  ==============  ========  ========
 
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
 load. All handshake signals of an interface take its share in both
