@@ -232,20 +232,16 @@ begin
 end;
 
 -- CLOCK EDGE
--- Inputs: a mesh write (line, enables 1 for byte 0 or 3 for both, 0 for none), a snoop (0 none, 1 line, 2 block),
--- rwd_ready, birsp_ready, and a timeout closing entry 0 or entry 1.
-ruleset write_line : line_t; write_be : 0..3; snoop_kind : 0..2; snoop_line : line_t;
-        rwd_ready : boolean; birsp_ready : boolean; close : 0..2 do
+-- Inputs: a mesh write (0 none, 2l+1 byte 0 of line l, 2l+2 both bytes of line l), a snoop (0 none, l+1 line l,
+-- LINES+1 block), rwd_ready, birsp_ready, and a timeout closing entry e (close = e+1).
+-- Only legal input combinations are enumerated, because the liveness pass expands every one of them in every state.
+ruleset write : 0..2*LINES; snoop : 0..LINES+1; rwd_ready : boolean; birsp_ready : boolean; close : 0..ENTRIES do
 rule "clock edge"
-  (write_be = 0 -> write_line = 0)
-  & write_be != 2
-  & (write_be != 0 -> mesh_ready)
-  & (snoop_kind != 1 -> snoop_line = 0)
-  & (snoop_kind != 0 -> bisnp_ready & exists t : tag_t do !tag_busy[t] endexists)
+  (write != 0 -> mesh_ready)
+  & (snoop != 0 -> bisnp_ready & exists t : tag_t do !tag_busy[t] endexists)
   & (rwd_ready -> rwdq_used > 0)
   & (birsp_ready -> birsp.valid)
-  & (close = 1 -> entry[0].state = OPEN)
-  & (close = 2 -> entry[1].state = OPEN)
+  & (close != 0 -> entry[close-1].state = OPEN)
 ==>
 var next        : array [entry_t] of entry_r;
 var rwd_fire    : boolean;
@@ -267,7 +263,27 @@ var incoming    : write_r;
 var tag         : 0..TAGS;
 var mpop        : boolean;
 var old_slot    : array [slot_t] of slot_r;
+var write_line  : line_t;
+var write_be    : 0..3;
+var snoop_kind  : 0..2;
+var snoop_line  : line_t;
 begin
+  -- INPUTS
+  write_line := 0;
+  write_be := 0;
+  if write != 0 then
+    write_line := (write - 1) / 2;
+    write_be := (write % 2 = 1) ? 1 : 3;
+  endif;
+  snoop_line := 0;
+  snoop_kind := 0;
+  if snoop = LINES + 1 then
+    snoop_kind := 2;
+  elsif snoop != 0 then
+    snoop_kind := 1;
+    snoop_line := snoop - 1;
+  endif;
+
   next := entry;
   old_slot := slot;
   count := 0;
@@ -687,3 +703,13 @@ invariant "only a closed entry sits in a drain vector"
 invariant "device holds every write once the buffer is empty"
   (buffer_empty() & !w2.valid)
   -> forall l : line_t do forall b : byte_t do !behind[l][b] endforall endforall;
+
+-- DEADLOCK
+-- Rumur checks these as reachability, so from every reached state some sequence of inputs must empty the buffer
+-- and free every tag. An entry is freed only at its RwD handshake, so an empty buffer means that every write
+-- accepted so far has left.
+liveness "every write leaves on RwD"
+  buffer_empty();
+
+liveness "every snoop gets its BIRsp"
+  forall t : tag_t do !tag_busy[t] endforall;

@@ -531,8 +531,11 @@ invariant "device holds every write once the buffer is empty"
   buffer_empty() -> forall l : line_t do forall b : byte_t do !behind[l][b] endforall endforall;
 
 -- DEADLOCK
-liveness "every snoop is answered"
-  forall t : tag_t do !tag_busy[t] endforall;
-
-liveness "buffer drains"
+-- Rumur checks these as reachability, so from every reached state some sequence of steps must empty the buffer
+-- and free every tag. An entry is freed only at its RwD handshake, so an empty buffer means that every write
+-- accepted so far has left.
+liveness "every write leaves on RwD"
   buffer_empty();
+
+liveness "every snoop gets its BIRsp"
+  forall t : tag_t do !tag_busy[t] endforall;
