@@ -950,8 +950,13 @@ Both models check the same properties.
   the buffer is empty. The pipeline model also compares every RwD line with
   the bytes merged into its entry, and fails when a macro word is read at the
   edge of a write to it.
-- Deadlock: in the message model, every snoop can still be answered and the
-  buffer can still drain from every reached state.
+- Deadlock: every write accepted so far can still leave on RwD, and every
+  snoop accepted so far can still get its BIRsp. Each is a liveness property
+  of Rumur (an empty buffer, and no tag outstanding), which Rumur checks as
+  reachability of that state from every reached state. That is the same as
+  asking for both on every run in which an input that stays available is
+  eventually taken, so RwD and BIRsp are ready again and again, and so are the
+  timeout and the idle inputs.
 
 Results
 ~~~~~~~
@@ -966,18 +971,27 @@ Results
    * - ``wcb_protocol.m``
      - 1,937,339
      - 6,168,112
-     - 44 s
+     - 38 s
    * - ``wcb_pipeline.m``
      - 1,453,340
      - 7,971,052
-     - 47 s
+     - 231 s
+
+Rumur decides liveness after the search, in one thread. The pipeline model
+spends 30 s in the search and about 200 s in the liveness pass, so it has about
+70 s of margin to the five-minute limit.
 
 Both pass on the rules of this specification. Each check was also seen to fail
 on a changed model. A snoop search that leaves out the skid slots fails the
 order check in the message model and the slot count check in the pipeline
 model (after three edges). A search that counts the entry in its own
 handshake cycle leaves an owed bit on a freed entry, which the pipeline model
-reports after nine edges.
+reports after nine edges. A drain select that never takes the promoted vector
+violates both deadlock properties in both models, and the message model also
+stops in a stuck state. A BIRsp register that loads only at an edge where its
+response is taken violates the snoop property in the pipeline model, and so
+does a hit response that can be loaded only into a full BIRsp register in the
+message model.
 
 Counterexample
 ~~~~~~~~~~~~~~
@@ -1031,6 +1045,9 @@ Choices made in the models
   it was left out of the pipeline model.
 - Data is one bit per byte copy, which is enough to show a lost, stale or
   reordered byte.
+- The pipeline model enumerates only the legal inputs of an edge (240
+  combinations), because the liveness pass expands every combination in
+  every state.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1044,9 +1061,13 @@ What the models leave out
 - In the pipeline model, partial writes go to byte 0 only. With both byte
   positions the model reached 6,383,420 states in 222 s, too close to the
   limit. Merges of different bytes are checked in the message model.
-- Deadlock in the pipeline model. Its liveness pass did not finish in five
-  minutes, so progress of the pipeline is left to the bench, and the message
-  model covers deadlock of the rules.
+- Starvation. The deadlock properties do not cover a mesh, a device or a
+  timeout that keeps one write or snoop waiting by its choice of inputs while
+  RwD and BIRsp stay ready often enough. A partial line is closed only by the
+  timeout, a flush, space or a snoop, so with ``TIMEOUT`` = 0 a write can stay
+  in an open entry indefinitely, as specified. The pacing counters that bound
+  the wait of promoted lines and hit responses are left out, and the bench
+  covers them.
 
 The reference model checks the same order and data rules on the bench's
 port transcript at full size. Each RwD line must be the in-order merge of
