@@ -65,7 +65,10 @@ Open and known weaknesses:
   it, and the mutant stays listed as a survivor.
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
-- The protocol models run outside CI (`make model`).
+- The protocol models run outside CI (`make model`). Their deadlock checks
+  ask that every write and snoop can still complete from every state, which
+  does not cover inputs chosen to starve one request, and the pipeline model
+  takes 231 s of its five-minute limit.
 - Each project check has been seen to fail on one bad input (`make
   check-cases`, runs/10), but only for one of its rules. The clock report's
   port-register limit and the floorplan check's outline, macro, strap and scan
