@@ -71,9 +71,17 @@ lint: $(RTL_LIST) $(RTL_FILES) $(SYNTH_DIR)/lint/waivers.vlt
 	verilator --lint-only -Wall --top-module wcb -GENTRIES=$(ENTRIES) $(SYNTH_DIR)/lint/waivers.vlt \
 	    $(CELL_MODELS) $(RTL_MODELS) -f $(RTL_LIST)
 
+# Inputs that the block ignores, as the sign-off configuration lists them with their reasons: the byte
+# offsets of line addresses, the APB bits above the register fields, and scan_in, which scan stitching
+# connects. The error record keeps the low 16 bits of a line address.
+LINT_UNUSED := rtl/wcb.sv:scan_in rtl/wcb.sv:mesh_wr_addr rtl/wcb.sv:bisnp_addr rtl/wcb.sv:apb_prot \
+    rtl/wcb_regs.sv:apb_addr rtl/wcb_regs.sv:apb_wdata rtl/wcb_regs.sv:apb_strb \
+    rtl/wcb_regs.sv:par_err_line rtl/wcb_regs.sv:opc_err_line
+
 $(SYNTH_DIR)/lint/waivers.vlt: Makefile
 	mkdir -p $(@D)
-	printf '%s\n' '`verilator_config' $(foreach model,$(CELL_MODELS) $(RTL_MODELS),'lint_off -file "*$(model)"' 'lint_off -rule COMBDLY -file "*$(model)"') > $@
+	printf '%s\n' '`verilator_config' $(foreach model,$(CELL_MODELS) $(RTL_MODELS),'lint_off -file "*$(model)"' 'lint_off -rule COMBDLY -file "*$(model)"') \
+	    $(foreach item,$(LINT_UNUSED),'lint_off -rule UNUSEDSIGNAL -file "*$(word 1,$(subst :, ,$(item)))" -match "*'"'"'$(word 2,$(subst :, ,$(item)))'"'"'*"') > $@
 
 clean::
 	rm -rf $(SYNTH_DIR) $(STAMPS)
