@@ -28,7 +28,7 @@ define tb_run_all
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then verdict=PASS; \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-5s %-26s %s ns %6.1f s\n' $$verdict "$$name" $$period $$seconds; \
+	    printf '%-5s %-58s %s ns %6.1f s\n' $$verdict "$$name" $$period $$seconds; \
 	  done < $(TB_DIR)/runs.txt; \
 	done; \
 	test $$failed -eq 0
