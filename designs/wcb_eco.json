@@ -61,7 +61,7 @@
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=timeout",
-      "+test=alloc,priority"
+      "+test=alloc,priority,hit_slots"
     ]
   },
   "spec": "doc/spec.rst",

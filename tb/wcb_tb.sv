@@ -3181,6 +3181,204 @@ module wcb_tb;
   endtask
 
   // ================================================================
+  // RUN hit_slots
+  // ================================================================
+  // RwD is held while seven snoops in a row hit open lines. That is every slot that the reserve
+  // behind bisnp_ready lets S1 take, so the eighth snoop must wait at the port until responses
+  // free slots. Each round changes the entry order of the snooped lines, the block snoops among
+  // them and the way RwD is released. With a closed backlog in the RwD queue the hits all wait in
+  // the hit vector and leave in entry order, not in snoop order.
+  localparam int HIT_SLOTS = 8;
+  localparam int SLOTS_FILLED = 7;
+  localparam int BACKLOG_LINES = 8;
+  localparam int SWEEP_STEP = 17;              // coprime with every allowed ENTRIES
+
+  task automatic shuffle_lines(ref line_t lines[$]);
+    for (int i = lines.size() - 1; i > 0; i--) begin
+      int j = random_below(i + 1);
+      line_t held = lines[i];
+      lines[i] = lines[j];
+      lines[j] = held;
+    end
+  endtask
+
+  task automatic hit_slot_round(int round, bit backlog, int release_percent, int order_kind, bit [7:0] block_mask,
+                                int block_size, int shared_at, int allocations = 0);
+    line_t owed[HIT_SLOTS][$];
+    bit [45:0] addr[HIT_SLOTS];
+    bit [3:0] opcode[HIT_SLOTS];
+    int tags[HIT_SLOTS];
+    longint left[HIT_SLOTS];
+    bit ranked[HIT_SLOTS];
+    line_t written[$];
+    string order_text;
+    longint at;
+
+    rwd_log.delete();
+    rwd_first_valid.delete();
+    sync_clk();
+
+    // snoop plan
+    for (int p = 0; p < HIT_SLOTS; p++) begin
+      line_t base = fresh_line();
+      owed[p].delete();
+      if (p == shared_at) begin
+        owed[p] = owed[p - 3];
+        addr[p] = line_addr(owed[p][0]);
+        opcode[p] = SNP_DATA;
+      end else if (block_mask[p]) begin
+        int skip = block_size == 4 ? random_below(4) : -1;
+        for (int i = 0; i < block_size; i++) begin
+          if (i != skip) begin
+            owed[p].push_back(base + line_t'(i));
+            written.push_back(base + line_t'(i));
+          end
+        end
+        addr[p] = block_addr(base, block_size == 2 ? 2'b01 : 2'(2 + random_below(2)));
+        opcode[p] = SNP_CUR_BLK + 4'(random_below(3));
+      end else begin
+        owed[p].push_back(base);
+        written.push_back(base);
+        addr[p] = line_addr(base);
+        opcode[p] = 4'(random_below(3));
+      end
+    end
+
+    // open lines, then the backlog
+    if (order_kind == 1) begin
+      written.reverse();
+    end else if (order_kind == 2) begin
+      shuffle_lines(written);
+    end
+    foreach (written[i]) begin
+      void'(write_to(written[i], open_sparse_be(), 0));
+    end
+    wait_sent(100, case_name);
+    rwd_percent = 0;
+    if (backlog) begin
+      for (int i = 0; i < BACKLOG_LINES; i++) begin
+        void'(write_to(fresh_line(), BE_FULL, 0));
+      end
+      wait_sent(100, case_name);
+    end
+    idle(12);
+
+    // snoops in back-to-back cycles
+    at = cycle + 3;
+    for (int p = 0; p < HIT_SLOTS; p++) begin
+      tags[p] = send_snoop(addr[p], opcode[p], at + p);
+    end
+    wait_until_edge(at + 30);
+    for (int p = 0; p < SLOTS_FILLED; p++) begin
+      check(snoop_edge.exists(tags[p]) && snoop_edge[tags[p]] == at + p,
+            $sformatf("round %0d: snoop %0d not accepted at edge %0d with free hit slots", round, p, at + p));
+    end
+    check(!snoop_edge.exists(tags[SLOTS_FILLED]),
+          $sformatf("round %0d: snoop port took an eighth hit with one slot free", round));
+    for (int p = 0; p < HIT_SLOTS; p++) begin
+      check(!response_edge.exists(tags[p]), $sformatf("round %0d: snoop %0d answered while RwD was held", round, p));
+    end
+
+    // release and wait
+    rwd_percent = release_percent;
+    for (int p = 0; p < HIT_SLOTS; p++) begin
+      wait_response(tags[p], 600, $sformatf("%s round %0d snoop %0d", case_name, round, p));
+    end
+    rwd_percent = 100;
+    wait_idle(600, case_name);
+
+    // Responses leave one a cycle with birsp_ready high, so at most seven other ready slots can
+    // go ahead of one whose lines have left.
+    for (int p = 0; p < HIT_SLOTS; p++) begin
+      left[p] = -1;
+      foreach (owed[p][i]) begin
+        longint handshake = drained_edge(owed[p][i], 0);
+        check(handshake >= 0, $sformatf("round %0d: line 0x%010h of snoop %0d never left", round, owed[p][i], p));
+        left[p] = handshake > left[p] ? handshake : left[p];
+      end
+      if (response_edge.exists(tags[p]) && left[p] >= 0) begin
+        check(response_edge[tags[p]] - 1 >= left[p] + 1,
+              $sformatf("round %0d: BIRsp of snoop %0d (tag 0x%03h) presented at edge %0d, its last line left at edge %0d",
+                        round, p, tags[p], response_edge[tags[p]] - 1, left[p]));
+        check(response_edge[tags[p]] - 1 <= left[p] + HIT_SLOTS,
+              $sformatf("round %0d: BIRsp of snoop %0d (tag 0x%03h) presented at edge %0d, %0d edges after its last line left",
+                        round, p, tags[p], response_edge[tags[p]] - 1, response_edge[tags[p]] - 1 - left[p]));
+      end
+    end
+
+    // order in which the snoops' last lines left
+    order_text = "";
+    ranked = '{default: 0};
+    for (int n = 0; n < HIT_SLOTS; n++) begin
+      int first = -1;
+      for (int p = 0; p < HIT_SLOTS; p++) begin
+        if (!ranked[p] && (first < 0 || left[p] < left[first])) begin
+          first = p;
+        end
+      end
+      ranked[first] = 1;
+      order_text = {order_text, $sformatf(" %0d", first)};
+    end
+    note($sformatf("%s round %0d: snoops done in the order%s", case_name, round, order_text));
+
+    // Full lines pad the round to a fixed number of allocations, which sets where the next
+    // round starts in the circular allocation order.
+    if (allocations != 0) begin
+      for (int i = written.size() + (backlog ? BACKLOG_LINES : 0); i < allocations; i++) begin
+        void'(write_to(fresh_line(), BE_FULL, 0));
+      end
+      wait_sent(100, case_name);
+      wait_idle(200, case_name);
+    end
+  endtask
+
+  task automatic run_hit_slots();
+    set_timeout(0);
+
+    case_begin("hit_slots_line_snoops");
+    hit_slot_round(0, 0, 100, 0, 8'h00, 2, -1);
+    hit_slot_round(1, 1, 100, 1, 8'h00, 2, -1);
+    hit_slot_round(2, 1, 40, 2, 8'h00, 2, -1);
+    hit_slot_round(3, 0, 20, 1, 8'h00, 2, -1);
+    hit_slot_round(4, 1, 100, 2, 8'h00, 2, 5);
+    hit_slot_round(5, 1, 60, 1, 8'h00, 2, 6);
+    case_end();
+
+    case_begin("hit_slots_block_snoops");
+    hit_slot_round(6, 1, 100, 0, 8'h20, 4, -1);
+    hit_slot_round(7, 1, 40, 1, 8'h21, 2, -1);
+    hit_slot_round(8, 0, 100, 2, 8'h60, 4, -1);
+    hit_slot_round(9, 1, 30, 2, 8'h94, 2, -1);
+    case_end();
+
+    case_begin("hit_slots_random");
+    // A shared line is only snooped while RwD is held, because the waiting snoop could find it gone.
+    for (int round = 10; round < 26; round++) begin
+      bit [7:0] blocks = 8'(random64()) & 8'(random64());
+      int shared_at = chance(30) ? 3 + random_below(SLOTS_FILLED - 3) : -1;
+      int percents[4] = '{100, 60, 40, 20};
+      if (shared_at >= 0) begin
+        blocks[shared_at] = 0;
+        blocks[shared_at - 3] = 0;
+      end
+      hit_slot_round(round, chance(60), percents[random_below(4)], random_below(3), blocks, chance(50) ? 2 : 4, shared_at);
+    end
+    case_end();
+
+    // The snooped lines take consecutive entries in snoop order, and each round moves the first
+    // of them SWEEP_STEP entries on. Over ENTRIES rounds every snoop position, and the hit slot
+    // that it takes, is owed on every entry.
+    case_begin("hit_slots_entry_sweep");
+    for (int round = 0; round < entry_count; round++) begin
+      int percents[4] = '{100, 60, 40, 20};
+      hit_slot_round(26 + round, chance(50), percents[random_below(4)], 0, 8'h00, 2, -1, SWEEP_STEP);
+    end
+    set_timeout(TIMEOUT_RESET);
+    drain_all(case_name);
+    case_end();
+  endtask
+
+  // ================================================================
   // MAIN
   // ================================================================
   // TEST LIST
@@ -3335,6 +3533,16 @@ module wcb_tb;
   end
 
   initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "hit_slots") begin
+        run_hit_slots();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
     realtime watchdog;
     realtime power_on_length;
 
@@ -3398,7 +3606,7 @@ module wcb_tb;
       test_name = test_names[i];
       case (test_name)
         "workload", "random", "ordering", "pacing", "fill", "regs", "reset_core", "reset_apb", "reset_min", "timeout",
-        "alloc", "priority": begin
+        "alloc", "priority", "hit_slots": begin
           -> test_start;
           @(test_done);
         end
