@@ -390,8 +390,8 @@ Hit tracker
 The hit tracker in ``wcb_order`` records which snoops wait for which lines.
 
 - Response slots. There are ``HIT_SLOTS`` = 8 slots. Each holds valid,
-  tag[11:0], the BIRsp opcode[3:0] and count[2:0], the number of lines still
-  owed.
+  tag[11:0] and the BIRsp opcode[3:0]. A slot keeps no count: it still owes
+  lines while any owed mask has its bit set.
 - Owed masks. Each entry has an owed mask of 8 bits (one per slot), and so does
   each of the two mesh skid slots.
 
@@ -409,7 +409,7 @@ The count is popcount(H) + popcount(K), at most 4 + 2 = 6.
 
 - Count 0 is a miss. The tag and opcode go into the miss queue in
   ``wcb_snoop``.
-- Otherwise a free slot is allocated with that count, and its bit is set in the
+- Otherwise the lowest free slot is allocated, and its bit is set in the
   owed masks of the entries in H and the skid slots in K. Entries of H that are
   OPEN or CLOSED become CLOSED with the hit flag and are queued at once. An
   entry already READING only gets the owed bit.
@@ -450,9 +450,8 @@ uses the masked compare too.
 Handshake and response
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At each RwD handshake of entry E, each slot owed on E counts down by one and
-E's owed mask is cleared. A slot whose count is zero is ready from the next
-cycle. ``wcb_snoop`` loads the BIRsp register from the head of the miss queue
+At each RwD handshake of entry E, E's owed mask is cleared. A valid slot whose
+bit is set in no owed mask is ready from the next cycle. ``wcb_snoop`` loads the BIRsp register from the head of the miss queue
 when it holds a miss, and otherwise from a ready slot picked by a rotating
 priority encoder. The slot is freed when it is loaded. The BIRsp register is
 loaded whenever it is empty or its response is taken at that edge.

@@ -63,6 +63,9 @@ Open and known weaknesses:
 - One mutant (the reset value of `w2_valid`) changes no port. The
   specification's verification section gives the argument and the runs behind
   it, and the mutant stays listed as a survivor.
+- Hit slot 7 is never used: slots are taken lowest first and `bisnp_ready`
+  falls before an eighth snoop can hit, so a fault on slot 7 alone would show
+  at no port.
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
 - The protocol models run outside CI (`make model`). Their deadlock checks
