@@ -1111,9 +1111,10 @@ the design description, one test or a list of tests each:
        two-state start of every register
    * - ``timeout``
      - timeout and chunk-full closing on every entry
-   * - ``alloc,priority``
-     - allocation order after wrap-round and reset, and a snooped or promoted
-       line drained ahead of the others
+   * - ``alloc,priority,hit_slots``
+     - allocation order after wrap-round and reset, a snooped or promoted line
+       drained ahead of the others, and seven hit slots filled with RwD held,
+       each slot swept over all 96 entries
 
 The RTL assertions are held off until the synchronized reset of their clock
 domain has been seen, by a flag that only simulation sets. A two-state
@@ -1123,7 +1124,9 @@ filled a check could compare values that no reset has defined.
 On the bench alone, sign-off measures 99.4% of lines and 99.1% of branches.
 The lines left are the two cases in ``wcb_regs`` where a configuration copy
 is lost while a flush or an injection waits. It catches 30 of 30 mutants drawn
-over the whole design and 19 of 20 drawn in control logic.
+over the whole design and 19 of 20 drawn in control logic, in the mutant sets
+of both revisions' configurations. Hit slot 7 is never used, because slots are
+taken lowest first and ``bisnp_ready`` falls before an eighth snoop can hit.
 
 The survivor resets ``w2_valid`` to 1 in ``wcb_write_path``. No port can show
 it. While ``rst`` is high, and at the first edge after it falls, the W2
