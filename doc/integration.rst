@@ -95,7 +95,8 @@ VSS    base       1.44% (10.1 mV)     1.56% (10.9 mV)
 VSS    ECO        1.48% (10.3 mV)     1.52% (10.7 mV)
 =====  =========  ==================  =======================
 
-The drops come from the sign-off of run 11. The block's drop is measured from
+The drops come from the sign-off of run 11, and the release run (run 15) gave
+the same. The block's drop is measured from
 its M8 straps held at ideal supplies, with 1.5 mW in each macro and the
 activity of the sustained workload run (151 mW in all for the base, 155 mW
 for the ECO revision). The worst points are in the north-west data macro of bank 0 for VDD

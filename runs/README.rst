@@ -5,24 +5,28 @@ One row per run that decided something. Setup and hold are the worst slack of
 the core clock at the slow and fast corner. Before sign-off they come from the
 flow's own timing at 1111 ps (synthesis estimate, ideal clocks at placement,
 extracted after detailed routing). Sign-off rows are at the period of their
-configuration. Area is cell and macro area, with the utilization of the core.
+configuration. Area is cell and macro area, with the utilization of the core. Rows that
+cover both revisions give the base figure first and the ECO figure second.
 
-====  =========  ==========================  ===============  ========  ========  ==================  ====  ================  ===========================
-run   commit     stage reached               setup            TNS       hold      overflow            DRC   area              record
-====  =========  ==========================  ===============  ========  ========  ==================  ====  ================  ===========================
-1     2af5f11    synthesis, 128 entries      -162 ps (est.)                                                 14,381 um2        `01_first_synthesis.rst`_
-2     2af5f11    synthesis, 96 entries       -147 ps (est.)                                                 12,686 um2        `01_first_synthesis.rst`_
-3     f3890a1    synthesis, RwD register     -54 ps (est.)                                                  12,684 um2        `02_rwd_output_register.rst`_
-4     a0476a5    detailed placement          +91.4 ps         0                   0.10 (placer)             14,334 um2 (49%)  `03_first_placement.rst`_
-5     a0476a5    detailed route, GDS         +72.1 ps         0         +5.4 ps   150 edges (global)  0     15,018 um2 (51%)  `04_first_route.rst`_
-6     e3a7fd2    whole sign-off, 1.149 ns    +92.0 ps         0         +8.6 ps                       0     30,889 um2 die    `05_first_signoff.rst`_
-7     1801f47    whole sign-off, 1.149 ns    +91.1 ps         0         +8.5 ps                       0     30,889 um2 die    `06_reset_bypass.rst`_
-8     d64a9aa    whole sign-off, 1.149 ns    +68.2 ps         0         +7.2 ps                       0     30,612 um2 die    `07_third_signoff.rst`_
-9     c78fbb4    whole sign-off, PASS        +82.2 ps         0         +7.1 ps                       0     30,620 um2 die    `08_base_signoff_pass.rst`_
-10    4b00bc1    ECO sign-off, 1.111 ns      +65.7 ps         0         +11.4 ps                      0     30,620 um2 die    `09_eco_900.rst`_
-11    198bc85    make signoff, base, PASS    +82.2 ps         0         +7.1 ps                       0     30,620 um2 die    `11_make_signoff.rst`_
-12    198bc85    make signoff, ECO, PASS     +65.7 ps         0         +11.4 ps                      0     30,620 um2 die    `11_make_signoff.rst`_
-====  =========  ==========================  ===============  ========  ========  ==================  ====  ================  ===========================
+====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
+run   commit     stage reached               setup            TNS       hold           overflow            DRC   area              record
+====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
+1     2af5f11    synthesis, 128 entries      -162 ps (est.)                                                      14,381 um2        `01_first_synthesis.rst`_
+2     2af5f11    synthesis, 96 entries       -147 ps (est.)                                                      12,686 um2        `01_first_synthesis.rst`_
+3     f3890a1    synthesis, RwD register     -54 ps (est.)                                                       12,684 um2        `02_rwd_output_register.rst`_
+4     a0476a5    detailed placement          +91.4 ps         0                        0.10 (placer)             14,334 um2 (49%)  `03_first_placement.rst`_
+5     a0476a5    detailed route, GDS         +72.1 ps         0         +5.4 ps        150 edges (global)  0     15,018 um2 (51%)  `04_first_route.rst`_
+6     e3a7fd2    whole sign-off, 1.149 ns    +92.0 ps         0         +8.6 ps                            0     30,889 um2 die    `05_first_signoff.rst`_
+7     1801f47    whole sign-off, 1.149 ns    +91.1 ps         0         +8.5 ps                            0     30,889 um2 die    `06_reset_bypass.rst`_
+8     d64a9aa    whole sign-off, 1.149 ns    +68.2 ps         0         +7.2 ps                            0     30,612 um2 die    `07_third_signoff.rst`_
+9     c78fbb4    whole sign-off, PASS        +82.2 ps         0         +7.1 ps                            0     30,620 um2 die    `08_base_signoff_pass.rst`_
+10    4b00bc1    ECO sign-off, 1.111 ns      +65.7 ps         0         +11.4 ps                           0     30,620 um2 die    `09_eco_900.rst`_
+11    198bc85    make signoff, base, PASS    +82.2 ps         0         +7.1 ps                            0     30,620 um2 die    `11_make_signoff.rst`_
+12    198bc85    make signoff, ECO, PASS     +65.7 ps         0         +11.4 ps                           0     30,620 um2 die    `11_make_signoff.rst`_
+13    66cc2bc    make release, both PASS     +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
+14    040c204    make release, both PASS     +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
+15    efe6336    release 1.0, both PASS      +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
+====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_rwd_output_register.rst: 02_rwd_output_register.rst
@@ -34,6 +38,7 @@ run   commit     stage reached               setup            TNS       hold    
 .. _08_base_signoff_pass.rst: 08_base_signoff_pass.rst
 .. _09_eco_900.rst: 09_eco_900.rst
 .. _11_make_signoff.rst: 11_make_signoff.rst
+.. _12_release_1_0.rst: 12_release_1_0.rst
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.
@@ -41,6 +46,6 @@ is not a layout run and has no row.
 .. _10_check_cases.rst: 10_check_cases.rst
 
 ``img/wcb_routed.png`` is drawn by ``flow/route_picture.tcl`` from the routed
-DEF of run 9 and scaled to 640 pixels. Run 11 drew the same picture, byte for
-byte. ``signoff.csv`` is written by
+DEF of run 9 and scaled to 640 pixels. Runs 11 and 15 drew the same picture,
+byte for byte. ``signoff.csv`` is written by
 ``signoff run --record``.

@@ -15,10 +15,11 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from run 11 of [runs/](runs/README.rst), one `make signoff` from a
-clean checkout of commit `198bc85`, which rebuilt both revisions and gave
-SIGNOFF PASS at both. "Sign-off" is the installed `signoff` command. Runs 9 and
-10, made step by step, gave the same figures to the last digit.
+Figures come from run 15 of [runs/](runs/README.rst), the release run: one
+`make release` from a clean checkout of commit `efe6336`, which rebuilt both
+revisions and gave SIGNOFF PASS at both under the release bars. "Sign-off" is
+the installed `signoff` command. Runs 9, 10, 11 and 15 gave the same layout
+figures to the last digit.
 
 | target (requirements) | limit | measured | from |
 |---|---|---|---|
@@ -39,21 +40,15 @@ SIGNOFF PASS at both. "Sign-off" is the installed `signoff` command. Runs 9 and
 | full scan | every register but the reset synchronizers | 13,606 scan flops in 16 chains, all shift through | `make check-scan` |
 | reset | no control output unknown after reset | 0 unknown in 3,187 checks | `make check-xprop` |
 | size | about 50,000 cells, 20 macros | 51,404 cells at synthesis (ENTRIES = 96), 20 macros | sign-off |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4% and 99.1%; 30 of 30 and 19 of 20 by the main bench alone | sign-off `--only bench,coverage,mutants` on commit `66cc2bc` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4% and 99.1%; 30 of 30 and 19 of 20 by the main bench alone, in both configurations | sign-off, release bars |
 
 
 ## Status
 
-Both revisions are signed off. One `make signoff` from a clean checkout
-rebuilt the base, the 900 MHz ECO round and both proofs, and gave SIGNOFF PASS
-at 870 MHz and at 900 MHz with every project check passing (run 11, 52.8
-minutes). The RTL is frozen at `f3890a1`. Two changes followed, each with its
-reason in the specification: the reset bypass as a library cell (`a2161d9`),
-and assertions held off until reset (`a37041b`, netlist unchanged).
-
-`make handoff` builds the views that chip integration takes (GDS, LEF,
-Liberty, netlists, SPEF and SDC) for both revisions, and
-[doc/integration.rst](doc/integration.rst) describes them.
+Both revisions are signed off and released as 1.0 (see below). The RTL is
+frozen at `f3890a1`. Two changes followed, each with its reason in the
+specification: the reset bypass as a library cell (`a2161d9`), and assertions
+held off until reset (`a37041b`, netlist unchanged).
 
 Open and known weaknesses:
 
@@ -79,6 +74,36 @@ Open and known weaknesses:
 - The timing models keep five arcs from the port resets through the test-mode
   bypass, which the integration notes ask the top level to declare false.
 
+
+## Release 1.0
+
+Release 1.0 is commit `efe6336`. At that commit `make release` passed from a
+clean checkout in 59.4 minutes (SIGNOFF PASS for both revisions under the
+release bars, and every project check with its bad-input cases), and `make
+handoff` built and read back every view of both revisions in 110 s. The record
+is [runs/12_release_1_0.rst](runs/12_release_1_0.rst), run 15. Later commits
+add only this record and documents.
+
+| target | base, 870 MHz | ECO, 900 MHz |
+|---|---|---|
+| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS |
+| setup, hold | +82.2 ps, +7.1 ps | +65.7 ps, +11.4 ps |
+| static IR drop VDD, VSS (estimates) | 2.20%, 1.44% | 2.26%, 1.48% |
+| changed instances | | 2.15% (318 resized, 1,109 added) |
+| die, cells placed | 30,620 um2, 65,285 | 30,620 um2, 66,394 |
+| coverage, mutants | 99.4% lines, 99.1% branches, 30/30, 19/20 | same |
+
+`make handoff` writes the views under `build/handoff/base/` and
+`build/handoff/eco/`: `wcb.gds`, `wcb.lef`, `wcb_slow.lib`, `wcb_fast.lib`,
+`wcb.v`, `wcb_lvs.v`, `wcb_slow.spef`, `wcb_fast.spef`, `wcb_func.sdc`,
+`wcb_shift.sdc` and a `MANIFEST` with sizes and sha256.
+[doc/integration.rst](doc/integration.rst) says which revision to use and how
+to join, clock and route over the block.
+
+Closed: both sign-offs from a clean checkout, the release bars, the hand-off
+views, the deadlock checks of both models, a bad input for every project check,
+and a test for every mutant that a port can show. What stays open, with its
+reason, is the list above.
 
 ## Building
 
