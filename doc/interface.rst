@@ -396,6 +396,14 @@ as given by ``bisnp_addr[7:6]``.
      - reserved, handled as four lines so that nothing is missed, logged as
        ``SNP_OPCODE``
 
+``bisnp_ready`` is 0 in the cycle after one in which fewer than the reserve of
+the eight hit slots are free, fewer than three of the four miss queue places
+are free, or a pacing counter reached 8. The hit-slot reserve is 4 in the
+revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in the revision of
+release 1.1 (``wcb_eco2``). A hit holds its slot until its BIRsp is loaded,
+so with ``rwd_ready`` low the port stops after seven hits with a reserve of 4
+and after eight with 3.
+
 BIRsp
 ~~~~~
 
@@ -839,5 +847,7 @@ Other numbers for verification
    * - ``bisnp_ready`` with no snoop hits and ``birsp_ready`` high, RwD
        stalled or not
      - stays 1 outside reset
-   * - snoops that hit every cycle
-     - about two taken in three cycles
+   * - snoops that hit open entries every cycle, ``rwd_ready`` and
+       ``birsp_ready`` high
+     - 7 taken in 11 cycles (0.636) with a hit-slot reserve of 4 (release
+       1.0), 8 in 11 (0.727) with 3 (release 1.1)

@@ -418,9 +418,9 @@ A snoop that hits an entry which already owes another snoop gets its own slot,
 owed on the same entry, and does not wait. Both responses follow the
 handshake.
 
-S1 never stalls for a slot. ``bisnp_ready`` keeps four slots in reserve (see
-`Snoop port flow control`_), and the RTL and the bench assert that S1 always
-finds a free slot.
+S1 never stalls for a slot. ``bisnp_ready`` keeps ``HIT_RESERVE`` slots in
+reserve (see `Snoop port flow control`_), and the RTL and the bench assert that
+S1 always finds a free slot.
 
 Snoops against waiting writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ Snoop port flow control
 ``bisnp_ready`` is a flop, masked by the core reset. Computed from the
 registered state, it is 0 in the next cycle when any of these holds:
 
-- fewer than 4 hit slots are free
+- fewer than ``HIT_RESERVE`` hit slots are free
 - fewer than 3 places in the four-place miss queue are free
 - one of the pacing counters has reached 8
 
@@ -470,6 +470,14 @@ The snoop input register is a single register, not a two-slot skid buffer.
 S1 takes the snoop in that register every cycle and never stalls, so the
 reserves above cover all snoops that can arrive before the lowered ready takes
 effect.
+
+``HIT_RESERVE`` is a parameter of ``wcb``. Three is the exact reserve (see
+`Eight hit slots`_). The revisions of release 1.0, ``wcb`` at 870 MHz and
+``wcb_eco`` at 900 MHz, keep the value 4 of the netlist freeze, and their
+synthesized netlist is the one of release 1.0. The 900 MHz revision of
+release 1.1, ``wcb_eco2``, takes 3. The macro ``WCB_HIT_RESERVE``, where it is
+defined, sets the parameter's default, which is how the bench and the
+revision's design description select it.
 
 
 Configuration and error reporting
@@ -878,14 +886,63 @@ Eight hit slots
 ~~~~~~~~~~~~~~~
 
 A hit holds its slot from S1 (edge 1) until its response is loaded into the
-BIRsp register (edge 7 at the earliest), six cycles. After ``bisnp_ready`` is
-computed from the registered free count, up to three more snoops can still
-reach S1 (the one in the snoop register and two accepted before the lowered
-ready takes effect). Three free slots are the exact reserve, and we keep four
-for one spare. Eight slots leave four in steady use, so a stream of hits every
-cycle is held to about two hits in three cycles, while misses pass at one a
-cycle. Hits need a line that the host wrote and still holds, so long runs of
-them are rare. Ten slots would carry one hit a cycle for about 300 more flops.
+BIRsp register (edge 7 at the earliest), six cycles. The slot is valid after
+edges 1 to 6 and is free again after edge 7.
+
+The reserve follows from the registered free count F, read in the cycle that
+ends at edge k. F counts the slots that are valid after edge k-1. Three snoops
+that F does not count can still take a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - snoop
+     - accepted at
+     - takes its slot at
+   * - a
+     - edge k-1
+     - edge k, from S1 in the cycle that F is read in
+   * - b
+     - edge k, with the ready that F of the cycle before allowed
+     - edge k+1
+   * - c
+     - edge k+1, with the ready that F allows
+     - edge k+2
+
+In the cycle that ends at edge k+1, F already counts snoop a, so a fourth
+snoop is allowed only by a new count that has room for it. Slots freed in
+between only add room. The ready must therefore stay high only while F is at
+least 3, and three is the exact reserve. With a reserve of 2, three hits
+against two free slots leave snoop c without a slot.
+
+With a reserve R the ready is high after edge k when F >= R in the cycle
+ending at edge k. In a stream of snoops that all hit an open entry, with
+``rwd_ready`` and ``birsp_ready`` high, the loop reacts two edges late in
+both directions: two more snoops arrive after the ready falls, and after
+slots free up the first new snoop takes its slot two edges after the ready
+rises. The stream settles into a cycle of 11 edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - reserve
+     - hits per cycle
+     - steady pattern
+   * - 4 (release 1.0)
+     - 7/11 = 0.636
+     - ready high for 7 cycles and low for 4, slots in use between 2 and 6
+   * - 3 (release 1.1)
+     - 8/11 = 0.727
+     - ready high for 8 cycles and low for 3, slots in use between 3 and 6
+
+The figures are lower than (8 - R)/6, the rate of a loop without delay (2/3
+and 5/6). One hit a cycle needs six slots in use at every edge, and the ready falls
+once six are in use with a reserve of 3, or five with a reserve of 4. Misses pass at one
+a cycle. Hits need a line that the host wrote and still holds, so long runs of
+them are rare. With ``rwd_ready`` held low no slot frees, and with a reserve
+of 3 all eight slots fill, while a reserve of 4 stops at seven.
 
 Miss queue
 ~~~~~~~~~~
@@ -1125,8 +1182,10 @@ On the bench alone, sign-off measures 99.4% of lines and 99.1% of branches.
 The lines left are the two cases in ``wcb_regs`` where a configuration copy
 is lost while a flush or an injection waits. It catches 30 of 30 mutants drawn
 over the whole design and 19 of 20 drawn in control logic, in the mutant sets
-of both revisions' configurations. Hit slot 7 is never used, because slots are
-taken lowest first and ``bisnp_ready`` falls before an eighth snoop can hit.
+of both revisions' configurations. With a reserve of 4, hit slot 7 is never
+used, because slots are taken lowest first and ``bisnp_ready`` falls before an
+eighth snoop can hit. With a reserve of 3 all eight slots fill while RwD is
+held.
 
 The survivor resets ``w2_valid`` to 1 in ``wcb_write_path``. No port can show
 it. While ``rst`` is high, and at the first edge after it falls, the W2
