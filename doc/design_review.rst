@@ -169,3 +169,89 @@ each row.
      - The second snoop takes its own response slot, owed on the same entry,
        and does not wait.
      - ``test=ordering``
+
+Hit-slot reserve of release 1.1
+-------------------------------
+
+The change of the hit-slot reserve from 4 to 3 was reviewed before its RTL
+change, twice and independently. Each review took only the requirements, the
+changed sections of both specifications and their difference, and worked six
+cases through them edge by edge: a hit every cycle with RwD ready and with RwD
+held, block snoops that hit four entries and both skid slots, a core reset in
+the middle of a hit stream, a hit arriving with exactly three slots free, and
+the miss queue's own reserve. Both checked the reserve with cycle models of
+their own, written from the documents. Neither found a slot or queue overflow
+at a reserve of 3, and both showed one at 2 (the ninth hit of a stream with RwD
+held finds all eight slots taken). The rate of 8 hits in 11 cycles at 3 and 7
+in 11 at 4 was reproduced for the case that the specification states. The
+findings below are those that a failing case showed. Findings 3.1 and 3.5 were
+reported by both reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 3.1
+     - Reserve 3, a hit every cycle on open entries, RwD and BIRsp ready, and a
+       closed line selectable throughout. Each burst is eight hits long, which
+       is the drain pacing limit, so the counter reaches 8 in every burst and
+       drops ``bisnp_ready`` in the first cycle that the reserve would let a
+       snoop in. The stream runs at 8 hits in 12 cycles (0.667), not 8 in 11.
+       At reserve 4 bursts are seven long and the counter never fires.
+     - medium
+     - The rate is stated for both cases, 8 in 11 with no other line queued
+       and 8 in 12 with a closed line waiting. The pacing limit stays at 8,
+       because 9 needs a fourth counter bit, a new register, which the ECO
+       keeps out.
+     - bench hit-stream figure (no other line queued). The case with a
+       closed line waiting has no bench run.
+   * - 3.2
+     - A miss every cycle, one hit, and ``birsp_ready`` high at every second
+       edge (also every third or fourth). The BIRsp register loads only at
+       those edges and misses go first. The miss queue empties only after
+       such an edge and refills before the next one, so it is never empty at
+       a load. The response counter's one-cycle pause removes one snoop but
+       the gap again ends before a load, and the hit is never loaded (3,000
+       edges in the review's model). The fault is in release 1.0 too.
+     - medium
+     - Release 1.1 takes the parameter ``PACE_HOLD``: from the seventh miss
+       loaded over a ready hit, ``bisnp_ready`` stays low until a hit
+       response is loaded, so the queue drains and the hit goes next. The
+       revisions of release 1.0 keep the one-cycle pause, since their netlist
+       is frozen, and the fault stays listed for them.
+     - bench case with periodic ``birsp_ready``
+   * - 3.3
+     - RwD held and hits spaced two or three cycles apart. The port stops
+       after seven or six hits at reserve 3 (six or five at 4), not after
+       eight (seven), because the two snoops on their way no longer arrive
+       back to back.
+     - low
+     - The specification states the stop as a count of slots in use (9 - R),
+       reached at eight slots only by back-to-back hits.
+     - bench eight-slot case (back to back)
+   * - 3.4
+     - ``HIT_RESERVE`` of 2 overflows the slots with RwD held (see above). At
+       9 or more the free count never reaches the reserve, and the snoop port
+       stops after the first snoop out of reset.
+     - low
+     - The specification gives the legal range, 3 to 8. The RTL holds no
+       elaboration check, because the RTL keeps no system task outside its
+       assertions.
+     - not covered (no run elaborates an illegal value)
+   * - 3.5
+     - Text. The free count F was called the count of valid slots, the two
+       snoops in flight were said to arrive after the ready falls, edge 7 was
+       given as the earliest load without saying that a hit on an entry
+       already being read frees its slot sooner, the default of
+       ``HIT_RESERVE`` without the macro and the case where ``bisnp_ready``
+       is 1 were not given, and the text did not say how the 1.1 revision is
+       built and what its netlist is proved equal to.
+     - low
+     - Each sentence was corrected in the specification and the interface
+       specification.
+     - not applicable
