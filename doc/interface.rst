@@ -398,11 +398,15 @@ as given by ``bisnp_addr[7:6]``.
 
 ``bisnp_ready`` is 0 in the cycle after one in which fewer than the reserve of
 the eight hit slots are free, fewer than three of the four miss queue places
-are free, or a pacing counter reached 8. The hit-slot reserve is 4 in the
-revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in the revision of
-release 1.1 (``wcb_eco2``). A hit holds its slot until its BIRsp is loaded,
-so with ``rwd_ready`` low the port stops after seven hits with a reserve of 4
-and after eight with 3.
+are free, or a pacing counter reached 8. It is 1 in every other cycle outside
+a core reset. The hit-slot reserve is 4 in the revisions of release 1.0
+(``wcb``, ``wcb_eco``) and 3 in the revision of release 1.1 (``wcb_eco2``). In
+release 1.1, once seven misses have been loaded into the BIRsp register while
+a hit response was ready, ``bisnp_ready`` stays 0 until a hit response is
+loaded. A hit holds its slot until its BIRsp is loaded, so with ``rwd_ready``
+low the port stops once 9 - R slots are in use for a reserve R. From an empty
+tracker, hits every cycle stop after seven with a reserve of 4 and after eight
+with 3.
 
 BIRsp
 ~~~~~
@@ -848,6 +852,8 @@ Other numbers for verification
        stalled or not
      - stays 1 outside reset
    * - snoops that hit open entries every cycle, ``rwd_ready`` and
-       ``birsp_ready`` high
+       ``birsp_ready`` high, no other line queued
      - 7 taken in 11 cycles (0.636) with a hit-slot reserve of 4 (release
        1.0), 8 in 11 (0.727) with 3 (release 1.1)
+   * - the same with a closed line waiting throughout
+     - 7 in 11 (release 1.0), 8 in 12 (0.667, release 1.1)

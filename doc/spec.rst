@@ -263,7 +263,13 @@ Two counters keep both ports moving when snoops hit.
 - Response pacing. The counter counts cycles in which a miss was loaded into
   the BIRsp register while a hit response was ready. It restarts when a hit
   response is loaded. When it reaches 8, ``bisnp_ready`` drops for one cycle
-  and the counter restarts.
+  and the counter restarts. With the parameter ``PACE_HOLD`` set (release
+  1.1), the counter stops at 7 and ``bisnp_ready`` stays low from then until
+  a hit response is loaded. The one-cycle pause can fall where the BIRsp
+  register cannot load. With ``birsp_ready`` high at every second edge and a
+  miss every cycle, the miss queue is then never empty at a load and the hit
+  waits for good. Holding the port lets the queue drain, and the hit goes
+  next.
 
 With no hits neither counter moves, and the snoop port takes one snoop a cycle.
 
@@ -471,13 +477,42 @@ S1 takes the snoop in that register every cycle and never stalls, so the
 reserves above cover all snoops that can arrive before the lowered ready takes
 effect.
 
-``HIT_RESERVE`` is a parameter of ``wcb``. Three is the exact reserve (see
-`Eight hit slots`_). The revisions of release 1.0, ``wcb`` at 870 MHz and
-``wcb_eco`` at 900 MHz, keep the value 4 of the netlist freeze, and their
-synthesized netlist is the one of release 1.0. The 900 MHz revision of
-release 1.1, ``wcb_eco2``, takes 3. The macro ``WCB_HIT_RESERVE``, where it is
-defined, sets the parameter's default, which is how the bench and the
-revision's design description select it.
+``HIT_RESERVE`` (3 to 8) and ``PACE_HOLD`` (0 or 1) are parameters of
+``wcb``. Three is the exact reserve (see `Eight hit slots`_). At 2 the slots
+overflow, and at 9 or more the snoop port stops after its first snoop. The
+revisions differ only in these two values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 40
+
+   * - revision
+     - release
+     - ``HIT_RESERVE``
+     - ``PACE_HOLD``
+     - built as
+   * - ``wcb``
+     - 1.0, 870 MHz
+     - 4
+     - 0
+     - the flow from the frozen netlist
+   * - ``wcb_eco``
+     - 1.0, 900 MHz
+     - 4
+     - 0
+     - timing ECO on the routed ``wcb``
+   * - ``wcb_eco2``
+     - 1.1, 900 MHz
+     - 3
+     - 1
+     - functional ECO on the routed ``wcb_eco``
+
+The defaults are 4 and 0, and the macros ``WCB_HIT_RESERVE`` and
+``WCB_PACE_HOLD``, where defined, set them. That is how the bench and each
+revision's design description select the values. With the defaults the RTL
+synthesizes to the netlist of release 1.0, byte for byte. The netlist of
+``wcb_eco2`` is proved equal to the RTL with 3 and 1, through a synthesis of
+that RTL.
 
 
 Configuration and error reporting
@@ -885,13 +920,14 @@ cycle while D0 refills, so a hit whose snoop comes after the stall, with
 Eight hit slots
 ~~~~~~~~~~~~~~~
 
-A hit holds its slot from S1 (edge 1) until its response is loaded into the
-BIRsp register (edge 7 at the earliest), six cycles. The slot is valid after
-edges 1 to 6 and is free again after edge 7.
+A hit on an open or closed entry holds its slot from S1 (edge 1) until its
+response is loaded into the BIRsp register (edge 7 at the earliest), six
+cycles. The slot is valid after edges 1 to 6 and is free again after edge 7.
+A hit on an entry already being read frees its slot sooner.
 
 The reserve follows from the registered free count F, read in the cycle that
-ends at edge k. F counts the slots that are valid after edge k-1. Three snoops
-that F does not count can still take a slot.
+ends at edge k. F is the number of slots that are free after edge k-1. Three
+snoops that F does not count can still take a slot.
 
 .. list-table::
    :header-rows: 1
@@ -913,15 +949,18 @@ that F does not count can still take a slot.
 In the cycle that ends at edge k+1, F already counts snoop a, so a fourth
 snoop is allowed only by a new count that has room for it. Slots freed in
 between only add room. The ready must therefore stay high only while F is at
-least 3, and three is the exact reserve. With a reserve of 2, three hits
-against two free slots leave snoop c without a slot.
+least 3, and three is the exact reserve. It is exact only because F is taken
+from the slot flops of the last edge, so a register stage added to the count
+or to the ready would need 4. With a reserve of 2, three hits against two free
+slots leave snoop c without a slot.
 
 With a reserve R the ready is high after edge k when F >= R in the cycle
 ending at edge k. In a stream of snoops that all hit an open entry, with
-``rwd_ready`` and ``birsp_ready`` high, the loop reacts two edges late in
-both directions: two more snoops arrive after the ready falls, and after
-slots free up the first new snoop takes its slot two edges after the ready
-rises. The stream settles into a cycle of 11 edges.
+``rwd_ready`` and ``birsp_ready`` high and no other line queued, the loop
+reacts two edges late in both directions. The two snoops taken at and just
+before the edge at which the ready falls still take slots, and after slots
+free up the first new snoop takes its slot two edges after the ready rises.
+The stream settles into a cycle of 11 edges.
 
 .. list-table::
    :header-rows: 1
@@ -937,12 +976,21 @@ rises. The stream settles into a cycle of 11 edges.
      - 8/11 = 0.727
      - ready high for 8 cycles and low for 3, slots in use between 3 and 6
 
+With a reserve of 3 each burst is eight hits long, which is the drain pacing
+limit. Where a closed or promoted line stays selectable through the burst,
+the drain pacing counter reaches 8 and drops the ready for one more cycle, and
+the stream runs at 8 hits in 12 cycles (0.667). Bursts of seven at a reserve
+of 4 never reach the limit, so 7 in 11 holds with or without such a line.
+
 The figures are lower than (8 - R)/6, the rate of a loop without delay (2/3
 and 5/6). One hit a cycle needs six slots in use at every edge, and the ready falls
 once six are in use with a reserve of 3, or five with a reserve of 4. Misses pass at one
 a cycle. Hits need a line that the host wrote and still holds, so long runs of
-them are rare. With ``rwd_ready`` held low no slot frees, and with a reserve
-of 3 all eight slots fill, while a reserve of 4 stops at seven.
+them are rare. With ``rwd_ready`` held low no slot taken after that frees,
+and the port stops once 9 - R slots are in use, with up to two snoops still
+on their way. Only hits that arrive back to back then fill all eight slots at
+a reserve of 3 (seven at 4). Hits spaced two or three cycles apart stop at
+seven or six (six or five at 4).
 
 Miss queue
 ~~~~~~~~~~
