@@ -21,7 +21,13 @@ foreach line [split [string trim [read [set list [open $root/$::env(SYNTH_FILE_L
     lappend sources [file join $root $line]
 }
 close $list
-read_rtl -top wcb -parameter ENTRIES=$entries {*}$sources
+set rtl_options [list -top wcb -parameter ENTRIES=$entries]
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
+read_rtl {*}$rtl_options {*}$sources
 
 # REGISTERS
 # Registers keep their names and polarity, and constant or equal ones stay, so that the RTL

@@ -69,3 +69,51 @@ SIM_LABEL := poppy
 
 # Files of the equivalence jobs, for the targets that depend on them.
 EQUIVALENCE_FILES := tools/eqcheck_layout.yaml tools/eqcheck.py
+
+# SYNTHESIS OF THE RELEASE 1.1 RTL
+# The same script with the parameters of the 1.1 revision (hit-slot reserve of 3, response pacing
+# held until a hit is loaded). Its netlist is the functional patch's source and the golden netlist
+# of that revision.
+SYNTH_ECO2_DIR := $(BUILD)/synth_eco2
+SYNTH_ECO2_NETLIST := $(SYNTH_ECO2_DIR)/wcb.v
+ECO2_PARAMETERS := HIT_RESERVE=3 PACE_HOLD=1
+$(eval $(call content_stamp,synth_eco2,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,\
+    $(SYNTH_SETTINGS) $(ECO2_PARAMETERS)))
+
+$(SYNTH_ECO2_NETLIST): $(STAMPS)/synth_eco2.sha256
+	rm -rf $(SYNTH_ECO2_DIR)/stages $(SYNTH_ECO2_DIR)/reports
+	mkdir -p $(SYNTH_ECO2_DIR)
+	SYNTH_OUT=$(abspath $(SYNTH_ECO2_DIR)) SYNTH_PARAMETERS="$(ECO2_PARAMETERS)" $(SYNTH_RUN) > $(SYNTH_ECO2_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_ECO2_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_ECO2_DIR)/synth.log
+
+EQCHECK_ECO2_REFERENCE := $(SYNTH_ECO2_DIR)/reference/wcb_ref.v
+$(eval $(call content_stamp,reference_eco2,$(RTL_LIST) $(RTL_FILES),\
+    $(SYNTH_VERSION) ENTRIES=$(ENTRIES) $(ECO2_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
+
+$(EQCHECK_ECO2_REFERENCE): $(STAMPS)/reference_eco2.sha256
+	mkdir -p $(@D)
+	$(SYNTH) ref --top wcb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) -G ENTRIES=$(ENTRIES) $(addprefix -G ,$(ECO2_PARAMETERS)) \
+	    --threads $(TOOL_THREADS) --remove-port scan_out --findings $(@D)/findings.txt -o $@ \
+	    -f $(RTL_LIST) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+$(SYNTH_ECO2_DIR)/equivalence/passed: $(SYNTH_ECO2_NETLIST) $(EQCHECK_ECO2_REFERENCE) tools/eqcheck.yaml tools/eqcheck.py
+	$(PYTHON) tools/eqcheck.py --command "$(EQCHECK)" --threads $(TOOL_THREADS) --job tools/eqcheck.yaml \
+	    --work $(SYNTH_ECO2_DIR)/equivalence --reference $(EQCHECK_ECO2_REFERENCE) --netlist $(SYNTH_ECO2_NETLIST) \
+	    --hints $(SYNTH_ECO2_DIR)/stages --remove-port scan_out $(addprefix --lib ,$(EQCHECK_LIBS) $(MACRO_LIBS))
+	touch $@
+
+.PHONY: synth-eco2 equivalence-synth-eco2
+synth-eco2: $(SYNTH_ECO2_NETLIST)
+equivalence-synth-eco2: $(SYNTH_ECO2_DIR)/equivalence/passed
+
+# CHANGED REGISTERS
+# Paired runs of the two syntheses list the registers whose next state the RTL change alters, one
+# round for each difference found, until the rest is proved equal.
+ECO2_CHANGED := $(BUILD)/eco2/changed_registers.txt
+$(ECO2_CHANGED): $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) tools/eqcheck_layout.yaml tools/eqcheck.py tools/eqcheck_changed.py
+	rm -rf $(@D)/changed
+	mkdir -p $(@D)
+	$(PYTHON) tools/eqcheck_changed.py --reference $(SYNTH_NETLIST) --netlist $(SYNTH_ECO2_NETLIST) --work $(@D)/changed \
+	    --prove "$(PYTHON) tools/eqcheck.py --command $(EQCHECK) --threads $(TOOL_THREADS) --job tools/eqcheck_layout.yaml \
+	    --paired --hints none --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS))" --out $@
