@@ -1,12 +1,12 @@
 # PROTOCOL MODELS
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := wcb_protocol wcb_pipeline
+MODEL_NAMES := wcb_protocol wcb_pipeline wcb_reserve
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
-.PHONY: model model-reference
+.PHONY: model model-reference model-reserve-bad
 
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log) model-reference
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log) model-reference model-reserve-bad
 
 # A verifier stops at its first safety error with a non-zero status and prints its trace in the log.
 # Liveness is decided after the whole state space is explored, and each violated property gets its own trace.
@@ -27,6 +27,39 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --output $@ $<
+
+# RESERVE VARIANTS
+# wcb_reserve_hitN and wcb_reserve_missN are the reserve model with HIT_RESERVE or MISS_RESERVE set to N.
+$(MODEL_BUILD)/wcb_reserve_hit%.m: model/wcb_reserve.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  HIT_RESERVE *:\) *[0-9]*;/\1 $*;/' $< > $@
+	@grep -q '^  HIT_RESERVE *: $*;' $@
+
+$(MODEL_BUILD)/wcb_reserve_miss%.m: model/wcb_reserve.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  MISS_RESERVE *:\) *[0-9]*;/\1 $*;/' $< > $@
+	@grep -q '^  MISS_RESERVE *: $*;' $@
+
+# BAD RESERVES
+# A reserve one below the exact value must stop at the check it breaks, or the target fails.
+MODEL_BAD := wcb_reserve_hit2 wcb_reserve_miss2
+MODEL_EXPECT_wcb_reserve_hit2 := snoop search found no free response slot
+MODEL_EXPECT_wcb_reserve_miss2 := snoop in S1 finds the miss queue full
+
+model-reserve-bad: $(MODEL_BAD:%=$(MODEL_BUILD)/%.bad)
+
+$(MODEL_BUILD)/%.bad: $(MODEL_BUILD)/%
+	@echo "model $* (must fail)"
+	@timeout $(MODEL_TIMEOUT) $< > $@.part 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "model $*: time-out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	  if [ $$status -eq 0 ] || ! grep -q "$(MODEL_EXPECT_$*)" $@.part; then \
+	    echo "model $*: did not fail with \"$(MODEL_EXPECT_$*)\", log in $@.part"; exit 1; fi; \
+	  grep -h -A2 "error trace for the error:" $@.part | grep -v "^--$$\|error trace\|^[[:space:]]*$$"; \
+	  echo "  trace of $$(grep -c '^Rule .* fired\.$$' $@.part) edges"; grep -h "states, " $@.part | tail -1
+	@mv $@.part $@
 
 model-reference:
 	python3 model/wcb_model.py --self-test
