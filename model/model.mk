@@ -17,8 +17,8 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 	  if [ $$status -eq 124 ]; then echo "model $*: time-out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $@.part; then \
 	    grep -h -A2 "error trace for the error:" $@.part | grep -v "^--$$\|error trace\|^[[:space:]]*$$"; \
-	    grep -h "liveness property .* violated" $@.part; \
-	    echo "model $*: failed, trace in $@.part"; exit 1; fi
+	    grep -h "liveness property .* violated\|cover .* not hit" $@.part; \
+	    echo "model $*: failed, log in $@.part"; exit 1; fi
 	@mv $@.part $@
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
