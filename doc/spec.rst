@@ -975,11 +975,13 @@ Protocol models
 
 The ordering and response rules were model-checked before the control RTL, with
 two Murphi models under ``model/`` that ``make model`` builds with Rumur and
-runs (four threads, five-minute limit each). A third model,
-``model/wcb_model.py``, is the transaction-level reference for the bench. All
-three run at the smallest size at which requests meet: two entries, two lines,
-two snoop tags and two hit slots, and a line of two bytes that form one chunk.
-Idle fields are left undefined so that they add no states.
+runs (four threads, five-minute limit each). A third Murphi model, added for
+release 1.1, checks the snoop port's reserves at full size in the same run, and
+``model/wcb_model.py`` is the transaction-level reference for the bench. The message model, the pipeline
+model and the reference run at the smallest size at which requests meet: two
+entries, two lines, two snoop tags and two hit slots, and a line of two bytes
+that form one chunk. Idle fields are left undefined so that they add no
+states.
 
 - ``wcb_protocol.m`` models the messages between mesh, buffer and device, one
   transfer per step: a write accepted into the skid buffer, a snoop accepted,
@@ -993,8 +995,16 @@ Idle fields are left undefined so that they add no states.
   edges, D0 to D3, the RwD queue, the hit slots and owed masks, the miss queue
   and the BIRsp register. Each edge picks the inputs: a write, a line or block
   snoop, ``rwd_ready``, ``birsp_ready`` and a timeout of either entry.
+- ``wcb_reserve.m`` models the snoop port one clock edge per step, with the
+  eight hit slots and their owed bits, the four-place miss queue, the snoop
+  input register, S1, the BIRsp register and the ``bisnp_ready`` flop. The
+  ready rule takes the constants ``HIT_RESERVE`` = 3 and ``MISS_RESERVE`` = 3
+  and reads the free counts of the registered state, as in `Snoop port flow
+  control`_. Entries, lines, tags and data are left out. Each edge picks the
+  inputs: a snoop accepted, whether the snoop in S1 hits, how many slots see
+  their last owed line leave on RwD, ``birsp_ready`` and a pacing counter at 8.
 
-Both models check the same properties.
+The message and pipeline models check the same properties.
 
 - Ownership: at most one live entry per line, and each slot's count equals the
   entries and skid slots that owe it.
@@ -1014,6 +1024,16 @@ Both models check the same properties.
   eventually taken, so RwD and BIRsp are ready again and again, and so are the
   timeout and the idle inputs.
 
+The reserve model checks the following.
+
+- Every snoop in S1 finds a free miss queue place, because every snoop writes
+  the tail place, and every hit also finds a free slot. These are the two
+  assertions of the RTL.
+- Every snoop accepted so far can still get its BIRsp, as in the other models.
+- Two covers must be hit: all eight slots in use, and all four miss queue
+  places in use. Rumur fails a cover that is never hit, so a reserve above the
+  exact value fails the model as well.
+
 Results
 ~~~~~~~
 
@@ -1027,27 +1047,86 @@ Results
    * - ``wcb_protocol.m``
      - 1,937,339
      - 6,168,112
-     - 38 s
+     - 39 s
    * - ``wcb_pipeline.m``
      - 1,453,340
      - 7,971,052
-     - 231 s
+     - 234 s
+   * - ``wcb_reserve.m``
+     - 82,817
+     - 2,070,368
+     - 18 s
 
-Rumur decides liveness after the search, in one thread. The pipeline model
-spends 30 s in the search and about 200 s in the liveness pass, so it has about
-70 s of margin to the five-minute limit.
+The figures are from one ``make model`` run with the three models as they
+stand, which took 303 s in all. Rumur decides liveness after the search, in one
+thread. The pipeline model spends 33 s in the search and about 200 s in the
+liveness pass, so it has about 65 s of margin to the five-minute limit. The
+reserve model spends 3 s in the search and 15 s in the liveness pass.
 
-Both pass on the rules of this specification. Each check was also seen to fail
-on a changed model. A snoop search that leaves out the skid slots fails the
+All three pass on the rules of this specification. Each check was also seen to
+fail on a changed model. A snoop search that leaves out the skid slots fails the
 order check in the message model and the slot count check in the pipeline
 model (after three edges). A search that counts the entry in its own
 handshake cycle leaves an owed bit on a freed entry, which the pipeline model
 reports after nine edges. A drain select that never takes the promoted vector
 violates both deadlock properties in both models, and the message model also
 stops in a stuck state. A BIRsp register that loads only at an edge where its
-response is taken violates the snoop property in the pipeline model, and so
-does a hit response that can be loaded only into a full BIRsp register in the
-message model.
+response is taken violates the snoop property in the pipeline model and in the
+reserve model (444 states), and so does a hit response that can be loaded only
+into a full BIRsp register in the message model.
+
+The reserves are checked by changing their constants. ``make
+model-reserve-bad`` builds the reserve model with ``HIT_RESERVE`` = 2 and with
+``MISS_RESERVE`` = 2 and passes only if each stops at the assertion that its
+reserve protects. In the ``make model`` run above, the hit reserve of 2 failed
+after 19 edges (1,936 states) and the miss queue reserve of 2 after 7 edges
+(238 states). The traces change from run to run, because four threads search.
+The hit trace ends in the case of `Eight hit slots`_. Slots 0 to 4 are held
+because ``birsp_ready`` stays low, so the free count read in the cycle ending
+at edge 17 is 2 and the ready stays high after edge 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - inputs
+     - after the edge
+   * - 16
+     - snoop accepted, the one in S1 hits
+     - slot 5 valid
+   * - 17
+     - snoop accepted, the one in S1 hits
+     - slot 6 valid
+   * - 18
+     - snoop accepted, the one in S1 hits
+     - slot 7 valid, ``bisnp_ready`` low
+   * - 19
+     - the snoop accepted at edge 18 hits in S1
+     - no free slot
+
+The log gives the failed assertion and then the trace, which ends with edges
+18 and 19.
+
+::
+
+   Assertion failed: build/model/wcb_reserve_hit2.m:94.7-72: snoop search found no free response slot
+   ...
+   Rule "clock edge", snoop: true, hit: true, rwd: 0, birsp_ready: false, pace: false fired.
+   bisnp_ready:false
+   slot[7].valid:true
+   slot[7].owed:true
+   ----------
+
+   Rule "clock edge", snoop: false, hit: true, rwd: 0, birsp_ready: false, pace: false fired.
+   ----------
+
+With ``HIT_RESERVE`` = 4 (``make build/model/wcb_reserve_hit4.log``) the
+search covers 25,833 states in 1 s and no assertion fails, but the cover of
+eight slots in use is never hit, so the run fails. A reserve of 4 is safe and
+stops at seven slots. Rumur skips the liveness pass after a failed cover, so
+that run does not check deadlock. A miss queue reserve of 4 leaves the queue
+cover unhit in the same way (62,533 states).
 
 Counterexample
 ~~~~~~~~~~~~~~
@@ -1104,16 +1183,29 @@ Choices made in the models
 - The pipeline model enumerates only the legal inputs of an edge (240
   combinations), because the liveness pass expands every combination in
   every state.
+- In the reserve model, slots are allocated lowest first as in the RTL, and
+  the BIRsp register takes the lowest ready slot. An edge's RwD input is the
+  number of slots whose last owed line leaves, and the lowest slots that owe a
+  line clear first. Which slots clear does not change any free count, and one
+  handshake can clear several slots because one entry can owe them all.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sizes. With two tags, the slot reserve and the miss queue reserve never
-  drop ``bisnp_ready``, and with two entries ``sel_room`` never holds D0
-  back. These reserves are derived in `Snoop port flow control`_ and covered
-  by the bench.
+- Sizes. In the message and pipeline models, the slot reserve and the miss
+  queue reserve never drop ``bisnp_ready`` with two tags, and ``sel_room``
+  never holds D0 back with two entries. The reserves are checked in the
+  reserve model instead, and ``sel_room`` is covered by the bench.
+- In the reserve model, a hit and the handshakes that clear its owed bits are
+  free inputs, so the last owed line can leave one edge after S1, where the
+  RTL takes at least five edges. Tags are left out, so the device can send a
+  snoop whenever ``bisnp_ready`` is high. A pacing counter at 8 is a free
+  input that can only lower the ready. Each of these adds behaviour and
+  removes none, so the model's pass holds for the RTL's timing. The model
+  checks no order or data, which the other two models cover.
 - The pacing counters, latency limits, parity and poison, the APB side,
-  resets, the bank mapping and the eight chunk-full bits.
+  resets, the bank mapping and the eight chunk-full bits. Only the reserve
+  model has the pacing drop, as a free input.
 - In the pipeline model, partial writes go to byte 0 only. With both byte
   positions the model reached 6,383,420 states in 222 s, too close to the
   limit. Merges of different bytes are checked in the message model.
