@@ -1060,8 +1060,9 @@ Results
 The figures are from one ``make model`` run with the three models as they
 stand, which took 303 s in all. Rumur decides liveness after the search, in one
 thread. The pipeline model spends 33 s in the search and about 200 s in the
-liveness pass, so it has about 65 s of margin to the five-minute limit. The
-reserve model spends 3 s in the search and 15 s in the liveness pass.
+liveness pass. A second run of ``make model`` took 244 s for it, so its margin
+to the five-minute limit is about 55 to 65 s. The reserve model spends 3 s in
+the search and 15 s in the liveness pass.
 
 All three pass on the rules of this specification. Each check was also seen to
 fail on a changed model. A snoop search that leaves out the skid slots fails the
