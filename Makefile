@@ -59,6 +59,7 @@ all: synth
 -include model/model.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)

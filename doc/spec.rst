@@ -457,9 +457,9 @@ Handshake and response
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At each RwD handshake of entry E, E's owed mask is cleared. A valid slot whose
-bit is set in no owed mask is ready from the next cycle. ``wcb_snoop`` loads the BIRsp register from the head of the miss queue
-when it holds a miss, and otherwise from a ready slot picked by a rotating
-priority encoder. The slot is freed when it is loaded. The BIRsp register is
+bit is set in no owed mask is ready from the next cycle. ``wcb_snoop`` loads
+the BIRsp register from the head of the miss queue when it holds a miss, and
+otherwise from the lowest ready slot. The slot is freed when it is loaded. The BIRsp register is
 loaded whenever it is empty or its response is taken at that edge.
 
 Snoop port flow control
