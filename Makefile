@@ -119,10 +119,11 @@ ci-early: $(FLOW_OUT)/6_detail_place.odb
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks release
-signoff: route eco equivalence-eco
+signoff: route eco equivalence-eco eco2 equivalence-eco2
 	$(SIGNOFF) run signoff/wcb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/wcb_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-checks
+	$(SIGNOFF) run signoff/wcb_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-checks signoff-checks-eco2
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -130,3 +131,13 @@ release:
 signoff-checks: route
 	$(MAKE) check-xprop check-vt check-scan check-layers clock-report check-cases
 	$(PYTHON) checks/floorplan_check.py $(FINAL_DIR)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
+
+# The same checks on the layout of release 1.1, with its RTL parameters, and its changes against the base.
+ECO2_DEFINES := WCB_HIT_RESERVE=3 WCB_PACE_HOLD=1
+.PHONY: signoff-checks-eco2
+signoff-checks-eco2: eco2
+	$(MAKE) check-xprop XPROP_OUT=$(CHECKS_OUT)/xprop_eco2 XPROP_DEFINES="$(ECO2_DEFINES)"
+	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(ECO2_OUT)/final.def CHECK_NETLIST=$(ECO2_OUT)/final.v
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO2_OUT)/final.odb CLOCK_REPORT_SPEF=$(ECO2_OUT)/final.spef
+	$(MAKE) check-eco2-changes
+	$(PYTHON) checks/floorplan_check.py $(ECO2_OUT)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)

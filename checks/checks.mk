@@ -12,13 +12,14 @@ SLVT_LIMIT_PCT := 25
 .PHONY: check-xprop check-vt check-scan check-layers
 
 # X PROPAGATION
-XPROP_OUT := $(CHECKS_OUT)/xprop
+XPROP_OUT ?= $(CHECKS_OUT)/xprop
+XPROP_DEFINES ?=
 XPROP_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv $(RTL_MODELS) $(RTL_FILES) checks/xprop_tb.sv
 
 check-xprop:
 	$(if $(simulate),,$(error no four-state simulator command is defined))
 	@mkdir -p $(XPROP_OUT)
-	@printf '%s\n' $(XPROP_FILES) > $(XPROP_OUT)/files.f
+	@printf '%s\n' $(addprefix +define+,$(XPROP_DEFINES)) $(XPROP_FILES) > $(XPROP_OUT)/files.f
 	@$(call simulate,$(XPROP_OUT)/files.f,xprop_tb) > $(XPROP_OUT)/sim.log 2>&1; status=$$?; \
 	grep -h '^unknown \|^xprop ' $(XPROP_OUT)/sim.log; \
 	if ! grep -q '^xprop ' $(XPROP_OUT)/sim.log; then \
@@ -43,7 +44,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers layers-special scan vt xprop clock
+CHECK_CASES := floorplan layers layers-special scan vt xprop clock eco-changes
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -149,3 +150,13 @@ check-case-clock: tests/cases/clock_lead_range.txt
 	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
 	    CLOCK_REPORT_LEAD_RANGE="$$(cat $<)" $(PNR) checks/clock_report.tcl > $(CASES_OUT)/clock.log 2>&1; \
 	status=$$?; $(call case_verdict,clock)
+
+# ECO CHANGES
+# Every INVx1 of the 1.1 layout resized, against the base
+check-case-eco-changes: CASE_LINE = ^FAIL changes: [0-9]+ of [0-9]+ cells \([0-9.]+%\), limit under 3%$$
+check-case-eco-changes: CASE_FAILING = ^FAIL|^eco_changes.py
+check-case-eco-changes: tests/cases/eco_changes_resized.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(ECO2_OUT)/final.def,$(CASES_OUT)/eco_changes.def)
+	@$(PYTHON) checks/eco_changes.py --start $(FINAL_DIR)/final.def --final $(CASES_OUT)/eco_changes.def \
+	    --limit-pct $(ECO_CHANGE_LIMIT_PCT) > $(CASES_OUT)/eco-changes.log 2>&1; status=$$?; $(call case_verdict,eco-changes)

@@ -178,11 +178,15 @@ $(FINAL_DIR)/final.png: flow/route_picture.tcl $(FINAL_DIR)/final.def
 
 # CLOCK REPORT
 # Skew and insertion delay at the port registers and the macros' clock pins, on the extracted final layout.
-clock-report: $(FLOW_OUT)/9_drt.odb
-	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
-	    CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' $(PNR) checks/clock_report.tcl > $(FLOW_OUT)/clock_report.log 2>&1 \
-	    || { grep -v "^read " $(FLOW_OUT)/clock_report.log | tail -25; exit 1; }
-	@sed -n '/^clock /,$$p' $(FLOW_OUT)/clock_report.log
+# CLOCK_REPORT_DB and CLOCK_REPORT_SPEF name another layout, such as an ECO's.
+CLOCK_REPORT_DB ?= $(FLOW_OUT)/9_drt.odb
+CLOCK_REPORT_SPEF ?= $(FLOW_OUT)/9_drt.spef
+CLOCK_REPORT_LOG = $(dir $(CLOCK_REPORT_DB))clock_report.log
+clock-report: $(CLOCK_REPORT_DB)
+	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_PARASITICS=$(CLOCK_REPORT_SPEF) \
+	    CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' $(PNR) checks/clock_report.tcl > $(CLOCK_REPORT_LOG) 2>&1 \
+	    || { grep -v "^read " $(CLOCK_REPORT_LOG) | tail -25; exit 1; }
+	@sed -n '/^clock /,$$p' $(CLOCK_REPORT_LOG)
 
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/6_detail_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTER=$(MACRO_MASTER) PICTURE_DEF=$(FLOW_OUT)/6_detail_place.def PICTURE_FILE=$@ \
