@@ -235,21 +235,9 @@ if {[llength $unplaced]} {
 }
 
 # Further rounds move each new cell to the mean of all its neighbours, new ones included, which pulls a chain
-# of new cells together between its fixed ends. The cell that drives a changed register stands beside it.
-set root_cells [dict create]
-foreach item $patch_roots {
-    lassign $item register pin source
-    set driver [driver_of [dict get $patch_net $source]]
-    if {$driver ne "" && [lsearch -exact $added [$driver getInst]] >= 0} {
-        dict set root_cells [[$driver getInst] getName] [[$block findInst $register] getLocation]
-    }
-}
+# of new cells together between its fixed ends.
 for {set round 0} {$round < 10} {incr round} {
     foreach inst $added {
-        if {[dict exists $root_cells [$inst getName]]} {
-            $inst setLocation {*}[dict get $root_cells [$inst getName]]
-            continue
-        }
         set xs {}
         set ys {}
         foreach pin [$inst getITerms] {
