@@ -1,21 +1,22 @@
 # HAND-OFF VIEWS
-# Both signed-off revisions go to chip integration under $(HANDOFF_OUT)/LEVEL, each view named after the design
-# and, where it has one, the corner or mode.
+# Every signed-off revision goes to chip integration under $(HANDOFF_OUT)/LEVEL, each view named after the design
+# and, where it has them, the mode and corner.
 HANDOFF_OUT := $(BUILD)/handoff
-HANDOFF_LEVELS := base eco
 HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
 STA ?= sta
 
-HANDOFF_DB_base = $(FLOW_OUT)/9_drt.odb
-HANDOFF_DEF_base = $(FINAL_DIR)/final.def
-HANDOFF_GDS_base = $(FINAL_DIR)/final.gds
-# The base revision is timed at the period of its own sign-off, not at the layout's aim.
-HANDOFF_PERIOD_base := $(shell sed -n 's/^vars = { PERIOD = "\([0-9]*\)" }$$/\1/p' signoff/wcb.toml)
+# REVISIONS
+# $(call handoff_revision,LEVEL,DATABASE,DEF,GDS,NETLIST,SPEF,CONFIGURATION) adds a revision. Its views are written
+# from the routed database and timed at the period of its sign-off configuration. The SPEF is the revision's own
+# extraction, which the correlation check times the database with.
+HANDOFF_LEVELS :=
+handoff_revision = $(eval HANDOFF_LEVELS += $(1))$(eval HANDOFF_DB_$(1) := $(2))$(eval HANDOFF_DEF_$(1) := $(3))$(eval \
+    HANDOFF_GDS_$(1) := $(4))$(eval HANDOFF_NETLIST_$(1) := $(5))$(eval HANDOFF_SPEF_$(1) := $(6))$(eval \
+    HANDOFF_PERIOD_$(1) := $(shell sed -n 's/^vars = { PERIOD = "\([0-9]*\)" }$$/\1/p' $(7)))
 
-HANDOFF_DB_eco = $(ECO_OUT)/final.odb
-HANDOFF_DEF_eco = $(ECO_OUT)/final.def
-HANDOFF_GDS_eco = $(ECO_OUT)/final.gds
-HANDOFF_PERIOD_eco = $(ECO_PERIOD)
+$(call handoff_revision,base,$(FLOW_OUT)/9_drt.odb,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final.gds,$(FINAL_DIR)/final.v,$(FLOW_OUT)/9_drt.spef,signoff/wcb.toml)
+$(call handoff_revision,eco,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.def,$(ECO_OUT)/final.gds,$(ECO_OUT)/final.v,$(ECO_OUT)/final.spef,signoff/wcb_eco.toml)
 
 # CORNERS
 HANDOFF_CORNER_slow := SS
@@ -23,15 +24,41 @@ HANDOFF_CORNER_fast := FF
 HANDOFF_LIBS_slow = $(LAYOUT_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_fast = $(subst _SS_,_FF_,$(LAYOUT_LIBS)) $(MACRO_LIBS)
 
-HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_lvs.v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-    $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
-HANDOFF_PARASITICS = $(foreach corner,slow fast,$(HANDOFF_CORNER_$(corner)) $(@D)/$(DESIGN)_$(corner).spef)
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_lvs.v $(HANDOFF_MODELS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) \
+    $(DESIGN)_scan_chains.txt
+HANDOFF_PARASITICS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_$(corner)) $(@D)/$(DESIGN)_$(corner).spef)
 HANDOFF_SETTINGS = $(DESIGN) $(THREADS) $(PLATFORM_DIR) $(MACRO_MASTER) $(HANDOFF_CORNER_slow) $(HANDOFF_CORNER_fast)
 
 # $(call handoff_env,LEVEL) is the environment of a session on the level's database.
 handoff_env = $(if $(PNR),,$(error PNR names no place-and-route command))$(if $(HANDOFF_PERIOD_$(1)),,$(error \
     no sign-off period for the $(1) revision)) $(FLOW_ENV) DESIGN='$(DESIGN)' PERIOD='$(HANDOFF_PERIOD_$(1))' \
     HANDOFF_DB='$(HANDOFF_DB_$(1))' HANDOFF_DIR='$(HANDOFF_OUT)/$(1)'
+
+# $(call handoff_run,SCRIPT,LOG,ENVIRONMENT,LEVEL,TAG) runs one session and shows the lines of its log that begin with TAG.
+handoff_run = mkdir -p $(dir $(2)); echo "$(PNR) $(1) > $(2)"; \
+    $(call handoff_env,$(4)) $(3) $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; grep -h "^$(5) " $(2)
+
+# TIMING MODELS
+# One session for each mode and corner. With both corners loaded, the fast model would take the slow clock-to-output.
+define handoff_model
+$(HANDOFF_OUT)/$(1)/$(DESIGN)_$(2)_$(3).lib: $(HANDOFF_OUT)/stamps/handoff_$(1)_model.sha256 \
+        $(HANDOFF_OUT)/$(1)/$(DESIGN)_$(3).spef
+	@$$(call handoff_run,flow/handoff_model.tcl,$$(@D)/work/model_$(2)_$(3).log,CORNERS='$(HANDOFF_CORNER_$(3))' \
+	    HANDOFF_MODE='$(2)' HANDOFF_VIEW='$(3)' SDC_FILE='constraints/$(DESIGN)_$(2).sdc',$(1),model)
+endef
+
+# CORRELATION
+# Flat timing of the revision's database with its own SPEF and the constraints that the model was written from.
+define handoff_flat
+$(HANDOFF_OUT)/$(1)/correlation/flat_$(2)_$(3).txt: checks/handoff_flat.tcl $(FLOW_SCRIPTS) \
+        $(HANDOFF_OUT)/$(1)/$(DESIGN)_$(2)_$(3).lib $(HANDOFF_SPEF_$(1))
+	@$$(call handoff_run,checks/handoff_flat.tcl,$$(@D)/flat_$(2)_$(3).log,CORNERS='$(HANDOFF_CORNER_$(3))' \
+	    HANDOFF_SPEF='$(HANDOFF_SPEF_$(1))' SDC_FILE='$(HANDOFF_OUT)/$(1)/work/$(2)_$(3)/$(DESIGN)_$(2).sdc' \
+	    HANDOFF_FLAT='$$@.new',$(1),flat)
+	@mv $$@.new $$@
+endef
 
 # LEVEL
 # The hand-off keeps its content stamps in its own folder.
@@ -40,10 +67,13 @@ HANDOFF_SAVED_STAMPS := $$(STAMPS)
 STAMPS := $(HANDOFF_OUT)/stamps
 $$(eval $$(call content_stamp,handoff_$(1)_views,flow/handoff_views.tcl $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS) $$(TAP_CELL) $$(FILL_CELLS) $$(M7_RESERVED_PERIOD) $$(M7_RESERVED_FIRST) $$(M7_RESERVED_TRACKS)))
+$$(eval $$(call content_stamp,handoff_$(1)_spef,flow/handoff_spef.tcl $$(FLOW_SCRIPTS) $$(HANDOFF_DB_$(1)),\
+    $$(HANDOFF_SETTINGS)))
 $$(eval $$(call content_stamp,handoff_$(1)_model,flow/handoff_model.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS) $$(HANDOFF_PERIOD_$(1))))
 $$(eval $$(call content_stamp,handoff_$(1)_sdc,flow/handoff_sdc.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS) $$(HANDOFF_PERIOD_$(1))))
+$$(eval $$(call content_stamp,handoff_$(1)_scan,flow/handoff_scan.tcl $$(HANDOFF_DB_$(1)),$$(HANDOFF_SETTINGS)))
 STAMPS := $$(HANDOFF_SAVED_STAMPS)
 
 $(HANDOFF_OUT)/$(1)/$$(DESIGN).gds: $$(HANDOFF_GDS_$(1))
@@ -52,29 +82,24 @@ $(HANDOFF_OUT)/$(1)/$$(DESIGN).gds: $$(HANDOFF_GDS_$(1))
 
 $(HANDOFF_OUT)/$(1)/$$(DESIGN).lef $(HANDOFF_OUT)/$(1)/$$(DESIGN).v $(HANDOFF_OUT)/$(1)/$$(DESIGN)_lvs.v &: \
         $(HANDOFF_OUT)/stamps/handoff_$(1)_views.sha256
-	@mkdir -p $$(@D)/work
-	@echo "$$(PNR) flow/handoff_views.tcl > $$(@D)/work/views.log"
-	@$$(call handoff_env,$(1)) $$(PNR) flow/handoff_views.tcl > $$(@D)/work/views.log 2>&1 \
-	    || { tail -20 $$(@D)/work/views.log; exit 1; }
-	@grep -h "^abstract " $$(@D)/work/views.log
+	@$$(call handoff_run,flow/handoff_views.tcl,$$(@D)/work/views.log,,$(1),abstract)
 
-# One session for each corner: with both loaded, the fast model would take the slow clock-to-output.
-$(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.lib $(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.spef: $(HANDOFF_OUT)/stamps/handoff_$(1)_model.sha256
-	@mkdir -p $$(@D)/work
-	@echo "$$(PNR) flow/handoff_model.tcl > $$(@D)/work/model_$$*.log"
-	@$$(call handoff_env,$(1)) CORNERS='$$(HANDOFF_CORNER_$$*)' HANDOFF_VIEW='$$*' $$(PNR) flow/handoff_model.tcl \
-	    > $$(@D)/work/model_$$*.log 2>&1 || { tail -20 $$(@D)/work/model_$$*.log; exit 1; }
-	@grep -h "^model " $$(@D)/work/model_$$*.log
+$(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.spef: $(HANDOFF_OUT)/stamps/handoff_$(1)_spef.sha256
+	@$$(call handoff_run,flow/handoff_spef.tcl,$$(@D)/work/spef_$$*.log,CORNERS='$$(HANDOFF_CORNER_$$*)' \
+	    HANDOFF_VIEW='$$*',$(1),spef)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_model,$(1),$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_flat,$(1),$(mode),$(corner)))))
 
 # The constraints are written with both corners loaded, each on its own extraction.
 $(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.sdc: $(HANDOFF_OUT)/stamps/handoff_$(1)_sdc.sha256 \
         $(HANDOFF_OUT)/$(1)/$$(DESIGN)_slow.spef $(HANDOFF_OUT)/$(1)/$$(DESIGN)_fast.spef
-	@mkdir -p $$(@D)/work
-	@echo "$$(PNR) flow/handoff_sdc.tcl > $$(@D)/work/sdc_$$*.log"
-	@$$(call handoff_env,$(1)) CORNERS='$$(HANDOFF_CORNER_slow) $$(HANDOFF_CORNER_fast)' HANDOFF_MODE='$$*' \
-	    SDC_FILE='constraints/$$(DESIGN)_$$*.sdc' HANDOFF_PARASITICS='$$(HANDOFF_PARASITICS)' $$(PNR) flow/handoff_sdc.tcl \
-	    > $$(@D)/work/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/work/sdc_$$*.log; exit 1; }
-	@grep -h "^sdc " $$(@D)/work/sdc_$$*.log
+	@$$(call handoff_run,flow/handoff_sdc.tcl,$$(@D)/work/sdc_$$*.log,CORNERS='$$(HANDOFF_CORNER_slow) \
+	    $$(HANDOFF_CORNER_fast)' HANDOFF_MODE='$$*' SDC_FILE='constraints/$$(DESIGN)_$$*.sdc' \
+	    HANDOFF_PARASITICS='$$(HANDOFF_PARASITICS)',$(1),sdc)
+
+$(HANDOFF_OUT)/$(1)/$$(DESIGN)_scan_chains.txt: $(HANDOFF_OUT)/stamps/handoff_$(1)_scan.sha256
+	@$$(call handoff_run,flow/handoff_scan.tcl,$$(@D)/work/scan.log,,$(1),scan)
 
 $(HANDOFF_OUT)/$(1)/MANIFEST: $$(addprefix $(HANDOFF_OUT)/$(1)/,$$(HANDOFF_VIEWS))
 	@cd $$(@D) && for view in $$(HANDOFF_VIEWS); do \
@@ -91,28 +116,53 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # READ-BACK CHECK
 HANDOFF_CHECK_ARGS = --design $(DESIGN) --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF) \
     --cell-lefs $(filter-out $(CHECK_TECH_LEF),$(FINAL_LEFS)) --slow-libs $(HANDOFF_LIBS_slow) \
-    --fast-libs $(HANDOFF_LIBS_fast) --pnr "$(PNR)" --sta "$(STA) -no_splash -exit"
+    --fast-libs $(HANDOFF_LIBS_fast) --pnr "$(PNR)" --sta "$(STA) -no_splash -exit" \
+    --constraints constraints/$(DESIGN)_common.sdc --reset-sync '$(RESET_SYNC_REGEXP)'
+# $(call handoff_check_level,LEVEL) gives the level's own files to the read-back check.
+handoff_check_level = --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) \
+    --flat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)=$(HANDOFF_OUT)/$(1)/correlation/flat_$(mode)_$(corner).txt))
+handoff_check_inputs = $(HANDOFF_OUT)/$(1)/MANIFEST $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/correlation/flat_$(mode)_$(corner).txt))
 
 .PHONY: handoff check-handoff check-handoff-cases
 handoff: check-handoff check-handoff-cases
 
-check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST $(HANDOFF_DEF_$(level)))
+check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check_inputs,$(level)))
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$(level) \
-	    $(HANDOFF_CHECK_ARGS) --def $(HANDOFF_DEF_$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
+	    $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
 
-# Each bad input in tests/cases/ stands in for the base level's view of its kind, and the check must fail on it.
+# BAD INPUTS
+# Each bad input in tests/cases/ stands in for a view of the base level, and the check must fail on it with the
+# line that the case expects. A sed script edits a copy of the view that ends its name, and its "# expect" line
+# gives the failing line.
 HANDOFF_CASES := $(wildcard tests/cases/handoff_*)
+HANDOFF_CASE_OUT := $(HANDOFF_OUT)/cases
 
-check-handoff-cases: $(HANDOFF_OUT)/base/MANIFEST $(HANDOFF_DEF_base)
+check-handoff-cases: $(call handoff_check_inputs,base)
 	@missed=0; for case in $(HANDOFF_CASES); do \
+	    work=$(HANDOFF_CASE_OUT)/$$(basename $$case); mkdir -p $$work; \
 	    case $$case in \
-	        *.lef) view=$(DESIGN).lef; parts=lef ;; \
-	        *.sdc) view=$(DESIGN)_func.sdc; parts=sdc,timing ;; \
-	        *) echo "$$case is neither a LEF nor an SDC"; missed=$$((missed + 1)); continue ;; \
+	        *.lef) view=$(DESIGN).lef; parts=lef; expect='^handoff lef: [1-9][0-9]* M7 obstructions or pins over .*: FAIL$$'; input=$$case ;; \
+	        *.sdc) view=$(DESIGN)_func.sdc; parts=sdc,timing; expect='^handoff timing: .* [1-9][0-9]* warnings or errors'; input=$$case ;; \
+	        *_func_slow_lib.sed) view=$(DESIGN)_func_slow.lib; parts=correlation ;; \
+	        *_func_fast_lib.sed) view=$(DESIGN)_func_fast.lib; parts=bypass,correlation ;; \
+	        *_scan_chains.sed) view=$(DESIGN)_scan_chains.txt; parts=scan ;; \
+	        *) echo "$$case is no kind of bad input that the read-back check knows"; missed=$$((missed + 1)); continue ;; \
 	    esac; \
-	    if $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/base $(HANDOFF_CHECK_ARGS) --def $(HANDOFF_DEF_base) \
-	        --view $$view=$$case --only $$parts --work $(HANDOFF_OUT)/cases/$$(basename $$case); then \
+	    case $$case in *.sed) \
+	        expect=$$(sed -n 's/^# expect //p' $$case); input=$$work/$$view; \
+	        if [ -z "$$expect" ]; then echo "$$case has no expect line"; missed=$$((missed + 1)); continue; fi; sed -f $$case $(HANDOFF_OUT)/base/$$view > $$input; \
+	        if cmp -s $$input $(HANDOFF_OUT)/base/$$view; then \
+	            echo "$$case changes nothing in $$view"; missed=$$((missed + 1)); continue; \
+	        fi ;; \
+	    esac; \
+	    if $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/base $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,base) \
+	        --view $$view=$$input --only $$parts --work $$work > $$work/check.log 2>&1; then \
 	        echo "$$case passed the read-back check"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -E -m 1 "$$expect" $$work/check.log); then \
+	        echo "$$case caught: $$line"; \
+	    else \
+	        echo "$$case failed without the line it expects, see $$work/check.log"; missed=$$((missed + 1)); \
 	    fi; \
 	done; \
 	echo "handoff cases: $$(($(words $(HANDOFF_CASES)) - missed)) of $(words $(HANDOFF_CASES)) failed the read-back check"; \
