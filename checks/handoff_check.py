@@ -10,6 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layers_check import read_settings  # noqa: E402
+import handoff_timing as timing  # noqa: E402
+from handoff_scan import check_scan  # noqa: E402
 
 LAYER = "M7"
 CORNERS = ("slow", "fast")
@@ -332,14 +334,20 @@ def main():
     parser.add_argument("--pnr", required=True, help="layout tool command")
     parser.add_argument("--sta", required=True, help="static timing command")
     parser.add_argument("--view", action="append", default=[], metavar="NAME=FILE", help="read FILE in place of a view")
-    parser.add_argument("--only", default="manifest,lef,ports,sdc,layout,timing,gds")
+    parser.add_argument("--netlist", required=True, help="the revision's routed netlist, for the scan chains")
+    parser.add_argument("--flat", nargs="+", required=True, metavar="MODE_CORNER=FILE",
+                        help="flat timing of the revision for each mode and corner")
+    parser.add_argument("--constraints", required=True, help="the committed SDC with the derates and the output load")
+    parser.add_argument("--reset-sync", required=True, help="regular expression of the reset synchronizers' flops")
+    parser.add_argument("--only", default="manifest,lef,ports,sdc,layout,timing,gds,correlation,bypass,scan")
     parser.add_argument("--work", help="folder for logs; default FOLDER/check")
     args = parser.parse_args()
 
     design = args.design
     views = {name: name for name in [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_lvs.v"]
-             + [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-             + [f"{design}_{mode}.sdc" for mode in MODES]}
+             + [f"{design}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+             + [f"{design}_{corner}.spef" for corner in CORNERS]
+             + [f"{design}_{mode}.sdc" for mode in MODES] + [f"{design}_scan_chains.txt"]}
     paths = {name: os.path.join(args.folder, name) for name in views}
     for replacement in args.view:
         name, _, path = replacement.partition("=")
@@ -377,8 +385,10 @@ def main():
         if macro:
             compare(f"{design}.lef", {name: pin["direction"] for name, pin in macro["pins"].items()
                                       if name not in supplies}, simulation)
-        for corner in CORNERS:
-            compare(f"{design}_{corner}.lib", liberty_pins(paths[f"{design}_{corner}.lib"], design), simulation)
+        for mode in MODES:
+            for corner in CORNERS:
+                model = f"{design}_{mode}_{corner}.lib"
+                compare(model, liberty_pins(paths[model], design), simulation)
 
     if "sdc" in parts:
         for mode in MODES:
@@ -404,7 +414,7 @@ def main():
             for mode in MODES:
                 steps.append((f"{corner} {mode}", "timing", shlex.split(args.sta) + [os.path.join(checks, "handoff_check.tcl")],
                               {"HANDOFF_CHECK_STEP": "timing", "HANDOFF_CHECK_LIBS": " ".join(kit[corner]),
-                               "HANDOFF_CHECK_MODEL": paths[f"{design}_{corner}.lib"],
+                               "HANDOFF_CHECK_MODEL": paths[f"{design}_{mode}_{corner}.lib"],
                                "HANDOFF_CHECK_NETLIST": paths[f"{design}.v"],
                                "HANDOFF_CHECK_SDC": paths[f"{design}_{mode}.sdc"],
                                "HANDOFF_CHECK_SPEF": paths[f"{design}_{corner}.spef"]},
@@ -422,7 +432,129 @@ def main():
 
     if "gds" in parts:
         check_gds(paths[f"{design}.gds"], design, macro["size"] if macro else (0, 0))
+
+    if parts & {"correlation", "bypass"}:
+        flat = dict(item.partition("=")[::2] for item in args.flat)
+        check_models(design, paths, flat, args.constraints, args.reset_sync, parts, work)
+    if "scan" in parts:
+        try:
+            for passed, line in check_scan(paths[f"{design}_scan_chains.txt"], args.netlist):
+                report("scan", line, passed)
+        except (OSError, ValueError) as error:
+            report("scan", f"cannot read the scan chains against {args.netlist} ({error})", False)
     return finish(args.folder)
+
+
+# MODELS AGAINST FLAT TIMING
+def block_conditions(path):
+    text = read(path)
+    early = re.search(r"^set_timing_derate -early ([\d.]+) -cell_delay -net_delay\s*$", text, re.M)
+    late = re.search(r"^set_timing_derate -late ([\d.]+) -cell_delay -net_delay\s*$", text, re.M)
+    load = re.search(r"^set_load ([\d.]+) \[all_outputs\]\s*$", text, re.M)
+    if not (early and late and load):
+        raise ValueError(f"no early and late derate on cells and nets, or no output load, in {path}")
+    return float(early.group(1)), float(late.group(1)), float(load.group(1))
+
+
+def check_models(design, paths, flat_files, constraints, reset_sync, parts, work):
+    try:
+        early_derate, late_derate, load = block_conditions(constraints)
+    except (OSError, ValueError) as error:
+        report("correlation", str(error), False)
+        return
+    table = []
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{design}_{mode}_{corner}.lib"
+            key = f"{mode}_{corner}"
+            try:
+                model, others = timing.model_figures(timing.read_model(paths[name], design), load)
+                head, flat, ends = timing.read_flat(flat_files[key])
+            except KeyError:
+                report("correlation", f"{name}: no flat timing for {key}", False)
+                continue
+            except (OSError, ValueError) as error:
+                report("correlation", f"{name}: {error}", False)
+                continue
+
+            # Clock-to-output arcs are delays, which the top derates as the block does.
+            for figure in model:
+                if figure[2] == "late":
+                    model[figure] *= late_derate
+                elif figure[2] == "early":
+                    model[figure] *= early_derate
+
+            if "bypass" in parts and mode == "func":
+                check_bypass(name, model, flat, ends, others, reset_sync)
+            if "correlation" in parts:
+                table += correlate_model(name, mode, corner, model, flat, others)
+
+    if table:
+        with open(os.path.join(work, "correlation.txt"), "w") as file:
+            file.write("mode corner interface kind arcs worst_ps port edge model_ps flat_ps\n")
+            for row in table:
+                file.write(" ".join(str(value) for value in row) + "\n")
+
+
+def check_bypass(name, model, flat, ends, others, reset_sync):
+    # Outputs: any arc from a port reset. Registers: a reset's model arc beyond the flat path to its synchronizer.
+    to_outputs = [f"{port} from {related} ({kind})" for port, related, kind in others if related in timing.RESETS]
+    to_outputs += [f"{port} from {related}" for port, related, *_ in model if related in timing.RESETS]
+    beyond = []
+    for (port, clock, kind, edge), value in model.items():
+        if port not in timing.RESETS:
+            continue
+        reached = ends.get(port, [])
+        stray = [end for end in reached if not re.search(reset_sync, end)]
+        flat_values = [flat[key] for key in flat if key[0] == port and key[2] == kind]
+        if stray or not flat_values or value > max(flat_values) + timing.OPTIMISTIC:
+            beyond.append(f"{port} {kind} {edge} {value:.1f} ps to {clock}"
+                          + (f" against {max(flat_values):.1f} ps to {', '.join(reached)}" if flat_values else
+                             ", which flat timing does not time"))
+    for line in (to_outputs + beyond)[:10]:
+        print(f"bypass arc {line}")
+    resets = ", ".join(f"{port} to {', '.join(ends.get(port, [])) or 'nothing'}" for port in timing.RESETS)
+    report("bypass", f"{name}: {len(to_outputs)} arcs from rst_n or presetn to outputs, {len(beyond)} to registers "
+           f"beyond their synchronizers (flat: {resets})", not to_outputs and not beyond)
+
+
+def correlate_model(name, mode, corner, model, flat, others):
+    rows = []
+    groups = {}
+    for interface, kind, edge, port, clock, model_value, flat_value in timing.correlate(model, flat):
+        groups.setdefault(interface, []).append((kind, edge, port, clock, model_value, flat_value))
+    for interface, _ in timing.INTERFACES:
+        arcs = groups.pop(interface, [])
+        worst = {}
+        one_sided = []
+        for kind, edge, port, clock, model_value, flat_value in arcs:
+            if model_value is None or flat_value is None:
+                one_sided.append(f"{port} {kind} {edge} to {clock}: "
+                                 + ("flat timing only" if model_value is None else "model only"))
+                continue
+            label = timing.KINDS[kind]
+            difference = timing.optimism(kind, model_value, flat_value)
+            score = difference / timing.OPTIMISTIC if difference > 0 else -difference / timing.PESSIMISTIC
+            if label not in worst or score > worst[label][0]:
+                worst[label] = (score, difference, port, edge, model_value, flat_value, kind)
+        for line in one_sided[:5]:
+            print(f"correlation {name}: {line}")
+        if not arcs:
+            continue
+        failed = bool(one_sided) or any(item[0] > 1 for item in worst.values())
+        parts = []
+        for label in ("setup", "hold", "clock-to-output"):
+            if label in worst:
+                score, difference, port, edge, model_value, flat_value, kind = worst[label]
+                parts.append(f"{label} {difference:+.2f} ps ({port} {edge})")
+                rows.append((mode, corner, interface.replace(" ", "_"), label, len(arcs), f"{difference:+.2f}", port,
+                             edge, f"{model_value:.2f}", f"{flat_value:.2f}"))
+        report("correlation", f"{mode} {corner} {interface}: {len(arcs)} arcs, {len(one_sided)} on one side only, "
+               f"worst {', '.join(parts) or 'none'}", not failed)
+    for interface, arcs in groups.items():
+        report("correlation", f"{mode} {corner}: {len(arcs)} arcs on ports of no interface "
+               f"({', '.join(sorted({arc[2] for arc in arcs})[:5])})", False)
+    return rows
 
 
 def finish(folder):
