@@ -26,30 +26,78 @@ We recommend the ECO revision. It differs from the base only in resized cells
 and added hold buffers (about 2% of the instances), and it keeps 10 ps of hold
 margin at the fast corner for flat timing at the top level.
 
-``make handoff`` writes the views of both revisions under
+``make handoff`` writes the views of each revision under
 ``build/handoff/<revision>/``:
 
-=====================  ===========================================================
-file                   contents
-=====================  ===========================================================
-``wcb.gds``            the merged layout, with the macros as their LEF abstracts
-``wcb.lef``            abstract with outline, pins, supply pins and obstructions
-``wcb_slow.lib``       timing model at SS 0.63 V 100 C, at the revision's period
-``wcb_fast.lib``       timing model at FF, for hold
-``wcb.v``              netlist for simulation, without physical cells
-``wcb_lvs.v``          netlist with taps, fill and decap, for LVS
-``wcb_slow.spef``      extracted parasitics of the slow corner
-``wcb_fast.spef``      extracted parasitics of the fast corner
-``wcb_func.sdc``       functional-mode constraints, resolved to values
-``wcb_shift.sdc``      scan-shift constraints, resolved to values
-``MANIFEST``           each view with its size and sha256
-=====================  ===========================================================
+========================  ===========================================================
+file                      contents
+========================  ===========================================================
+``wcb.gds``               the merged layout, with the macros as their LEF abstracts
+``wcb.lef``               abstract with outline, pins, supply pins and obstructions
+``wcb_func_slow.lib``     functional timing model at SS 0.63 V 100 C, at the revision's period
+``wcb_func_fast.lib``     functional timing model at FF, for hold
+``wcb_shift_slow.lib``    scan-shift timing model at SS, 100 MHz on both clocks
+``wcb_shift_fast.lib``    scan-shift timing model at FF
+``wcb.v``                 netlist for simulation, without physical cells
+``wcb_lvs.v``             netlist with taps, fill and decap, for LVS
+``wcb_slow.spef``         extracted parasitics of the slow corner
+``wcb_fast.spef``         extracted parasitics of the fast corner
+``wcb_func.sdc``          functional-mode constraints, resolved to values
+``wcb_shift.sdc``         scan-shift constraints, resolved to values
+``wcb_scan_chains.txt``   the scan chains as routed (see Scan)
+``MANIFEST``              each view with its size and sha256
+========================  ===========================================================
+
+The top level times functional operation with the two ``func`` models and
+scan shift with the two ``shift`` models, the slow one for setup and the fast
+one for hold. The functional models were written with ``test_mode`` and
+``scan_en`` held at 0 by case analysis, and the shift models with both held at
+1 and the port resets held released, as the block's own constraints hold them.
+No model therefore has an arc through the test-mode reset bypass, and the top
+level needs no false path for the block. Capture with ``scan_en`` at 0 and
+``test_mode`` at 1 has no model.
 
 Each timing model was written in a session with only its own corner loaded,
 from constraints without a driving cell, so that hold arcs at the fast corner
 carry fast delays and no arc contains the delay of an assumed driver. The
 SDC files contain every clock, delay and exception as values, and source no
 other file.
+
+The setup and hold arcs of a model count from the block's clock pin and hold
+the block's own derates, but no clock uncertainty, which the top
+level adds. The clock-to-output arcs are nominal delays, to which the top
+level must apply the same 5% early and late derates on cells and nets that the
+block's constraints set. With those derates the models agree with flat timing
+of the block, as below.
+
+
+Model correlation
+-----------------
+
+``make handoff`` compares each model with flat timing of the revision's own
+routed database and SPEF, in the router's static timer, one corner in a
+session, with the same constraints that the model was written from. Each data
+input arrives at 0 on the clock of its budget, and the clock uncertainty is
+set to 0. For every arc and edge the check compares setup and hold at the
+inputs with sharp edges, and the clock-to-output at the outputs at the
+constraints' 5 fF load, early and late, with the model's delay derated as
+above.
+
+A difference is called optimistic when the model asks less of the top level
+than the block needs (a smaller setup or hold, a shorter late or a longer
+early clock-to-output), and pessimistic otherwise. The check allows:
+
+- 3 ps optimistic. Such an error is taken straight from the top level's
+  margin, and the ECO revision keeps 10 ps of hold at the fast corner for
+  integration. It covers the two decimals of the tables and the 1 to 2 ps by
+  which the models' clock-to-output runs short of flat timing at both loads
+  that we tried (2.88 and 5 fF), whose cause we have not found.
+- 10 ps pessimistic. Such an error costs margin but hides no violation, and
+  10 ps is the hold margin that the ECO revision keeps.
+
+An arc that only one side has also fails the check. In run 16 the worst
+differences were 1.9 ps optimistic (the clock-to-output of the RwD data at SS)
+and 6.3 ps pessimistic (the APB hold at SS in the base revision).
 
 
 Outline and pins
@@ -135,20 +183,29 @@ Clocks
 other. In scan shift both run at 100 MHz from their ports. The block has no
 generated clock. Both clock pins of each macro take ``clk``.
 
-Figures are the arrival of the rising edge, midway between early and late,
-on the base revision's extracted layout (the ECO revision is within 0.5 ps).
-Sign-off (run 11) gives the means and skew over all registers, and the clock
-report on the hand-off parasitics gives the rest.
+Figures are the arrival of the rising edge on the base revision's extracted
+layout (the ECO revision is within 0.5 ps). Two skew figures are in use and
+they differ in kind. Sign-off's clock skew is taken between registers that a
+timing path joins, and its clock latency is a mean insertion delay. The clock report (``make
+clock-report``) gives the spread of the arrivals, midway between early and
+late, over all 13,535 ``clk`` registers, which is wider because it also compares
+registers that no path joins.
 
-============================================  ======================  ======================
-figure                                        SS                      FF
-============================================  ======================  ======================
-``clk`` at all registers, mean                377 ps                  199 ps
-``clk`` at the 2,911 port registers           353 to 427, mean 375    186 to 223, mean 197
-``clk`` at the 40 macro clock pins            319 to 364, mean 346    177 to 199, mean 188
-``pclk`` at the 75 port registers             91 to 92                47 to 48
-``clk`` skew over all registers               73 ps
-============================================  ======================  ======================
+==============================================  ==============  ==============  ====================
+figure                                          SS              FF              from
+==============================================  ==============  ==============  ====================
+``clk`` skew between related registers          73 ps                           sign-off, run 9
+``clk`` mean insertion delay                    377 ps                          sign-off, run 9
+``clk`` at all 13,535 registers, mean           379.7 ps        199.8 ps        clock report, run 16
+``clk`` at all 13,535 registers, spread         108.3 ps        46.5 ps         clock report, run 16
+``clk`` at all registers, earliest to latest    318.7 to 427.0  176.7 to 223.2  clock report, run 16
+``clk`` at 2,911 port registers, off the mean   47.2 ps         23.4 ps         clock report, run 16
+macro clock pins ahead of the register mean     15.6 to 61.1    1.2 to 23.1     clock report, run 16
+``pclk`` at all 95 registers, mean              91.5 ps         47.3 ps         clock report, run 16
+==============================================  ==============  ==============  ====================
+
+Runs 11 and 15 repeated run 9's layout figures to the last digit, and run 16
+ran ``make clock-report`` on the same layout.
 
 The timing models hold these latencies in their arcs, so the top level
 balances its clock to the block's ``clk`` and ``pclk`` pins. The port budgets
@@ -183,13 +240,6 @@ load. All handshake signals of an interface take its share in both
 directions. In the hand-off SDC each budget is tied to the port register
 nearest the mean arrival by ``-reference_pin``.
 
-The timing models keep five combinational arcs from ``rst_n`` and
-``presetn`` to ``mesh_wr_ready``, ``bisnp_ready``, ``rwd_valid``,
-``birsp_valid`` and ``apb_ready``. They run through the test-mode reset
-bypass and are false while ``test_mode`` is 0, as the block's own constraints
-declare, so the top level must declare them false too.
-
-
 Resets
 ------
 
@@ -216,12 +266,29 @@ chain          clock            length
 15             ``pclk``         93 flops
 =============  ===============  =========================================
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The flops are SDFH, which
-has only an inverted output, so the chains invert in places and the pattern
-generator must follow the order in the chain list of the layout. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. The
-four reset synchronizer flops are not on a chain. Clock gates take
-``scan_en`` as their test enable.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. The four
+reset synchronizer flops are not on a chain. Clock gates take ``scan_en`` as
+their test enable.
+
+The flops are SDFH, which has only an inverted output, so each flop inverts
+the data that it passes on. The pattern generator must follow
+``wcb_scan_chains.txt``, which is written from the routed database and lists
+each chain in shift order:
+
+- a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT FLOPS POLARITY`` for each chain,
+  where the polarity is that of ``scan_out`` against ``scan_in`` (1 for
+  inverted),
+- then one line ``POSITION FLOP POLARITY`` for each flop, position 1 nearest
+  ``scan_in``, where the polarity is that of the flop's ``SI`` against
+  ``scan_in``.
+
+In both revisions no link between two flops passes an inverter, so the
+polarity alternates from flop to flop, and the 14 chains of odd length
+invert at ``scan_out``. ``make handoff`` reads the list back against the
+revision's routed netlist: every link must reach the listed flop, at the
+listed polarity, through buffers and inverters alone, and every scan flop of
+the netlist must stand in exactly one chain.
 
 
 Estimates
