@@ -50,6 +50,11 @@ frozen at `f3890a1`. Two changes followed, each with its reason in the
 specification: the reset bypass as a library cell (`a2161d9`), and assertions
 held off until reset (`a37041b`, netlist unchanged).
 
+After 1.0 the hand-off views changed (run 16, [runs/13_handoff_views_1_1.rst](runs/13_handoff_views_1_1.rst)):
+one timing model per mode and corner, so that no arc runs through the reset
+bypass, the scan chains as a view of their own, and a check of every model
+against flat timing of its revision.
+
 Open and known weaknesses:
 
 - The macros' clock pins lead the register mean by 1 to 61 ps, short of the
@@ -71,8 +76,6 @@ Open and known weaknesses:
   check-cases`, runs/10), but only for one of its rules. The clock report's
   port-register limit and the floorplan check's outline, macro, strap and scan
   rules have no bad input yet. The four-state check judges the outputs only.
-- The timing models keep five arcs from the port resets through the test-mode
-  bypass, which the integration notes ask the top level to declare false.
 
 
 ## Release 1.0
@@ -119,7 +122,7 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
 | `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the equivalence proofs, the sign-off run of each revision, and the project's own checks with their bad-input cases (`make check-cases`) |
 | `make release` | `make signoff` with both sign-off runs under the release bars, at which nothing may be open |
-| `make handoff` | the hand-off views of both revisions under `build/handoff/base/` and `build/handoff/eco/`, and their read-back check |
+| `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist |
 | `make sim`, `make model` | the testbench in Verilator, and the two protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
