@@ -487,7 +487,10 @@ def check_models(design, paths, flat_files, constraints, reset_sync, parts, work
             if "bypass" in parts and mode == "func":
                 check_bypass(name, model, flat, ends, others, reset_sync)
             if "correlation" in parts:
-                table += correlate_model(name, mode, corner, model, flat, others)
+                rows = correlate_model(name, mode, corner, model, flat, others)
+                if not rows:
+                    report("correlation", f"{name}: no arc compared with flat timing", False)
+                table += rows
 
     if table:
         with open(os.path.join(work, "correlation.txt"), "w") as file:
@@ -499,7 +502,6 @@ def check_models(design, paths, flat_files, constraints, reset_sync, parts, work
 def check_bypass(name, model, flat, ends, others, reset_sync):
     # Outputs: any arc from a port reset. Registers: a reset's model arc beyond the flat path to its synchronizer.
     to_outputs = [f"{port} from {related} ({kind})" for port, related, kind in others if related in timing.RESETS]
-    to_outputs += [f"{port} from {related}" for port, related, *_ in model if related in timing.RESETS]
     beyond = []
     for (port, clock, kind, edge), value in model.items():
         if port not in timing.RESETS:
