@@ -73,7 +73,8 @@ $$(eval $$(call content_stamp,handoff_$(1)_model,flow/handoff_model.tcl $$(FLOW_
     $$(HANDOFF_SETTINGS) $$(HANDOFF_PERIOD_$(1))))
 $$(eval $$(call content_stamp,handoff_$(1)_sdc,flow/handoff_sdc.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS) $$(HANDOFF_PERIOD_$(1))))
-$$(eval $$(call content_stamp,handoff_$(1)_scan,flow/handoff_scan.tcl $$(HANDOFF_DB_$(1)),$$(HANDOFF_SETTINGS)))
+$$(eval $$(call content_stamp,handoff_$(1)_scan,flow/handoff_scan.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
+    $$(HANDOFF_SETTINGS) $$(SCAN_CHAINS) $$(SCAN_CLOCK) $$(SCAN_APB_CLOCK)))
 STAMPS := $$(HANDOFF_SAVED_STAMPS)
 
 $(HANDOFF_OUT)/$(1)/$$(DESIGN).gds: $$(HANDOFF_GDS_$(1))

@@ -10,7 +10,7 @@ of the notes also mixed two kinds of skew.
 We ran ``make handoff`` (branch ``wip-handoff``) on a copy of the routed build
 of release 1.0, so synthesis, placement and routing were not redone. The
 first run rebuilt the views and the GDS merge of both revisions in 5.4
-minutes. A second run after the last change to the checks took 114 s and
+minutes. The last run, after the final change to the scripts, took 104 s and
 exited 0. Both revisions passed 52 of 52 read-back checks, and 5 of 5 bad
 inputs were caught. ``make clock-report`` ran on the same build.
 
