@@ -41,6 +41,17 @@ module wcb_tb;
   localparam int ENTRIES = 96;
   localparam int ENTRY_FLUSH_DRAIN = ENTRIES + 16;
 
+  // HIT SLOTS
+  // The bench may not read the parameter of the block, so it takes the reserve from the macro
+  // that sets the parameter's default.
+  localparam int HIT_SLOTS = 8;
+`ifdef WCB_HIT_RESERVE
+  localparam int HIT_RESERVE = `WCB_HIT_RESERVE;
+`else
+  localparam int HIT_RESERVE = 4;
+`endif
+  localparam int SLOTS_FILLED = HIT_SLOTS + 3 - HIT_RESERVE;   // back-to-back hits taken with RwD held
+
   // OPCODES
   localparam bit [3:0] SNP_CUR = 4'b0000;
   localparam bit [3:0] SNP_DATA = 4'b0001;
@@ -1864,12 +1875,76 @@ module wcb_tb;
     case_end();
   endtask
 
+  // Every snoop hits an open line written at least STREAM_LEAD edges before, and a fresh line is
+  // written for each snoop, so a hit waits at the port in every cycle. With RwD and BIRsp ready a
+  // hit holds its slot for six cycles, and the reserve alone sets the rate. The window is a whole
+  // number of 11-cycle periods of the steady pattern, so a shift at either end costs at most a
+  // snoop, and the tolerance is two snoops over the window.
+  localparam int STREAM_AHEAD = 16;            // lines written and not yet snooped
+  localparam int STREAM_LEAD = 8;
+  localparam int STREAM_WARMUP = 200;
+  localparam int STREAM_WINDOW = 100 * 11;
+  localparam real STREAM_TOLERANCE = 2.0 / STREAM_WINDOW;
+
+  task automatic case_hit_stream();
+    int serials[$];
+    longint edge_start = -1;
+    longint snoops_start;
+    longint hits_start;
+    int dry = 0;
+    real rate;
+    real expected = HIT_RESERVE == 3 ? 8.0 / 11.0 : 7.0 / 11.0;
+
+    case_begin("hit_stream");
+    check(HIT_RESERVE inside {3, 4}, $sformatf("no hit stream rate is specified for a reserve of %0d", HIT_RESERVE));
+    set_timeout(0);
+    rwd_percent = 100;
+    birsp_percent = 100;
+    for (int step = 0; step < STREAM_WARMUP + STREAM_WINDOW; step++) begin
+      @(negedge clk);
+      if (step == STREAM_WARMUP) begin
+        edge_start = cycle;
+        snoops_start = snoops_total;
+        hits_start = model.hits_accepted;
+      end
+      while (serials.size() < STREAM_AHEAD) begin
+        serials.push_back(write_to(fresh_line(), chunks_be(8'h0F), 0));
+      end
+      while (snoop_queue.size() < 2 && write_edge.exists(serials[0]) && write_edge[serials[0]] <= cycle - STREAM_LEAD) begin
+        void'(send_snoop(line_addr(serial_line[serials[0]]), SNP_INV, 0));
+        void'(serials.pop_front());
+      end
+      if (edge_start >= 0 && snoop_queue.size() < 2) begin
+        dry++;
+      end
+    end
+    @(negedge clk);
+    rate = real'(snoops_total - snoops_start) / real'(cycle - edge_start);
+    $display("FIGURE hit_snoops_per_cycle %0.3f", rate);
+    note($sformatf("hit stream: %0d snoops in %0d cycles with a hit-slot reserve of %0d, %0d of them hits",
+                   snoops_total - snoops_start, cycle - edge_start, HIT_RESERVE, model.hits_accepted - hits_start));
+    check(dry == 0, $sformatf("the stream had no snoop waiting at the port in %0d cycles", dry));
+    check(model.hits_accepted - hits_start == snoops_total - snoops_start,
+          $sformatf("%0d of %0d snoops in the stream missed", snoops_total - snoops_start - (model.hits_accepted - hits_start),
+                    snoops_total - snoops_start));
+    check(rate >= expected - STREAM_TOLERANCE && rate <= expected + STREAM_TOLERANCE,
+          $sformatf("%0.4f hits a cycle with a reserve of %0d, expected %0.4f within %0.4f", rate, HIT_RESERVE, expected,
+                    STREAM_TOLERANCE));
+
+    // the lines written ahead are never snooped
+    serials.delete();
+    drain_all(case_name);
+    set_timeout(TIMEOUT_RESET);
+    case_end();
+  endtask
+
   task automatic run_pacing();
     case_hit_burst_then_misses();
     case_snoop_after_each_write();
     case_hits_with_promotions();
     case_partial_writes_new_lines();
     case_stall_then_misses();
+    case_hit_stream();
   endtask
 
   // ================================================================
@@ -3183,15 +3258,15 @@ module wcb_tb;
   // ================================================================
   // RUN hit_slots
   // ================================================================
-  // RwD is held while seven snoops in a row hit open lines. That is every slot that the reserve
-  // behind bisnp_ready lets S1 take, so the eighth snoop must wait at the port until responses
-  // free slots. Each round changes the entry order of the snooped lines, the block snoops among
-  // them and the way RwD is released. With a closed backlog in the RwD queue the hits all wait in
-  // the hit vector and leave in entry order, not in snoop order.
-  localparam int HIT_SLOTS = 8;
-  localparam int SLOTS_FILLED = 7;
+  // RwD is held while nine snoops hit open lines. With no slot freed the port takes SLOTS_FILLED
+  // of them back to back (seven at a reserve of 4, all eight slots at 3), and the rest wait at
+  // the port until responses free slots. Each round changes the entry order of the snooped lines,
+  // the block snoops among them and the way RwD is released. With a closed backlog in the RwD
+  // queue the hits all wait in the hit vector and leave in entry order, not in snoop order.
+  localparam int ROUND_SNOOPS = HIT_SLOTS + 1;
   localparam int BACKLOG_LINES = 8;
   localparam int SWEEP_STEP = 17;              // coprime with every allowed ENTRIES
+  localparam int ROUND_PAUSE = 6;              // edges that let bisnp_ready settle within a round
 
   task automatic shuffle_lines(ref line_t lines[$]);
     for (int i = lines.size() - 1; i > 0; i--) begin
@@ -3202,42 +3277,93 @@ module wcb_tb;
     end
   endtask
 
-  task automatic hit_slot_round(int round, bit backlog, int release_percent, int order_kind, bit [7:0] block_mask,
-                                int block_size, int shared_at, int allocations = 0);
-    line_t owed[HIT_SLOTS][$];
-    bit [45:0] addr[HIT_SLOTS];
-    bit [3:0] opcode[HIT_SLOTS];
-    int tags[HIT_SLOTS];
-    longint left[HIT_SLOTS];
-    bit ranked[HIT_SLOTS];
+  // bisnp_ready after edge k while no slot is freed: high when at least HIT_RESERVE slots were
+  // free in the cycle that ends at k, which counts the hits taken up to edge k - 2
+  function automatic int slots_held(longint taken[ROUND_SNOOPS], longint k);
+    int held = 0;
+    foreach (taken[p]) begin
+      if (taken[p] >= 0 && taken[p] <= k - 2) begin
+        held++;
+      end
+    end
+    return held;
+  endfunction
+
+  function automatic bit ready_after(longint taken[ROUND_SNOOPS], longint k);
+    return HIT_SLOTS - slots_held(taken, k) >= HIT_RESERVE;
+  endfunction
+
+  // Snoops are presented from their planned edges on, in order. A snoop is taken at edge e when
+  // the ready after e - 1 is high. With RwD held the ready never rises again, so a refused snoop
+  // and all behind it wait (-1).
+  function automatic void predict_taken(longint planned[ROUND_SNOOPS], output longint taken[ROUND_SNOOPS]);
+    longint next = planned[0];
+    foreach (taken[p]) begin
+      taken[p] = -1;
+    end
+    foreach (planned[p]) begin
+      next = next > planned[p] ? next : planned[p];
+      if (!ready_after(taken, next - 1)) begin
+        return;
+      end
+      taken[p] = next;
+      next++;
+    end
+  endfunction
+
+  task automatic hit_slot_round(int round, bit backlog, int release_percent, int order_kind, bit [8:0] block_mask,
+                                int block_size, int shared_at, int allocations = 0, int pause_after = -1);
+    line_t owed_line[$];
+    int owed_snoop[$];
+    line_t first_line[ROUND_SNOOPS];
+    bit [45:0] addr[ROUND_SNOOPS];
+    bit [3:0] opcode[ROUND_SNOOPS];
+    int tags[ROUND_SNOOPS];
+    longint planned[ROUND_SNOOPS];
+    longint expected[ROUND_SNOOPS];
+    longint taken[ROUND_SNOOPS];
+    longint left[ROUND_SNOOPS];
+    bit ranked[ROUND_SNOOPS];
     line_t written[$];
     string order_text;
     longint at;
+    int ready_errors = 0;
 
     rwd_log.delete();
     rwd_first_valid.delete();
     sync_clk();
 
     // snoop plan
-    for (int p = 0; p < HIT_SLOTS; p++) begin
+    // The owed lines are kept flat, because the simulator mixes up the queues of an array of
+    // more than eight.
+    for (int p = 0; p < ROUND_SNOOPS; p++) begin
       line_t base = fresh_line();
-      owed[p].delete();
       if (p == shared_at) begin
-        owed[p] = owed[p - 3];
-        addr[p] = line_addr(owed[p][0]);
+        foreach (owed_snoop[i]) begin
+          if (owed_snoop[i] == p - 3) begin
+            owed_line.push_back(owed_line[i]);
+            owed_snoop.push_back(p);
+          end
+        end
+        first_line[p] = first_line[p - 3];
+        addr[p] = line_addr(first_line[p]);
         opcode[p] = SNP_DATA;
       end else if (block_mask[p]) begin
         int skip = block_size == 4 ? random_below(4) : -1;
+        first_line[p] = base;
         for (int i = 0; i < block_size; i++) begin
           if (i != skip) begin
-            owed[p].push_back(base + line_t'(i));
+            owed_line.push_back(base + line_t'(i));
+            owed_snoop.push_back(p);
             written.push_back(base + line_t'(i));
           end
         end
         addr[p] = block_addr(base, block_size == 2 ? 2'b01 : 2'(2 + random_below(2)));
         opcode[p] = SNP_CUR_BLK + 4'(random_below(3));
       end else begin
-        owed[p].push_back(base);
+        first_line[p] = base;
+        owed_line.push_back(base);
+        owed_snoop.push_back(p);
         written.push_back(base);
         addr[p] = line_addr(base);
         opcode[p] = 4'(random_below(3));
@@ -3263,25 +3389,43 @@ module wcb_tb;
     end
     idle(12);
 
-    // snoops in back-to-back cycles
+    // snoops in back-to-back cycles, with an optional pause
     at = cycle + 3;
-    for (int p = 0; p < HIT_SLOTS; p++) begin
-      tags[p] = send_snoop(addr[p], opcode[p], at + p);
+    for (int p = 0; p < ROUND_SNOOPS; p++) begin
+      planned[p] = at + p + (pause_after >= 0 && p >= pause_after ? ROUND_PAUSE : 0);
+      tags[p] = send_snoop(addr[p], opcode[p], planned[p]);
     end
-    wait_until_edge(at + 30);
-    for (int p = 0; p < SLOTS_FILLED; p++) begin
-      check(snoop_edge.exists(tags[p]) && snoop_edge[tags[p]] == at + p,
-            $sformatf("round %0d: snoop %0d not accepted at edge %0d with free hit slots", round, p, at + p));
+    predict_taken(planned, expected);
+
+    // bisnp_ready at every edge against the reserve rule
+    while (cycle < at + 30) begin
+      @(negedge clk);
+      foreach (tags[p]) begin
+        taken[p] = snoop_edge.exists(tags[p]) ? snoop_edge[tags[p]] : -1;
+      end
+      if (bisnp_ready !== ready_after(taken, cycle)) begin
+        if (ready_errors == 0) begin
+          check(0, $sformatf("round %0d: bisnp_ready %b after edge %0d with %0d of %0d hit slots free, reserve %0d",
+                             round, bisnp_ready, cycle, HIT_SLOTS - slots_held(taken, cycle), HIT_SLOTS, HIT_RESERVE));
+        end
+        ready_errors++;
+      end
     end
-    check(!snoop_edge.exists(tags[SLOTS_FILLED]),
-          $sformatf("round %0d: snoop port took an eighth hit with one slot free", round));
-    for (int p = 0; p < HIT_SLOTS; p++) begin
+    for (int p = 0; p < ROUND_SNOOPS; p++) begin
+      if (expected[p] >= 0) begin
+        check(taken[p] == expected[p],
+              $sformatf("round %0d: snoop %0d taken at edge %0d, expected at edge %0d with free hit slots", round, p,
+                        taken[p], expected[p]));
+      end else begin
+        check(taken[p] < 0, $sformatf("round %0d: snoop %0d taken at edge %0d with fewer than %0d hit slots free",
+                                      round, p, taken[p], HIT_RESERVE));
+      end
       check(!response_edge.exists(tags[p]), $sformatf("round %0d: snoop %0d answered while RwD was held", round, p));
     end
 
     // release and wait
     rwd_percent = release_percent;
-    for (int p = 0; p < HIT_SLOTS; p++) begin
+    for (int p = 0; p < ROUND_SNOOPS; p++) begin
       wait_response(tags[p], 600, $sformatf("%s round %0d snoop %0d", case_name, round, p));
     end
     rwd_percent = 100;
@@ -3289,12 +3433,14 @@ module wcb_tb;
 
     // Responses leave one a cycle with birsp_ready high, so at most seven other ready slots can
     // go ahead of one whose lines have left.
-    for (int p = 0; p < HIT_SLOTS; p++) begin
+    for (int p = 0; p < ROUND_SNOOPS; p++) begin
       left[p] = -1;
-      foreach (owed[p][i]) begin
-        longint handshake = drained_edge(owed[p][i], 0);
-        check(handshake >= 0, $sformatf("round %0d: line 0x%010h of snoop %0d never left", round, owed[p][i], p));
-        left[p] = handshake > left[p] ? handshake : left[p];
+      foreach (owed_line[i]) begin
+        if (owed_snoop[i] == p) begin
+          longint handshake = drained_edge(owed_line[i], 0);
+          check(handshake >= 0, $sformatf("round %0d: line 0x%010h of snoop %0d never left", round, owed_line[i], p));
+          left[p] = handshake > left[p] ? handshake : left[p];
+        end
       end
       if (response_edge.exists(tags[p]) && left[p] >= 0) begin
         check(response_edge[tags[p]] - 1 >= left[p] + 1,
@@ -3309,9 +3455,9 @@ module wcb_tb;
     // order in which the snoops' last lines left
     order_text = "";
     ranked = '{default: 0};
-    for (int n = 0; n < HIT_SLOTS; n++) begin
+    for (int n = 0; n < ROUND_SNOOPS; n++) begin
       int first = -1;
-      for (int p = 0; p < HIT_SLOTS; p++) begin
+      for (int p = 0; p < ROUND_SNOOPS; p++) begin
         if (!ranked[p] && (first < 0 || left[p] < left[first])) begin
           first = p;
         end
@@ -3333,30 +3479,32 @@ module wcb_tb;
   endtask
 
   task automatic run_hit_slots();
+    int percents[4] = '{100, 60, 40, 20};
+
     set_timeout(0);
 
     case_begin("hit_slots_line_snoops");
-    hit_slot_round(0, 0, 100, 0, 8'h00, 2, -1);
-    hit_slot_round(1, 1, 100, 1, 8'h00, 2, -1);
-    hit_slot_round(2, 1, 40, 2, 8'h00, 2, -1);
-    hit_slot_round(3, 0, 20, 1, 8'h00, 2, -1);
-    hit_slot_round(4, 1, 100, 2, 8'h00, 2, 5);
-    hit_slot_round(5, 1, 60, 1, 8'h00, 2, 6);
+    hit_slot_round(0, 0, 100, 0, 9'h000, 2, -1);
+    hit_slot_round(1, 1, 100, 1, 9'h000, 2, -1);
+    hit_slot_round(2, 1, 40, 2, 9'h000, 2, -1);
+    hit_slot_round(3, 0, 20, 1, 9'h000, 2, -1);
+    hit_slot_round(4, 1, 100, 2, 9'h000, 2, 5);
+    hit_slot_round(5, 1, 60, 1, 9'h000, 2, 6);
     case_end();
 
     case_begin("hit_slots_block_snoops");
-    hit_slot_round(6, 1, 100, 0, 8'h20, 4, -1);
-    hit_slot_round(7, 1, 40, 1, 8'h21, 2, -1);
-    hit_slot_round(8, 0, 100, 2, 8'h60, 4, -1);
-    hit_slot_round(9, 1, 30, 2, 8'h94, 2, -1);
+    hit_slot_round(6, 1, 100, 0, 9'h020, 4, -1);
+    hit_slot_round(7, 1, 40, 1, 9'h021, 2, -1);
+    hit_slot_round(8, 0, 100, 2, 9'h060, 4, -1);
+    hit_slot_round(9, 1, 30, 2, 9'h094, 2, -1);
+    hit_slot_round(10, 1, 100, 1, 9'h180, 2, -1);
     case_end();
 
     case_begin("hit_slots_random");
     // A shared line is only snooped while RwD is held, because the waiting snoop could find it gone.
-    for (int round = 10; round < 26; round++) begin
-      bit [7:0] blocks = 8'(random64()) & 8'(random64());
+    for (int round = 11; round < 27; round++) begin
+      bit [8:0] blocks = 9'(random64()) & 9'(random64());
       int shared_at = chance(30) ? 3 + random_below(SLOTS_FILLED - 3) : -1;
-      int percents[4] = '{100, 60, 40, 20};
       if (shared_at >= 0) begin
         blocks[shared_at] = 0;
         blocks[shared_at - 3] = 0;
@@ -3365,13 +3513,24 @@ module wcb_tb;
     end
     case_end();
 
+    // Three snoops, then a pause, then the rest back to back. The registered count reads exactly
+    // three free slots while the burst's third snoop is in S1 and two more are on their way. A
+    // reserve of 3 takes all three, a reserve of 4 refuses the last. Five snoops before the pause
+    // leave three slots free with the port idle, which a reserve of 4 keeps closed.
+    case_begin("hit_slots_three_free");
+    for (int round = 0; round < 12; round++) begin
+      bit [8:0] blocks = round % 3 == 2 ? 9'(random64()) & 9'(random64()) : 9'h000;
+      hit_slot_round(27 + round, round % 2, percents[round % 4], round % 3, blocks, chance(50) ? 2 : 4, -1, 0,
+                     round < 8 ? 3 : 5);
+    end
+    case_end();
+
     // The snooped lines take consecutive entries in snoop order, and each round moves the first
     // of them SWEEP_STEP entries on. Over ENTRIES rounds every snoop position, and the hit slot
     // that it takes, is owed on every entry.
     case_begin("hit_slots_entry_sweep");
     for (int round = 0; round < entry_count; round++) begin
-      int percents[4] = '{100, 60, 40, 20};
-      hit_slot_round(26 + round, chance(50), percents[random_below(4)], 0, 8'h00, 2, -1, SWEEP_STEP);
+      hit_slot_round(39 + round, chance(50), percents[random_below(4)], 0, 9'h000, 2, -1, SWEEP_STEP);
     end
     set_timeout(TIMEOUT_RESET);
     drain_all(case_name);
