@@ -8,10 +8,13 @@ TB_SOURCES := $(TB_CELLS) $(TB_RTL) tb/wcb_model_pkg.sv tb/wcb_tb.sv
 # HIT-SLOT RESERVE
 # WCB_HIT_RESERVE sets the default of the block's HIT_RESERVE, and the bench reads the same macro.
 # Each value gets its own binary, run at the periods of the revisions that take it: 4 in the
-# base and ECO revisions of release 1.0, 3 in the 900 MHz revision of release 1.1.
+# base and ECO revisions of release 1.0, 3 in the 900 MHz revision of release 1.1. The binary
+# at 3 also holds the response pacing (WCB_PACE_HOLD), as release 1.1 does.
 TB_RESERVES  ?= 4 3
 TB_PERIODS_4 ?= 1.149 1.111
 TB_PERIODS_3 ?= 1.111
+TB_PACE_HOLD_4 ?= 0
+TB_PACE_HOLD_3 ?= 1
 TB_CONFIGS   := $(foreach reserve,$(TB_RESERVES),$(addprefix $(reserve):,$(TB_PERIODS_$(reserve))))
 tb_bin = $(TB_DIR)/reserve$(1)/wcb_tb
 
@@ -45,15 +48,17 @@ define tb_run_all
 	test $$failed -eq 0
 endef
 
+tb_defines = +define+WCB_HIT_RESERVE=$(1) +define+WCB_PACE_HOLD=$(TB_PACE_HOLD_$(1))
+
 # $(call tb_build,SOURCES,RESERVE,FOLDER) builds the bench binary FOLDER/wcb_tb.
 define tb_build
 	@mkdir -p $(3)
 	verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
-	  -j 4 --top-module wcb_tb +define+WCB_HIT_RESERVE=$(2) -Mdir $(3) -o wcb_tb $(1) > $(3)/verilator.log 2>&1 \
+	  -j 4 --top-module wcb_tb $(call tb_defines,$(2)) -Mdir $(3) -o wcb_tb $(1) > $(3)/verilator.log 2>&1 \
 	  || (tail -n 40 $(3)/verilator.log; false)
 endef
 
-$(TB_DIR)/reserve%/wcb_tb: $(TB_SOURCES)
+$(TB_DIR)/reserve%/wcb_tb: $(TB_SOURCES) tb/tb.mk
 	$(call tb_build,$(TB_SOURCES),$*,$(@D))
 
 .PHONY: sim sim-one sim-four-state check-bench-slot7
@@ -68,9 +73,7 @@ sim-one: $(call tb_bin,$(RESERVE))
 
 sim-four-state:
 	@mkdir -p $(TB_DIR)
-	@for reserve in $(TB_RESERVES); do \
-	  printf '%s\n' +define+WCB_HIT_RESERVE=$$reserve $(TB_SOURCES) > $(TB_DIR)/files-reserve$$reserve.f; \
-	done
+	@$(foreach reserve,$(TB_RESERVES),printf '%s\n' $(call tb_defines,$(reserve)) $(TB_SOURCES) > $(TB_DIR)/files-reserve$(reserve).f;)
 	$(call tb_run_all,$(call simulate,$(TB_DIR)/files-reserve$$reserve.f,wcb_tb),$(SIM_LABEL))
 
 # HIT SLOT 7 FAULT
