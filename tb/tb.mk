@@ -90,9 +90,10 @@ check-bench-slot7: $(TB_SOURCES) $(SLOT7_PATCH)
 	@rm -rf $(SLOT7_DIR)
 	@mkdir -p $(SLOT7_DIR)
 	@cp -r rtl $(SLOT7_DIR)/rtl
-	@if [ -n "$(SLOT7_PATCH)" ]; then \
-	  patch -s -p1 -d $(SLOT7_DIR) < $(SLOT7_PATCH) || { echo "$(SLOT7_PATCH) does not apply: FAIL"; exit 1; }; \
-	  if diff -rq rtl $(SLOT7_DIR)/rtl > /dev/null; then echo "$(SLOT7_PATCH) changes nothing: FAIL"; exit 1; fi; \
+	@fault="$(SLOT7_PATCH)"; \
+	if [ -n "$$fault" ]; then \
+	  patch -s -p1 -d $(SLOT7_DIR) < "$$fault" || { echo "$$fault does not apply: FAIL"; exit 1; }; \
+	  if diff -rq rtl $(SLOT7_DIR)/rtl > /dev/null; then echo "$$fault changes nothing: FAIL"; exit 1; fi; \
 	fi
 	$(call tb_build,$(TB_CELLS) $(addprefix $(SLOT7_DIR)/,$(TB_RTL)) tb/wcb_model_pkg.sv tb/wcb_tb.sv,3,$(SLOT7_DIR)/verilator)
 	@timeout $(TB_TIMEOUT) $(SLOT7_DIR)/verilator/wcb_tb $(TB_RANDOM) $(SLOT7_RUN) > $(SLOT7_DIR)/bench.log 2>&1 < /dev/null; \
