@@ -1297,8 +1297,11 @@ the design description, one test or a list of tests each:
    * - ``ordering``
      - the cases of the interface specification where requests meet on one
        line, and the stale-read case of the pipeline model
-   * - ``pacing``, ``fill``
-     - drain pacing, a full buffer and the eight free entries
+   * - ``pacing``
+     - drain and response pacing, and a stream of snoops that hit open lines
+       in every cycle, which gives the figure ``hit_snoops_per_cycle``
+   * - ``fill``
+     - a full buffer and the eight free entries
    * - ``regs``
      - the register map, error injection, parity and the error record
    * - ``reset_core``, ``reset_apb``
@@ -1311,22 +1314,138 @@ the design description, one test or a list of tests each:
      - timeout and chunk-full closing on every entry
    * - ``alloc,priority,hit_slots``
      - allocation order after wrap-round and reset, a snooped or promoted line
-       drained ahead of the others, and seven hit slots filled with RwD held,
-       each slot swept over all 96 entries
+       drained ahead of the others, and the hit slots filled with RwD held in
+       135 rounds of nine snoops, each slot swept over all 96 entries
 
 The RTL assertions are held off until the synchronized reset of their clock
 domain has been seen, by a flag that only simulation sets. A two-state
 simulator starts every register at random, and before the synchronizer has
 filled a check could compare values that no reset has defined.
 
-On the bench alone, sign-off measures 99.4% of lines and 99.1% of branches.
-The lines left are the two cases in ``wcb_regs`` where a configuration copy
-is lost while a flush or an injection waits. It catches 30 of 30 mutants drawn
-over the whole design and 19 of 20 drawn in control logic, in the mutant sets
-of both revisions' configurations. With a reserve of 4, hit slot 7 is never
-used, because slots are taken lowest first and ``bisnp_ready`` falls before an
-eighth snoop can hit. With a reserve of 3 all eight slots fill while RwD is
-held.
+Every run is made at both values of the hit-slot reserve. The bench takes the
+value from ``WCB_HIT_RESERVE``, as the RTL does, and ``make sim`` builds one
+binary for each. The binary at 4 runs at 1.149 and 1.111 ns, and the one at 3,
+with ``WCB_PACE_HOLD`` set as in release 1.1, runs at 1.111 ns. All 36 runs
+passed in ``make sim`` after the RTL change, in 19.7 s, or about 6.5 s for
+each configuration. ``make sim-four-state`` ran the same 36 in the four-state
+simulator, and all passed.
+
+Hit stream
+~~~~~~~~~~
+
+The hit stream in ``pacing`` keeps a snoop waiting at the port in every cycle.
+Each snoop goes to an open line written at least eight edges before, and a
+fresh line is written for each snoop, so no other line is queued. RwD and
+BIRsp are ready. The rate is counted over 1,100 cycles, 100 periods of the
+steady pattern, after 200 cycles of warm-up. A window of whole periods holds
+an exact number of hits, so only a shift of the pattern at either end can
+change the count. The run fails when the rate is more than two snoops over
+the window (0.0018) from 7/11 at a reserve of 4 or 8/11 at 3, when a snoop
+misses, or when the port has no snoop waiting in some cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - run
+     - reserve
+     - ``hit_snoops_per_cycle``
+   * - ``pacing`` at 1.149 ns and sign-off run ``bench-base-pre``, RTL
+       before the parameter
+     - 4
+     - 0.636 (700 hits in 1,100 cycles)
+   * - ``make sim``, ``pacing``, RTL with the parameter (both periods)
+     - 4
+     - 0.636 (700 in 1,100)
+   * - ``make sim``, ``pacing``, 1.111 ns
+     - 3
+     - 0.727 (800 in 1,100)
+   * - sign-off runs ``bench-base`` and ``bench-eco``
+     - 4
+     - 0.636
+   * - sign-off run ``bench-eco2``
+     - 3
+     - 0.727
+
+With a closed line waiting throughout, the stream runs at 8 hits in 12 cycles
+at a reserve of 3 (see `Eight hit slots`_). No run covers that case.
+
+Hit slots
+~~~~~~~~~
+
+Each round of ``hit_slots`` writes the lines, holds RwD and sends nine snoops
+that hit. From an empty tracker, back to back, the port must take seven at a
+reserve of 4 and eight at 3, and the rest wait until RwD is released. The
+bench predicts the edge at which each snoop is taken from the rule of `Snoop
+port flow control`_, and compares ``bisnp_ready`` with that rule after every
+edge of the round, counting the hits that it saw taken. Every BIRsp must carry
+the tag and the opcode of an owed snoop, and must follow the handshake of the
+last line that the snoop owes. The S1 assertion in ``wcb_order`` checks in
+the same runs that S1 always finds a free slot.
+
+The case ``hit_slots_three_free`` sends three snoops, pauses for six edges and
+sends six more back to back. The registered count then reads exactly three
+free slots while the burst's third snoop is in S1 and two more are on their
+way. At a reserve of 3 all three take a slot and the port stops at eight. At 4
+the ready falls at that count and the last of them waits at the port. Four of
+its 12 rounds send five snoops before the pause, which leaves three slots free
+with the port idle. The port then stays closed at 4 and takes three more at 3.
+
+With a reserve of 4, hit slot 7 is never used, because slots are taken lowest
+first and ``bisnp_ready`` falls before an eighth snoop can hit. With a reserve
+of 3 every round fills it, so a fault there shows at the ports.
+``make check-bench-slot7`` applies a deliberate fault to a copy of the RTL
+(slot 7 keeps its tag with bit 0 inverted), builds the bench at 3 and runs
+``hit_slots``. It passes only when the bench fails with a BIRsp whose tag is
+not owed. On the changed copy it reported::
+
+    hit slot 7 fault caught: ERROR 332.744 ns: edge 300: BIRsp tag 0x006 is not owed
+
+Run on an unchanged copy (``SLOT7_PATCH=``), it reported::
+
+    hit slot 7 fault not caught (last line "BENCH PASS"), see build/tb/slot7/bench.log: FAIL
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Each revision's configuration was run with the checks design, bench, coverage
+and mutants, on the RTL with the parameter, and the bench of each revision
+runs with that revision's values. The runs of ``wcb`` and ``wcb_eco`` leave
+the macros undefined, so the RTL's defaults apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 17 17
+
+   * - configuration
+     - sign-off run
+     - lines
+     - branches
+     - mutants
+     - control mutants
+   * - ``wcb``
+     - ``bench-base``
+     - 692 of 696
+     - 220 of 222
+     - 30 of 30
+     - 19 of 20
+   * - ``wcb_eco``
+     - ``bench-eco``
+     - 692 of 696
+     - 220 of 222
+     - 30 of 30
+     - 19 of 20
+   * - ``wcb_eco2``
+     - ``bench-eco2``
+     - 692 of 696
+     - 220 of 222
+     - 30 of 30
+     - 19 of 20
+
+Lines and branches are 99.4% and 99.1% in all three. The lines left are the
+two cases in ``wcb_regs`` where a configuration copy is lost while a flush or
+an injection waits. The one control survivor in each
+set is the ``w2_valid`` reset below.
 
 The survivor resets ``w2_valid`` to 1 in ``wcb_write_path``. No port can show
 it. While ``rst`` is high, and at the first edge after it falls, the W2
