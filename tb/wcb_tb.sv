@@ -3379,6 +3379,109 @@ module wcb_tb;
   endtask
 
   // ================================================================
+  // RUN pacing_hold
+  // ================================================================
+  // The bench reads the macros that select the release, so that it expects what the design was
+  // built with.
+`ifdef WCB_HIT_RESERVE
+  localparam int BENCH_HIT_RESERVE = `WCB_HIT_RESERVE;
+`else
+  localparam int BENCH_HIT_RESERVE = 4;
+`endif
+`ifdef WCB_PACE_HOLD
+  localparam bit BENCH_PACE_HOLD = `WCB_PACE_HOLD;
+`else
+  localparam bit BENCH_PACE_HOLD = 0;
+`endif
+
+  localparam int PACED_MISSES = 7;             // misses loaded past a ready hit before the port holds
+  localparam int MISS_PLACES = 4;
+
+  int birsp_every = 0;                         // birsp_ready at every n-th edge, 0 leaves birsp_percent alone
+  bit bisnp_low_at[longint];                   // bisnp_ready as registered at each edge
+
+  // The clock process draws birsp_ready for the edge after next from birsp_percent, so the
+  // pattern is set here as a percentage of 0 or 100, two edges ahead.
+  always @(negedge clk) begin
+    if (birsp_every != 0) begin
+      birsp_percent = (cycle + 2) % birsp_every == 0 ? 100 : 0;
+    end
+    if (test_name == "pacing_hold") begin
+      bisnp_low_at[cycle] = !bisnp_ready;
+    end
+  end
+
+  task automatic run_pacing_hold();
+    int leads[2] = '{8, 9};
+
+    // A miss every cycle with birsp_ready at every n-th edge keeps the miss queue full at every
+    // load of the BIRsp register. After seven miss loads past the ready hit the port holds, the
+    // queue drains and the hit goes next. Its load is therefore no later than 7 + 4 + 1 loads,
+    // one each n edges, after the edge at which its line left on RwD.
+    if (!BENCH_PACE_HOLD) begin
+      $display("NOTE pacing_hold_response skipped: release 1.0 keeps the one-cycle pause, under which this pattern starves the hit");
+    end else begin
+      case_begin("pacing_hold_response");
+      for (int every = 2; every <= 4; every++) begin
+        foreach (leads[l]) begin
+          line_t line;
+          int serial;
+          int tag;
+          longint left;
+          longint loaded;
+          longint seventh;
+          longint loads[$];
+
+          line = fresh_line();
+          serial = write_to(line, chunks_be(8'h11), 0);
+          loads.delete();
+          wait_written(serial, 20, case_name);
+          idle(8);
+          birsp_every = every;
+          snoop_mode = SNOOP_MISS;
+          idle(leads[l]);
+          tag = send_snoop(line_addr(line), SNP_INV, 0);
+          wait_response(tag, 600, $sformatf("%s every %0d", case_name, every));
+          snoop_mode = SNOOP_OFF;
+          wait_sent(100, case_name);
+          birsp_every = 0;
+          birsp_percent = 100;
+          wait_idle(200, case_name);
+          if (!response_edge.exists(tag)) begin
+            continue;
+          end
+
+          left = drained_edge(line, 0);
+          loaded = response_edge[tag] - 1;
+          check(left >= 0, $sformatf("every %0d: hit line never left", every));
+          check(loaded <= left + (PACED_MISSES + MISS_PLACES + 1) * every,
+                $sformatf("every %0d: hit BIRsp loaded at edge %0d, %0d edges after its line left", every, loaded,
+                          loaded - left));
+          foreach (response_edge[t]) begin
+            if (t != tag && response_edge[t] - 1 > left && response_edge[t] - 1 < loaded) begin
+              loads.push_back(response_edge[t] - 1);
+            end
+          end
+          loads.sort();
+          if (loads.size() >= PACED_MISSES) begin
+            seventh = loads[PACED_MISSES - 1];
+            for (longint e = seventh + 1; e <= loaded; e++) begin
+              if (!bisnp_low_at.exists(e) || !bisnp_low_at[e]) begin
+                check(0, $sformatf("every %0d: bisnp_ready high at edge %0d, after the seventh paced miss at edge %0d and before the hit load at edge %0d",
+                                   every, e, seventh, loaded));
+                break;
+              end
+            end
+          end
+          note($sformatf("%s every %0d lead %0d: line left at edge %0d, %0d misses loaded before the hit at edge %0d (%0d edges)",
+                         case_name, every, leads[l], left, loads.size(), loaded, loaded - left));
+        end
+      end
+      case_end();
+    end
+  endtask
+
+  // ================================================================
   // MAIN
   // ================================================================
   // TEST LIST
@@ -3543,6 +3646,16 @@ module wcb_tb;
   end
 
   initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "pacing_hold") begin
+        run_pacing_hold();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
     realtime watchdog;
     realtime power_on_length;
 
@@ -3607,6 +3720,10 @@ module wcb_tb;
       case (test_name)
         "workload", "random", "ordering", "pacing", "fill", "regs", "reset_core", "reset_apb", "reset_min", "timeout",
         "alloc", "priority", "hit_slots": begin
+          -> test_start;
+          @(test_done);
+        end
+        "pacing_hold": begin
           -> test_start;
           @(test_done);
         end
