@@ -3396,6 +3396,12 @@ module wcb_tb;
 
   localparam int PACED_MISSES = 7;             // misses loaded past a ready hit before the port holds
   localparam int MISS_PLACES = 4;
+  localparam int MIXED_WARM = 132;
+  localparam int MIXED_WINDOW = 528;           // four times 11 x 12 edges, whole bursts at either reserve
+  localparam real MIXED_TOLERANCE = 0.010;
+  localparam int MIXED_OPEN = 24;
+  localparam int MIXED_CLOSED = 24;
+  localparam int MIXED_CLOSED_MIN = 10;        // RwD queue and D0 to D2 hold at most eight
 
   int birsp_every = 0;                         // birsp_ready at every n-th edge, 0 leaves birsp_percent alone
   bit bisnp_low_at[longint];                   // bisnp_ready as registered at each edge
@@ -3477,6 +3483,76 @@ module wcb_tb;
                          case_name, every, leads[l], left, loads.size(), loaded, loaded - left));
         end
       end
+      case_end();
+    end
+
+    // Hits on open lines every cycle, while full lines keep the closed vector from running dry.
+    begin
+      line_t open_lines[$];
+      int open_serials[$];
+      bit closed_live[line_t];
+      int seen = 0;
+      int closed_ready;
+      int closed_least = 1 << 30;
+      int gaps = 0;
+      longint start;
+      longint snoops_start = 0;
+      real rate;
+      real expected = BENCH_HIT_RESERVE == 3 ? 8.0 / 12.0 : 7.0 / 11.0;
+
+      case_begin("pacing_hold_mixed_rate");
+      rwd_percent = 0;
+      for (int i = 0; i < MIXED_OPEN; i++) begin
+        open_lines.push_back(fresh_line());
+        open_serials.push_back(write_to(open_lines[i], chunks_be(8'h11), 0));
+      end
+      for (int i = 0; i < MIXED_CLOSED + 8; i++) begin
+        line_t line = fresh_line();
+        void'(write_to(line, BE_FULL, 0));
+        closed_live[line] = 1;
+      end
+      wait_sent(200, case_name);
+      idle(8);
+      rwd_percent = 100;
+      start = cycle;
+
+      while (cycle < start + MIXED_WARM + MIXED_WINDOW) begin
+        while (seen < rwd_log.size()) begin
+          closed_live.delete(rwd_log[seen].line);
+          seen++;
+        end
+        if (snoop_queue.size() < 2 && open_serials.size() != 0 && write_edge.exists(open_serials[0])
+            && write_edge[open_serials[0]] <= cycle - 8) begin
+          void'(send_snoop(line_addr(open_lines.pop_front()), 4'(random_below(3)), 0));
+          void'(open_serials.pop_front());
+        end
+        if (mesh_queue.size() < 2) begin
+          if (open_lines.size() < MIXED_OPEN) begin
+            open_lines.push_back(fresh_line());
+            open_serials.push_back(write_to(open_lines[$], chunks_be(8'h11), 0));
+          end else if (closed_live.num() < MIXED_CLOSED) begin
+            line_t line = fresh_line();
+            void'(write_to(line, BE_FULL, 0));
+            closed_live[line] = 1;
+          end
+        end
+        if (cycle == start + MIXED_WARM) begin
+          snoops_start = snoops_total;
+        end
+        if (cycle >= start + MIXED_WARM) begin
+          closed_least = closed_live.num() < closed_least ? closed_live.num() : closed_least;
+          gaps += snoop_queue.size() == 0;
+        end
+        @(negedge clk);
+      end
+
+      rate = real'(snoops_total - snoops_start) / real'(MIXED_WINDOW);
+      $display("FIGURE hit_snoops_mixed_per_cycle %0.3f", rate);
+      check(closed_least >= MIXED_CLOSED_MIN, $sformatf("closed lines fell to %0d in the window", closed_least));
+      check(gaps == 0, $sformatf("no snoop offered at %0d edges of the window", gaps));
+      check(rate >= expected - MIXED_TOLERANCE && rate <= expected + MIXED_TOLERANCE,
+            $sformatf("%0.3f hit snoops per cycle, expected %0.3f at a reserve of %0d", rate, expected, BENCH_HIT_RESERVE));
+      drain_all(case_name);
       case_end();
     end
   endtask
