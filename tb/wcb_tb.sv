@@ -3402,6 +3402,7 @@ module wcb_tb;
   localparam int MIXED_OPEN = 24;
   localparam int MIXED_CLOSED = 24;
   localparam int MIXED_CLOSED_MIN = 10;        // RwD queue and D0 to D2 hold at most eight
+  localparam int SPACED_SNOOPS = 10;
 
   int birsp_every = 0;                         // birsp_ready at every n-th edge, 0 leaves birsp_percent alone
   bit bisnp_low_at[longint];                   // bisnp_ready as registered at each edge
@@ -3555,6 +3556,64 @@ module wcb_tb;
       drain_all(case_name);
       case_end();
     end
+
+    // Hits spaced 1, 2 or 3 cycles apart against a held RwD. The port stops once 9 - R slots are
+    // in use, and only the snoops already on their way get in after that.
+    case_begin("pacing_hold_spaced_hits");
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      line_t lines[SPACED_SNOOPS];
+      int tags[SPACED_SNOOPS];
+      int expected;
+      int taken;
+      longint last;
+      longint at;
+
+      expected = 9 - BENCH_HIT_RESERVE + (spacing == 1 ? 2 : spacing == 2 ? 1 : 0);
+      taken = 0;
+      last = -1;
+
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        lines[i] = fresh_line();
+        void'(write_to(lines[i], chunks_be(8'h11), 0));
+      end
+      wait_sent(100, case_name);
+      idle(8);
+      rwd_percent = 0;
+      at = cycle + 3;
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        tags[i] = send_snoop(line_addr(lines[i]), 4'(random_below(3)), at + spacing * i);
+      end
+      wait_until_edge(at + spacing * SPACED_SNOOPS + 24);
+
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        if (snoop_edge.exists(tags[i])) begin
+          check(taken == i && snoop_edge[tags[i]] == at + spacing * i,
+                $sformatf("spacing %0d: snoop %0d taken at edge %0d, planned for %0d", spacing, i, snoop_edge[tags[i]],
+                          at + spacing * i));
+          taken++;
+          last = snoop_edge[tags[i]];
+        end
+      end
+      check(taken == expected, $sformatf("spacing %0d: %0d hits taken with RwD held, expected %0d at a reserve of %0d",
+                                         spacing, taken, expected, BENCH_HIT_RESERVE));
+      for (longint e = last + 2; e < cycle; e++) begin
+        if (!bisnp_low_at.exists(e) || !bisnp_low_at[e]) begin
+          check(0, $sformatf("spacing %0d: bisnp_ready high at edge %0d with RwD held", spacing, e));
+          break;
+        end
+      end
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        check(!response_edge.exists(tags[i]), $sformatf("spacing %0d: snoop %0d answered with RwD held", spacing, i));
+      end
+      note($sformatf("%s spacing %0d: %0d hits taken, the last at edge %0d", case_name, spacing, taken, last));
+
+      rwd_percent = 100;
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        wait_response(tags[i], 300, $sformatf("%s spacing %0d snoop %0d", case_name, spacing, i));
+      end
+      wait_idle(300, case_name);
+    end
+    case_end();
   endtask
 
   // ================================================================
