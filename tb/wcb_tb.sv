@@ -3398,10 +3398,10 @@ module wcb_tb;
   localparam int MISS_PLACES = 4;
   localparam int MIXED_WARM = 132;
   localparam int MIXED_WINDOW = 528;           // four times 11 x 12 edges, whole bursts at either reserve
-  localparam real MIXED_TOLERANCE = 0.010;
+  localparam real MIXED_TOLERANCE = 0.010;     // a third of the gap between 7/11 and 8/12
   localparam int MIXED_OPEN = 24;
   localparam int MIXED_CLOSED = 24;
-  localparam int MIXED_CLOSED_MIN = 10;        // RwD queue and D0 to D2 hold at most eight
+  localparam int MIXED_CLOSED_MIN = 12;        // up to eight read or queued for RwD and two not yet accepted
   localparam int SPACED_SNOOPS = 10;
 
   int birsp_every = 0;                         // birsp_ready at every n-th edge, 0 leaves birsp_percent alone
@@ -3549,6 +3549,8 @@ module wcb_tb;
 
       rate = real'(snoops_total - snoops_start) / real'(MIXED_WINDOW);
       $display("FIGURE hit_snoops_mixed_per_cycle %0.3f", rate);
+      note($sformatf("%s: %0d snoops in %0d cycles, at least %0d full lines undrained", case_name,
+                     snoops_total - snoops_start, MIXED_WINDOW, closed_least));
       check(closed_least >= MIXED_CLOSED_MIN, $sformatf("closed lines fell to %0d in the window", closed_least));
       check(gaps == 0, $sformatf("no snoop offered at %0d edges of the window", gaps));
       check(rate >= expected - MIXED_TOLERANCE && rate <= expected + MIXED_TOLERANCE,
