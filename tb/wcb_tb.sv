@@ -3538,6 +3538,246 @@ module wcb_tb;
   endtask
 
   // ================================================================
+  // RUN pacing_hold
+  // ================================================================
+  // The bench reads the macros that select the release, so that it expects what the design was
+  // built with.
+`ifdef WCB_HIT_RESERVE
+  localparam int BENCH_HIT_RESERVE = `WCB_HIT_RESERVE;
+`else
+  localparam int BENCH_HIT_RESERVE = 4;
+`endif
+`ifdef WCB_PACE_HOLD
+  localparam bit BENCH_PACE_HOLD = `WCB_PACE_HOLD;
+`else
+  localparam bit BENCH_PACE_HOLD = 0;
+`endif
+
+  localparam int PACED_MISSES = 7;             // misses loaded past a ready hit before the port holds
+  localparam int MISS_PLACES = 4;
+  localparam int MIXED_WARM = 132;
+  localparam int MIXED_WINDOW = 528;           // four times 11 x 12 edges, whole bursts at either reserve
+  localparam real MIXED_TOLERANCE = 0.010;     // a third of the gap between 7/11 and 8/12
+  localparam int MIXED_OPEN = 24;
+  localparam int MIXED_CLOSED = 24;
+  localparam int MIXED_CLOSED_MIN = 12;        // up to eight read or queued for RwD and two not yet accepted
+  localparam int SPACED_SNOOPS = 10;
+
+  int birsp_every = 0;                         // birsp_ready at every n-th edge, 0 leaves birsp_percent alone
+  bit bisnp_low_at[longint];                   // bisnp_ready as registered at each edge
+
+  // The clock process draws birsp_ready for the edge after next from birsp_percent, so the
+  // pattern is set here as a percentage of 0 or 100, two edges ahead.
+  always @(negedge clk) begin
+    if (birsp_every != 0) begin
+      birsp_percent = (cycle + 2) % birsp_every == 0 ? 100 : 0;
+    end
+    if (test_name == "pacing_hold") begin
+      bisnp_low_at[cycle] = !bisnp_ready;
+    end
+  end
+
+  task automatic run_pacing_hold();
+    int leads[2] = '{8, 9};
+
+    // A miss every cycle with birsp_ready at every n-th edge keeps the miss queue full at every
+    // load of the BIRsp register. After seven miss loads past the ready hit the port holds, the
+    // queue drains and the hit goes next. Its load is therefore no later than 7 + 4 + 1 loads,
+    // one each n edges, after the edge at which its line left on RwD.
+    if (!BENCH_PACE_HOLD) begin
+      $display("NOTE pacing_hold_response skipped: release 1.0 keeps the one-cycle pause, under which this pattern starves the hit");
+    end else begin
+      case_begin("pacing_hold_response");
+      for (int every = 2; every <= 4; every++) begin
+        foreach (leads[l]) begin
+          line_t line;
+          int serial;
+          int tag;
+          longint left;
+          longint loaded;
+          longint seventh;
+          longint loads[$];
+
+          line = fresh_line();
+          serial = write_to(line, chunks_be(8'h11), 0);
+          loads.delete();
+          wait_written(serial, 20, case_name);
+          idle(8);
+          birsp_every = every;
+          snoop_mode = SNOOP_MISS;
+          idle(leads[l]);
+          tag = send_snoop(line_addr(line), SNP_INV, 0);
+          wait_response(tag, 600, $sformatf("%s every %0d", case_name, every));
+          snoop_mode = SNOOP_OFF;
+          wait_sent(100, case_name);
+          birsp_every = 0;
+          birsp_percent = 100;
+          wait_idle(200, case_name);
+          if (!response_edge.exists(tag)) begin
+            continue;
+          end
+
+          left = drained_edge(line, 0);
+          loaded = response_edge[tag] - 1;
+          check(left >= 0, $sformatf("every %0d: hit line never left", every));
+          check(loaded <= left + (PACED_MISSES + MISS_PLACES + 1) * every,
+                $sformatf("every %0d: hit BIRsp loaded at edge %0d, %0d edges after its line left", every, loaded,
+                          loaded - left));
+          foreach (response_edge[t]) begin
+            if (t != tag && response_edge[t] - 1 > left && response_edge[t] - 1 < loaded) begin
+              loads.push_back(response_edge[t] - 1);
+            end
+          end
+          loads.sort();
+          if (loads.size() >= PACED_MISSES) begin
+            seventh = loads[PACED_MISSES - 1];
+            for (longint e = seventh + 1; e <= loaded; e++) begin
+              if (!bisnp_low_at.exists(e) || !bisnp_low_at[e]) begin
+                check(0, $sformatf("every %0d: bisnp_ready high at edge %0d, after the seventh paced miss at edge %0d and before the hit load at edge %0d",
+                                   every, e, seventh, loaded));
+                break;
+              end
+            end
+          end
+          note($sformatf("%s every %0d lead %0d: line left at edge %0d, %0d misses loaded before the hit at edge %0d (%0d edges)",
+                         case_name, every, leads[l], left, loads.size(), loaded, loaded - left));
+        end
+      end
+      case_end();
+    end
+
+    // Hits on open lines every cycle, while full lines keep the closed vector from running dry.
+    begin
+      line_t open_lines[$];
+      int open_serials[$];
+      bit closed_live[line_t];
+      int seen = 0;
+      int closed_ready;
+      int closed_least = 1 << 30;
+      int gaps = 0;
+      longint start;
+      longint snoops_start = 0;
+      real rate;
+      real expected = BENCH_HIT_RESERVE == 3 ? 8.0 / 12.0 : 7.0 / 11.0;
+
+      case_begin("pacing_hold_mixed_rate");
+      rwd_percent = 0;
+      for (int i = 0; i < MIXED_OPEN; i++) begin
+        open_lines.push_back(fresh_line());
+        open_serials.push_back(write_to(open_lines[i], chunks_be(8'h11), 0));
+      end
+      for (int i = 0; i < MIXED_CLOSED + 8; i++) begin
+        line_t line = fresh_line();
+        void'(write_to(line, BE_FULL, 0));
+        closed_live[line] = 1;
+      end
+      wait_sent(200, case_name);
+      idle(8);
+      rwd_percent = 100;
+      start = cycle;
+
+      while (cycle < start + MIXED_WARM + MIXED_WINDOW) begin
+        while (seen < rwd_log.size()) begin
+          closed_live.delete(rwd_log[seen].line);
+          seen++;
+        end
+        if (snoop_queue.size() < 2 && open_serials.size() != 0 && write_edge.exists(open_serials[0])
+            && write_edge[open_serials[0]] <= cycle - 8) begin
+          void'(send_snoop(line_addr(open_lines.pop_front()), 4'(random_below(3)), 0));
+          void'(open_serials.pop_front());
+        end
+        if (mesh_queue.size() < 2) begin
+          if (open_lines.size() < MIXED_OPEN) begin
+            open_lines.push_back(fresh_line());
+            open_serials.push_back(write_to(open_lines[$], chunks_be(8'h11), 0));
+          end else if (closed_live.num() < MIXED_CLOSED) begin
+            line_t line = fresh_line();
+            void'(write_to(line, BE_FULL, 0));
+            closed_live[line] = 1;
+          end
+        end
+        if (cycle == start + MIXED_WARM) begin
+          snoops_start = snoops_total;
+        end
+        if (cycle >= start + MIXED_WARM) begin
+          closed_least = closed_live.num() < closed_least ? closed_live.num() : closed_least;
+          gaps += snoop_queue.size() == 0;
+        end
+        @(negedge clk);
+      end
+
+      rate = real'(snoops_total - snoops_start) / real'(MIXED_WINDOW);
+      $display("FIGURE hit_snoops_mixed_per_cycle %0.3f", rate);
+      note($sformatf("%s: %0d snoops in %0d cycles, at least %0d full lines undrained", case_name,
+                     snoops_total - snoops_start, MIXED_WINDOW, closed_least));
+      check(closed_least >= MIXED_CLOSED_MIN, $sformatf("closed lines fell to %0d in the window", closed_least));
+      check(gaps == 0, $sformatf("no snoop offered at %0d edges of the window", gaps));
+      check(rate >= expected - MIXED_TOLERANCE && rate <= expected + MIXED_TOLERANCE,
+            $sformatf("%0.3f hit snoops per cycle, expected %0.3f at a reserve of %0d", rate, expected, BENCH_HIT_RESERVE));
+      drain_all(case_name);
+      case_end();
+    end
+
+    // Hits spaced 1, 2 or 3 cycles apart against a held RwD. The port stops once 9 - R slots are
+    // in use, and only the snoops already on their way get in after that.
+    case_begin("pacing_hold_spaced_hits");
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      line_t lines[SPACED_SNOOPS];
+      int tags[SPACED_SNOOPS];
+      int expected;
+      int taken;
+      longint last;
+      longint at;
+
+      expected = 9 - BENCH_HIT_RESERVE + (spacing == 1 ? 2 : spacing == 2 ? 1 : 0);
+      taken = 0;
+      last = -1;
+
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        lines[i] = fresh_line();
+        void'(write_to(lines[i], chunks_be(8'h11), 0));
+      end
+      wait_sent(100, case_name);
+      idle(8);
+      rwd_percent = 0;
+      at = cycle + 3;
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        tags[i] = send_snoop(line_addr(lines[i]), 4'(random_below(3)), at + spacing * i);
+      end
+      wait_until_edge(at + spacing * SPACED_SNOOPS + 24);
+
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        if (snoop_edge.exists(tags[i])) begin
+          check(taken == i && snoop_edge[tags[i]] == at + spacing * i,
+                $sformatf("spacing %0d: snoop %0d taken at edge %0d, planned for %0d", spacing, i, snoop_edge[tags[i]],
+                          at + spacing * i));
+          taken++;
+          last = snoop_edge[tags[i]];
+        end
+      end
+      check(taken == expected, $sformatf("spacing %0d: %0d hits taken with RwD held, expected %0d at a reserve of %0d",
+                                         spacing, taken, expected, BENCH_HIT_RESERVE));
+      for (longint e = last + 2; e < cycle; e++) begin
+        if (!bisnp_low_at.exists(e) || !bisnp_low_at[e]) begin
+          check(0, $sformatf("spacing %0d: bisnp_ready high at edge %0d with RwD held", spacing, e));
+          break;
+        end
+      end
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        check(!response_edge.exists(tags[i]), $sformatf("spacing %0d: snoop %0d answered with RwD held", spacing, i));
+      end
+      note($sformatf("%s spacing %0d: %0d hits taken, the last at edge %0d", case_name, spacing, taken, last));
+
+      rwd_percent = 100;
+      for (int i = 0; i < SPACED_SNOOPS; i++) begin
+        wait_response(tags[i], 300, $sformatf("%s spacing %0d snoop %0d", case_name, spacing, i));
+      end
+      wait_idle(300, case_name);
+    end
+    case_end();
+  endtask
+
+  // ================================================================
   // MAIN
   // ================================================================
   // TEST LIST
@@ -3702,6 +3942,16 @@ module wcb_tb;
   end
 
   initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "pacing_hold") begin
+        run_pacing_hold();
+        -> test_done;
+      end
+    end
+  end
+
+  initial begin
     realtime watchdog;
     realtime power_on_length;
 
@@ -3766,6 +4016,10 @@ module wcb_tb;
       case (test_name)
         "workload", "random", "ordering", "pacing", "fill", "regs", "reset_core", "reset_apb", "reset_min", "timeout",
         "alloc", "priority", "hit_slots": begin
+          -> test_start;
+          @(test_done);
+        end
+        "pacing_hold": begin
           -> test_start;
           @(test_done);
         end
