@@ -17,6 +17,7 @@ handoff_revision = $(eval HANDOFF_LEVELS += $(1))$(eval HANDOFF_DB_$(1) := $(2))
 
 $(call handoff_revision,base,$(FLOW_OUT)/9_drt.odb,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final.gds,$(FINAL_DIR)/final.v,$(FLOW_OUT)/9_drt.spef,signoff/wcb.toml)
 $(call handoff_revision,eco,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.def,$(ECO_OUT)/final.gds,$(ECO_OUT)/final.v,$(ECO_OUT)/final.spef,signoff/wcb_eco.toml)
+$(call handoff_revision,eco2,$(ECO2_OUT)/final.odb,$(ECO2_OUT)/final.def,$(ECO2_OUT)/final.gds,$(ECO2_OUT)/final.v,$(ECO2_OUT)/final.spef,signoff/wcb_eco2.toml)
 
 # CORNERS
 HANDOFF_CORNER_slow := SS
