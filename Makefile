@@ -139,5 +139,5 @@ signoff-checks-eco2: eco2
 	$(MAKE) check-xprop XPROP_OUT=$(CHECKS_OUT)/xprop_eco2 XPROP_DEFINES="$(ECO2_DEFINES)"
 	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(ECO2_OUT)/final.def CHECK_NETLIST=$(ECO2_OUT)/final.v
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO2_OUT)/final.odb CLOCK_REPORT_SPEF=$(ECO2_OUT)/final.spef
-	$(MAKE) check-eco2-changes
+	$(MAKE) check-eco2-changes check-bench-slot7
 	$(PYTHON) checks/floorplan_check.py $(ECO2_OUT)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)

@@ -116,10 +116,27 @@ foreach item $patch_nets {
             }
         }
         port {
+            # An input port reaches logic only through its input buffer, so the patch reads the buffer's output.
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} {
                 error "no net on port $name for $source"
             }
+            set buffered ""
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            set buffered [$output getNet]
+                        }
+                    }
+                    break
+                }
+            }
+            if {$buffered eq "" || $buffered eq "NULL"} {
+                error "port $name has no input buffer for $source to read"
+            }
+            set net $buffered
         }
         default {
             error "net $source of the patch has the kind $kind, which the round does not handle"
