@@ -208,8 +208,8 @@ reported by both reviews.
        and 8 in 12 with a closed line waiting. The pacing limit stays at 8,
        because 9 needs a fourth counter bit, a new register, which the ECO
        keeps out.
-     - bench hit-stream figure (no other line queued). The case with a
-       closed line waiting has no bench run.
+     - ``test=pacing`` (hit stream, no other line queued),
+       ``test=pacing_hold`` (closed line waiting)
    * - 3.2
      - A miss every cycle, one hit, and ``birsp_ready`` high at every second
        edge (also every third or fourth). The BIRsp register loads only at
@@ -224,7 +224,8 @@ reported by both reviews.
        response is loaded, so the queue drains and the hit goes next. The
        revisions of release 1.0 keep the one-cycle pause, since their netlist
        is frozen, and the fault stays listed for them.
-     - bench case with periodic ``birsp_ready``
+     - ``test=pacing_hold`` (1.1 values; skipped with a note at the 1.0
+       values, where it starves)
    * - 3.3
      - RwD held and hits spaced two or three cycles apart. The port stops
        after seven or six hits at reserve 3 (six or five at 4), not after
@@ -233,7 +234,7 @@ reported by both reviews.
      - low
      - The specification states the stop as a count of slots in use (9 - R),
        reached at eight slots only by back-to-back hits.
-     - bench eight-slot case (back to back)
+     - ``test=hit_slots`` (back to back), ``test=pacing_hold`` (spaced)
    * - 3.4
      - ``HIT_RESERVE`` of 2 overflows the slots with RwD held (see above). At
        9 or more the free count never reaches the reserve, and the snoop port

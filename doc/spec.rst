@@ -1310,8 +1310,9 @@ the design description, one test or a list of tests each:
    * - ``reset_min``
      - both resets at their minimum length, alone and together, from a random
        two-state start of every register
-   * - ``timeout``
-     - timeout and chunk-full closing on every entry
+   * - ``timeout,pacing_hold``
+     - timeout and chunk-full closing on every entry, and the pacing-hold
+       cases below
    * - ``alloc,priority,hit_slots``
      - allocation order after wrap-round and reset, a snooped or promoted line
        drained ahead of the others, and the hit slots filled with RwD held in
@@ -1367,8 +1368,32 @@ misses, or when the port has no snoop waiting in some cycle.
      - 3
      - 0.727
 
-With a closed line waiting throughout, the stream runs at 8 hits in 12 cycles
-at a reserve of 3 (see `Eight hit slots`_). No run covers that case.
+Pacing hold
+~~~~~~~~~~~
+
+``pacing_hold`` runs three cases after the review of the reserve change.
+
+- A miss every cycle, one hit on an open entry, RwD ready and ``birsp_ready``
+  high at every second, third or fourth edge. In release 1.1 the hit's BIRsp
+  must come within 12 loads of its line leaving RwD (seven paced misses, four
+  queue places and the hit itself), and ``bisnp_ready`` must stay low from the
+  seventh paced miss until the hit is loaded. It came 19 to 20, 28 to 29 and
+  40 edges after the line left, against bounds of 24, 36 and 48. With the
+  values of release 1.0 the case is skipped with a printed note, because the
+  one-cycle pause of 1.0 starves the hit. Run by hand on the 1.0 values, no
+  hit BIRsp came in 3,000 cycles at any of the three paces, while about 1,499,
+  1,000 and 748 misses were loaded past it.
+- A hit stream with full lines kept closed and undrained through the window,
+  counted over 528 cycles, whole periods at either reserve. It prints
+  ``hit_snoops_mixed_per_cycle``, 0.667 at a reserve of 3 and 0.636 at 4, and
+  fails beyond 0.010 of 8/12 or 7/11.
+- Hits spaced one, two and three cycles apart with RwD held from an empty
+  tracker. The port took 8, 7 and 6 at a reserve of 3 and 7, 6 and 5 at 4, as
+  the stop rule of `Eight hit slots`_ gives, and every tag was answered once
+  RwD ran.
+
+Each check of ``pacing_hold`` was seen to fail on a copy of the bench that
+expects the other release's behaviour.
 
 Hit slots
 ~~~~~~~~~
