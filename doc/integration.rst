@@ -11,20 +11,27 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Two revisions are signed off. Both have the same outline, pins, power grid and
-clock-tree topology, so they can be swapped without changing the floorplan of
-the top level.
+Three revisions are signed off. All have the same outline, pins, power grid
+and clock tree, so they can be swapped without changing the floorplan of the
+top level.
 
-=========  =========  ==================  ==========================================
-revision   clock      view folder         use
-=========  =========  ==================  ==========================================
-base       870 MHz    ``handoff/base``    the netlist-freeze database
-ECO        900 MHz    ``handoff/eco``     the release for the 900 MHz fabric bin
-=========  =========  ==================  ==========================================
+=========  =======  =========  ===================  ==============================================
+revision   release  clock      view folder          use
+=========  =======  =========  ===================  ==============================================
+base       1.0      870 MHz    ``handoff/base``     the netlist-freeze database
+ECO        1.0      900 MHz    ``handoff/eco``      the 1.0 release for the 900 MHz fabric bin
+ECO2       1.1      900 MHz    ``handoff/eco2``     the current release, for new integrations
+=========  =======  =========  ===================  ==============================================
 
-We recommend the ECO revision. It differs from the base only in resized cells
-and added hold buffers (about 2% of the instances), and it keeps 10 ps of hold
-margin at the fast corner for flat timing at the top level.
+We recommend the ECO2 revision. It is the ECO revision with a functional patch
+of about 100 cells: the snoop port keeps three hit slots in reserve instead of
+four (up to 8 hits in 11 cycles instead of 7), and response pacing holds the
+port until a hit is loaded, which removes a case where a hit's BIRsp could
+wait for good under periodic ``birsp_ready`` (see the Warpath-WCB design
+review, Hit-slot reserve of release 1.1). Its ports, pins and timing budgets
+are those of the other two. The ECO revision stays valid where 1.0 is already
+integrated, with the pacing fault listed for it. Both 900 MHz revisions keep
+10 ps of hold margin at the fast corner for flat timing at the top level.
 
 ``make handoff`` writes the views of each revision under
 ``build/handoff/<revision>/``:

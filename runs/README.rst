@@ -26,6 +26,9 @@ run   commit     stage reached               setup            TNS       hold    
 13    66cc2bc    make release, both PASS     +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
 14    040c204    make release, both PASS     +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
 15    efe6336    release 1.0, both PASS      +82.2 / +65.7    0         +7.1 / +11.4                       0     30,620 um2 die    `12_release_1_0.rst`_
+16    a02e6d0    hand-off views, base, ECO                                                                       layout of run 15  `13_handoff_views_1_1.rst`_
+17    151606a    ECO2 sign-off, 1.111 ns     +44.8 ps         0         +11.4 ps                           0     30,620 um2 die    `14_functional_eco_1_1.rst`_
+18    7fadc84    ECO2 sign-off, PASS         +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `14_functional_eco_1_1.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -39,13 +42,16 @@ run   commit     stage reached               setup            TNS       hold    
 .. _09_eco_900.rst: 09_eco_900.rst
 .. _11_make_signoff.rst: 11_make_signoff.rst
 .. _12_release_1_0.rst: 12_release_1_0.rst
+.. _13_handoff_views_1_1.rst: 13_handoff_views_1_1.rst
+.. _14_functional_eco_1_1.rst: 14_functional_eco_1_1.rst
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.
 
 .. _10_check_cases.rst: 10_check_cases.rst
 
-``img/wcb_routed.png`` is drawn by ``flow/route_picture.tcl`` from the routed
+``img/wcb_eco2_routed.png`` is the layout of run 18, drawn and scaled the same
+way. ``img/wcb_routed.png`` is drawn by ``flow/route_picture.tcl`` from the routed
 DEF of run 9 and scaled to 640 pixels. Runs 11 and 15 drew the same picture,
 byte for byte. ``signoff.csv`` is written by
 ``signoff run --record``.

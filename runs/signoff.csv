@@ -1,6 +1,8 @@
 name,figure,value
 wcb,bench_cycles,2048
 wcb,bench_drain_bytes_per_cycle,64
+wcb,bench_hit_snoops_mixed_per_cycle,0.636
+wcb,bench_hit_snoops_per_cycle,0.636
 wcb,bench_snoops_per_cycle,1
 wcb,bench_steady_end_ns,2800.1
 wcb,bench_steady_start_ns,447
@@ -20,6 +22,8 @@ wcb,timed_endpoints,61685
 wcb,wire_length_um,714520
 wcb_eco,bench_cycles,2048
 wcb_eco,bench_drain_bytes_per_cycle,64
+wcb_eco,bench_hit_snoops_mixed_per_cycle,0.636
+wcb_eco,bench_hit_snoops_per_cycle,0.636
 wcb_eco,bench_snoops_per_cycle,1
 wcb_eco,bench_steady_end_ns,2710.8
 wcb_eco,bench_steady_start_ns,435.5
@@ -38,3 +42,25 @@ wcb_eco,setup_slack_ns,0.065715
 wcb_eco,synth_cells,51404
 wcb_eco,timed_endpoints,61685
 wcb_eco,wire_length_um,715679
+wcb_eco2,bench_cycles,2048
+wcb_eco2,bench_drain_bytes_per_cycle,64
+wcb_eco2,bench_hit_snoops_mixed_per_cycle,0.667
+wcb_eco2,bench_hit_snoops_per_cycle,0.727
+wcb_eco2,bench_snoops_per_cycle,1
+wcb_eco2,bench_steady_end_ns,2710.8
+wcb_eco2,bench_steady_start_ns,435.5
+wcb_eco2,bench_write_bytes_per_cycle,64
+wcb_eco2,cell_area_um2,10259.9
+wcb_eco2,core_area_um2,29087.1
+wcb_eco2,die_area_um2,30619.7
+wcb_eco2,eco_changed_share,0.00156487
+wcb_eco2,excepted_endpoints,184
+wcb_eco2,exceptions,18
+wcb_eco2,hold_slack_ns,0.01144
+wcb_eco2,max_delays_ns,11.111
+wcb_eco2,period_ns,1.111
+wcb_eco2,power_mw,155.42
+wcb_eco2,setup_slack_ns,0.050918
+wcb_eco2,synth_cells,51547
+wcb_eco2,timed_endpoints,61685
+wcb_eco2,wire_length_um,717413

@@ -45,38 +45,50 @@ figures to the last digit.
 
 ## Status
 
-Both revisions are signed off and released as 1.0 (see below). The RTL is
-frozen at `f3890a1`. Two changes followed, each with its reason in the
-specification: the reset bypass as a library cell (`a2161d9`), and assertions
-held off until reset (`a37041b`, netlist unchanged).
-
-After 1.0 the hand-off views changed (run 16, [runs/13_handoff_views_1_1.rst](runs/13_handoff_views_1_1.rst)):
-one timing model per mode and corner, so that no arc runs through the reset
-bypass, the scan chains as a view of their own, and a check of every model
-against flat timing of its revision.
+Three revisions are signed off. Release 1.0 holds the base (870 MHz) and the
+900 MHz timing ECO, both from the RTL frozen at `f3890a1`. Release 1.1 adds
+`wcb_eco2`, a functional ECO on the routed 900 MHz database that lowers the
+hit-slot reserve from 4 to 3 and holds the snoop port after response pacing
+until a hit is loaded (see below). The RTL takes both as parameters, whose
+defaults keep the 1.0 netlist byte for byte. The changes after the freeze, each
+with its reason, are listed under RTL freeze in the specification.
 
 Open and known weaknesses:
 
+- Release 1.0 (`wcb`, `wcb_eco`) keeps a fault that the review of the 1.1
+  change found: with `birsp_ready` high at one edge in two, three or four and a
+  miss every cycle, a ready hit response is never loaded, because the
+  one-cycle pause of response pacing always falls where the BIRsp register
+  cannot load. Release 1.1 fixes it. The bench skips that case at the 1.0
+  values with a printed note; run by hand, no hit BIRsp came in 3,000 cycles.
+- In 1.0 hit slot 7 is never used (the reserve of 4 stops the port at seven),
+  so a fault on slot 7 alone would show at no port there. In 1.1 the bench
+  fills it and catches a planted fault (`make check-bench-slot7`).
+- With a closed line waiting, a hit stream in 1.1 runs at 8 hits in 12 cycles,
+  not 8 in 11, because eight-hit bursts reach the drain pacing limit. Raising
+  the limit needs a new register, which the ECO keeps out.
+- `HIT_RESERVE` must be 3 to 8. Nothing checks the value at elaboration.
+- The layout has no spare cells, so a change after tapeout could not be made in
+  metal alone.
 - The macros' clock pins lead the register mean by 1 to 61 ps, short of the
-  plan's 60 ps at most pins. Hold into the macros is met at every corner. The
-  clock tree stays as it is.
+  plan's 60 ps at most pins. Hold into the macros is met at every corner.
 - One mutant (the reset value of `w2_valid`) changes no port. The
-  specification's verification section gives the argument and the runs behind
-  it, and the mutant stays listed as a survivor.
-- Hit slot 7 is never used: slots are taken lowest first and `bisnp_ready`
-  falls before an eighth snoop can hit, so a fault on slot 7 alone would show
-  at no port.
+  specification's verification section gives the argument, and it stays a
+  survivor in all three configurations.
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
-- The protocol models run outside CI (`make model`). Their deadlock checks
-  ask that every write and snoop can still complete from every state, which
-  does not cover inputs chosen to starve one request, and the pipeline model
-  takes 231 s of its five-minute limit.
+- The protocol models run outside CI (`make model`). The deadlock checks do not
+  cover inputs chosen to starve one request. The pipeline model takes about
+  240 s of its five-minute limit. The reserve model checks deadlock only at a
+  reserve of 3; at 4 its eight-slot cover fails first, so no deadlock pass
+  runs there.
+- The hand-off models agree with flat timing within the stated tolerance, but
+  the APB hold is 6.3 ps pessimistic and clock-to-output 1 to 2 ps optimistic,
+  both for no known cause, and models and flat timing come from one timer.
 - Each project check has been seen to fail on one bad input (`make
-  check-cases`, runs/10), but only for one of its rules. The clock report's
+  check-cases`), but only for one of its rules. The clock report's
   port-register limit and the floorplan check's outline, macro, strap and scan
   rules have no bad input yet. The four-state check judges the outputs only.
-
 
 ## Release 1.0
 
