@@ -783,6 +783,13 @@ synthesized netlist stayed the same file, byte for byte. The signed-off base
 which is the goal on ``die_area_um2``. Later RTL changes need a reason from a
 report, a review or a failing test.
 
+For release 1.1 the hit-slot reserve and the response pacing hold became the
+parameters ``HIT_RESERVE`` and ``PACE_HOLD`` (commit ``aa1fbcb``), after the
+review of the change (the Warpath-WCB design review, Hit-slot reserve of
+release 1.1). With the defaults the synthesized netlist is the file of
+release 1.0, byte for byte (sha256 ``04be7918...``). The 1.1 values reach the
+900 MHz layout only through the functional ECO.
+
 =========================  ===============================
 figure                     measured
 =========================  ===============================
