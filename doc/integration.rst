@@ -148,10 +148,13 @@ VDD    base       2.20% (15.4 mV)     0.80% (5.6 mV)
 VDD    ECO        2.26% (15.8 mV)     0.74% (5.2 mV)
 VSS    base       1.44% (10.1 mV)     1.56% (10.9 mV)
 VSS    ECO        1.48% (10.3 mV)     1.52% (10.7 mV)
+VDD    ECO2       2.26% (15.8 mV)     0.74% (5.2 mV)
+VSS    ECO2       1.48% (10.3 mV)     1.52% (10.7 mV)
 =====  =========  ==================  =======================
 
-The drops come from the sign-off of run 11, and the release run (run 15) gave
-the same. The block's drop is measured from
+The drops of base and ECO come from the sign-off of run 11, and the release
+run of 1.0 (run 15) gave the same. Those of ECO2 come from its sign-off, run
+18. The block's drop is measured from
 its M8 straps held at ideal supplies, with 1.5 mW in each macro and the
 activity of the sustained workload run (151 mW in all for the base, 155 mW
 for the ECO revision). The worst points are in the north-west data macro of bank 0 for VDD
@@ -212,7 +215,10 @@ macro clock pins ahead of the register mean     15.6 to 61.1    1.2 to 23.1     
 ==============================================  ==============  ==============  ====================
 
 Runs 11 and 15 repeated run 9's layout figures to the last digit, and run 16
-ran ``make clock-report`` on the same layout.
+ran ``make clock-report`` on the same layout. The ECO2 revision keeps the
+clock tree of the other two (sign-off's frozen check). Its clock report, on
+the layout of run 18, gave a mean of 379.9 ps and a spread of 109.2 ps (318.7
+to 427.9 ps) at SS, because the patch added loads on a few leaf nets.
 
 The timing models hold these latencies in their arcs, so the top level
 balances its clock to the block's ``clk`` and ``pclk`` pins. The port budgets
