@@ -218,7 +218,7 @@ Runs 11 and 15 repeated run 9's layout figures to the last digit, and run 16
 ran ``make clock-report`` on the same layout. The ECO2 revision keeps the
 clock tree of the other two (sign-off's frozen check). Its clock report, on
 the layout of run 18, gave a mean of 379.9 ps and a spread of 109.2 ps (318.7
-to 427.9 ps) at SS, because the patch added loads on a few leaf nets.
+to 427.9 ps) at SS, within 1 ps of run 16. The cause of that difference was not looked for.
 
 The timing models hold these latencies in their arcs, so the top level
 balances its clock to the block's ``clk`` and ``pclk`` pins. The port budgets
