@@ -5,7 +5,9 @@ uncacheable and streaming writes from the mesh stop into 64-byte line entries,
 drains each line to the device on the M2S RwD channel, and answers the device's
 back-invalidate snoops (BISnp) with BIRsp, a hitting line leaving first. It is
 one flat ASAP7 block with 96 entries in two banks of ten `fakeregfile_64x64`
-macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz.
+macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
+(release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
+lets the snoop port use all eight hit slots.
 
 ![Routed block](runs/img/wcb_routed.png)
 
@@ -132,10 +134,10 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 |---|---|
 | `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the equivalence proofs, the sign-off run of each revision, and the project's own checks with their bad-input cases (`make check-cases`) |
-| `make release` | `make signoff` with both sign-off runs under the release bars, at which nothing may be open |
+| `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the equivalence proofs, the sign-off run of each of the three revisions, and the project's own checks on the base and 1.1 layouts with their bad-input cases (`make check-cases`) |
+| `make release` | `make signoff` with all three sign-off runs under the release bars, at which nothing may be open |
 | `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist |
-| `make sim`, `make model` | the testbench in Verilator, and the two protocol models (outside CI) |
+| `make sim`, `make model` | the testbench in Verilator at both parameter sets, and the three protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
 content of its inputs changes.
@@ -151,7 +153,7 @@ content of its inputs changes.
 | `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, and `flow.mk` with the settings by stage |
 | `checks/` | the project's own checks for what sign-off does not measure, and the hand-off read-back check |
 | `tests/cases/` | bad inputs on which each project check must fail |
-| `eco/` | the 900 MHz ECO round and its make include |
+| `eco/` | the 900 MHz timing ECO round, and the 1.1 functional ECO with its cone patch |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
