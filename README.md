@@ -17,7 +17,9 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from run 15 of [runs/](runs/README.rst), the release run: one
+The table below gives release 1.0's figures; those of release 1.1, which
+adds the ECO2 revision, are under Release 1.1. Run 19 repeated every figure of
+this table. Figures come from run 15 of [runs/](runs/README.rst), the release run: one
 `make release` from a clean checkout of commit `efe6336`, which rebuilt both
 revisions and gave SIGNOFF PASS at both under the release bars. "Sign-off" is
 the installed `signoff` command. Runs 9, 10, 11 and 15 gave the same layout
@@ -121,6 +123,42 @@ Closed: both sign-offs from a clean checkout, the release bars, the hand-off
 views, the deadlock checks of both models, a bad input for every project check,
 and a test for every mutant that a port can show. What stays open, with its
 reason, is the list above.
+
+## Release 1.1
+
+Release 1.1 is commit `b0898d2`. It adds the revision `wcb_eco2`: the routed
+900 MHz database with a functional patch (81 cells added, 16 removed, 7
+resized) that lowers the hit-slot reserve from 4 to 3 and holds the snoop port
+after response pacing until a hit response is loaded. The change was reviewed
+twice before the RTL change, and the findings with their tests are in the
+design review. At that commit `make release` passed from a clean checkout in
+105.8 minutes (SIGNOFF PASS for all three revisions under the release bars,
+every project check on the base and 1.1 layouts, 8 of 8 bad-input cases), and
+`make handoff` built and read back the views of `base`, `eco` and `eco2` in
+250 s (52 of 52 checks each, 5 of 5 bad inputs caught). The records are
+[runs/14_functional_eco_1_1.rst](runs/14_functional_eco_1_1.rst) and
+[runs/15_release_1_1.rst](runs/15_release_1_1.rst) (run 19). Later commits
+add only these records and documents.
+
+| target | base, 870 MHz (1.0) | ECO, 900 MHz (1.0) | ECO2, 900 MHz (1.1) |
+|---|---|---|---|
+| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup, hold | +82.2 ps, +7.1 ps | +65.7 ps, +11.4 ps | +50.9 ps, +11.4 ps |
+| changed instances (sign-off, against its start) | | 2.15% | 0.16% |
+| changed instances against the base (`make check-eco2-changes`) | | 2.19% | 2.34% |
+| hits per cycle, hit stream, RwD ready (goal at 1.1: 0.72) | 0.636 (7 in 11) | 0.636 | 0.727 (8 in 11) |
+| hits per cycle with a closed line waiting | 0.636 | 0.636 | 0.667 (8 in 12) |
+| hit BIRsp under periodic `birsp_ready` | can starve (listed) | can starve (listed) | within 12 loads |
+| static IR drop VDD, VSS (estimates) | 2.20%, 1.44% | 2.26%, 1.48% | 2.26%, 1.48% |
+| coverage, mutants | 99.4%, 99.1%, 30/30, 19/20 | same | same |
+
+Closed in 1.1: the reserve change with its review, parameters and derivation;
+the bench cases (hit-stream figure, all eight slots, three free, pacing hold,
+the slot-7 fault); the reserve model at eight slots, failing at a reserve of
+2; the functional ECO as a scripted stage with its proofs; and the hand-off
+findings (model correlation, one model per mode, the scan chain view, both
+clock figures). What stays open, with its reason, is the list under Status.
+[doc/integration.rst](doc/integration.rst) recommends the ECO2 revision.
 
 ## Building
 
