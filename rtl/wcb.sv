@@ -1,15 +1,6 @@
 // Write-combining buffer of one CXL root port.
-`ifndef WCB_HIT_RESERVE
-`define WCB_HIT_RESERVE 4
-`endif
-`ifndef WCB_PACE_HOLD
-`define WCB_PACE_HOLD 0
-`endif
-
 module wcb #(
-  parameter int ENTRIES     = 96,
-  parameter int HIT_RESERVE = `WCB_HIT_RESERVE,  // free hit slots below which bisnp_ready falls
-  parameter bit PACE_HOLD   = `WCB_PACE_HOLD     // response pacing holds bisnp_ready low until a hit is loaded
+  parameter int ENTRIES = 96
 ) (
   // clock, reset and test
   input  logic         clk,
@@ -220,9 +211,8 @@ module wcb #(
 
   // DRAIN ORDER AND HIT TRACKER
   wcb_order #(
-    .ENTRIES     (ENTRIES),
-    .HIT_SLOTS   (HIT_SLOTS),
-    .HIT_RESERVE (HIT_RESERVE)
+    .ENTRIES   (ENTRIES),
+    .HIT_SLOTS (HIT_SLOTS)
   ) u_order (
     .clk          (clk),
     .rst          (rst),
@@ -259,8 +249,7 @@ module wcb #(
 
   // SNOOP PORT
   wcb_snoop #(
-    .HIT_SLOTS (HIT_SLOTS),
-    .PACE_HOLD (PACE_HOLD)
+    .HIT_SLOTS (HIT_SLOTS)
   ) u_snoop (
     .clk          (clk),
     .rst          (rst),

@@ -1,9 +1,8 @@
 // Drain order and hit tracker, which owes a BIRsp until its lines have left.
 module wcb_order #(
-  parameter int ENTRIES     = 96,
-  parameter int EB          = $clog2(ENTRIES),
-  parameter int HIT_SLOTS   = 8,
-  parameter int HIT_RESERVE = 4
+  parameter int ENTRIES   = 96,
+  parameter int EB        = $clog2(ENTRIES),
+  parameter int HIT_SLOTS = 8
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -53,6 +52,7 @@ module wcb_order #(
 );
 
   localparam int GROUPS    = (2 * ENTRIES + 7) / 8;
+  localparam int SLOTS_MIN = 4;
   localparam int PACE_WAIT = 8;
 
   // FUNCTIONS
@@ -236,7 +236,7 @@ module wcb_order #(
     end
   end
 
-  assign slots_low  = free_slots < 4'(HIT_RESERVE);
+  assign slots_low  = free_slots < 4'(SLOTS_MIN);
   assign slot_ready = slot_valid_q & ~slot_owed;
 
   // S1 RESPONSE

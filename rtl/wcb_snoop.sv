@@ -1,7 +1,6 @@
 // Snoop port: BISnp input register, miss queue and BIRsp register.
 module wcb_snoop #(
-  parameter int HIT_SLOTS = 8,
-  parameter bit PACE_HOLD = 1'b0
+  parameter int HIT_SLOTS = 8
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -206,24 +205,19 @@ module wcb_snoop #(
 
   // RESPONSE PACING
   // Counts cycles in which a miss took the register over a ready hit
-  // response. At the eighth the snoop port pauses for one cycle. With
-  // PACE_HOLD the port pauses from the seventh until a hit response is
-  // loaded, because a one-cycle pause can fall where the BIRsp register
-  // cannot load and leave the hit waiting for good.
+  // response. At the eighth the snoop port pauses for one cycle.
   logic [2:0] hit_wait_q;
   logic       hit_wait_event;
-  logic       hit_wait_full;
 
   assign hit_wait_event = miss_pop & hit_any;
-  assign hit_wait_full  = hit_wait_q == 3'(PACE_WAIT - 1);
-  assign pace_hit       = PACE_HOLD ? hit_wait_full & hit_any : hit_wait_event & hit_wait_full;
+  assign pace_hit       = hit_wait_event & (hit_wait_q == 3'(PACE_WAIT - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_wait_q <= '0;
     end else if (|hit_take) begin
       hit_wait_q <= '0;
-    end else if (hit_wait_event && !(PACE_HOLD && hit_wait_full)) begin
+    end else if (hit_wait_event) begin
       hit_wait_q <= hit_wait_q + 3'd1;
     end
   end
