@@ -53,6 +53,7 @@ endef
 
 all: synth
 
+-include eco/sources.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk

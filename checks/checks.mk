@@ -14,9 +14,10 @@ SLVT_LIMIT_PCT := 25
 # X PROPAGATION
 XPROP_OUT ?= $(CHECKS_OUT)/xprop
 XPROP_DEFINES ?=
-XPROP_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv $(RTL_MODELS) $(RTL_FILES) checks/xprop_tb.sv
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_FILES = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv $(RTL_MODELS) $(XPROP_RTL) checks/xprop_tb.sv
 
-check-xprop:
+check-xprop: $(XPROP_RTL)
 	$(if $(simulate),,$(error no four-state simulator command is defined))
 	@mkdir -p $(XPROP_OUT)
 	@printf '%s\n' $(addprefix +define+,$(XPROP_DEFINES)) $(XPROP_FILES) > $(XPROP_OUT)/files.f

@@ -1,19 +1,19 @@
 {
   "top": "wcb",
   "files": [
-    "rtl/wcb_sync.sv",
-    "rtl/wcb_reset_sync.sv",
-    "rtl/wcb_clock_gate.sv",
-    "rtl/wcb_sram_64x64.sv",
-    "rtl/wcb_store.sv",
-    "rtl/wcb_mesh_in.sv",
-    "rtl/wcb_match.sv",
-    "rtl/wcb_order.sv",
-    "rtl/wcb_write_path.sv",
-    "rtl/wcb_drain.sv",
-    "rtl/wcb_snoop.sv",
-    "rtl/wcb_regs.sv",
-    "rtl/wcb.sv"
+    "build/src/1.1/rtl/wcb_sync.sv",
+    "build/src/1.1/rtl/wcb_reset_sync.sv",
+    "build/src/1.1/rtl/wcb_clock_gate.sv",
+    "build/src/1.1/rtl/wcb_sram_64x64.sv",
+    "build/src/1.1/rtl/wcb_store.sv",
+    "build/src/1.1/rtl/wcb_mesh_in.sv",
+    "build/src/1.1/rtl/wcb_match.sv",
+    "build/src/1.1/rtl/wcb_order.sv",
+    "build/src/1.1/rtl/wcb_write_path.sv",
+    "build/src/1.1/rtl/wcb_drain.sv",
+    "build/src/1.1/rtl/wcb_snoop.sv",
+    "build/src/1.1/rtl/wcb_regs.sv",
+    "build/src/1.1/rtl/wcb.sv"
   ],
   "inc": [],
   "defines": {
@@ -47,8 +47,8 @@
   "bench": {
     "top": "wcb_tb",
     "files": [
-      "tb/wcb_model_pkg.sv",
-      "tb/wcb_tb.sv"
+      "build/src/1.1/tb/wcb_model_pkg.sv",
+      "build/src/1.1/tb/wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
