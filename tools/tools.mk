@@ -14,7 +14,8 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 SYNTH_SETTINGS := $(SYNTH_VERSION) ENTRIES=$(ENTRIES) PERIOD=$(PERIOD) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)
 $(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
-SYNTH_RUN = SYNTH_ROOT=$(CURDIR) SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_ENTRIES=$(ENTRIES) SYNTH_PERIOD=$(PERIOD) \
+SYNTH_SOURCES = $(RTL_LIST)
+SYNTH_RUN = SYNTH_ROOT=$(CURDIR) SYNTH_FILE_LIST=$(SYNTH_SOURCES) SYNTH_ENTRIES=$(ENTRIES) SYNTH_PERIOD=$(PERIOD) \
     SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH) tools/synth.tcl
 
@@ -70,42 +71,65 @@ SIM_LABEL := poppy
 # Files of the equivalence jobs, for the targets that depend on them.
 EQUIVALENCE_FILES := tools/eqcheck_layout.yaml tools/eqcheck.py
 
-# SYNTHESIS OF THE RELEASE 1.1 RTL
-# The same script with the parameters of the 1.1 revision (hit-slot reserve of 3, response pacing
-# held until a hit is loaded). Its netlist is the functional patch's source and the golden netlist
-# of that revision.
+# SYNTHESIS OF THE LATER RELEASES
+# The same script on the patched copy of each later release, with that release's parameters: 1.1 (hit-slot
+# reserve of 3, response pacing held until a hit is loaded) for the ECO2 and spare-cell revisions, and 1.2
+# (drain pacing limit of 9 as well) for the metal-only revision. Each netlist is the golden netlist of its
+# revisions and the source of its patch.
 SYNTH_ECO2_DIR := $(BUILD)/synth_eco2
 SYNTH_ECO2_NETLIST := $(SYNTH_ECO2_DIR)/wcb.v
 ECO2_PARAMETERS := HIT_RESERVE=3 PACE_HOLD=1
-$(eval $(call content_stamp,synth_eco2,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,\
-    $(SYNTH_SETTINGS) $(ECO2_PARAMETERS)))
+SYNTH_METAL_DIR := $(BUILD)/synth_metal
+SYNTH_METAL_NETLIST := $(SYNTH_METAL_DIR)/wcb.v
+METAL_PARAMETERS := HIT_RESERVE=3 PACE_HOLD=1 PACE_LIMIT=9
 
-$(SYNTH_ECO2_NETLIST): $(STAMPS)/synth_eco2.sha256
-	rm -rf $(SYNTH_ECO2_DIR)/stages $(SYNTH_ECO2_DIR)/reports
-	mkdir -p $(SYNTH_ECO2_DIR)
-	SYNTH_OUT=$(abspath $(SYNTH_ECO2_DIR)) SYNTH_PARAMETERS="$(ECO2_PARAMETERS)" $(SYNTH_RUN) > $(SYNTH_ECO2_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_ECO2_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(SYNTH_ECO2_DIR)/synth.log
+# $(call synth_release,NAME,RELEASE,PARAMETERS) adds the synthesis of a patched copy in $(BUILD)/synth_NAME,
+# its reference for equivalence, the proof of one against the other, and the targets synth-NAME and
+# equivalence-synth-NAME.
+define synth_release
+$$(eval $$(call content_stamp,synth_$(1),$$(call src_list,$(2)) $$(call src_files,$(2)) $$(SDC_FILES) tools/synth.tcl,\
+    $$(SYNTH_SETTINGS) $(3)))
 
+$(BUILD)/synth_$(1)/wcb.v: SYNTH_SOURCES = $$(call src_list,$(2))
+$(BUILD)/synth_$(1)/wcb.v: $$(STAMPS)/synth_$(1).sha256
+	rm -rf $(BUILD)/synth_$(1)/stages $(BUILD)/synth_$(1)/reports
+	mkdir -p $(BUILD)/synth_$(1)
+	SYNTH_OUT=$$(abspath $(BUILD)/synth_$(1)) SYNTH_PARAMETERS="$(3)" $$(SYNTH_RUN) \
+	    > $(BUILD)/synth_$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/synth_$(1)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/synth_$(1)/synth.log
+
+$$(eval $$(call content_stamp,reference_$(1),$$(call src_list,$(2)) $$(call src_files,$(2)),\
+    $$(SYNTH_VERSION) ENTRIES=$$(ENTRIES) $(3) $$(SLOW_LIBS) $$(MACRO_LIBS)))
+
+$(BUILD)/synth_$(1)/reference/wcb_ref.v: $$(STAMPS)/reference_$(1).sha256
+	mkdir -p $$(@D)
+	$$(SYNTH) ref --top wcb $$(addprefix --lib ,$$(SLOW_LIBS) $$(MACRO_LIBS)) -G ENTRIES=$$(ENTRIES) $$(addprefix -G ,$(3)) \
+	    --threads $$(TOOL_THREADS) --remove-port scan_out --findings $$(@D)/findings.txt -o $$@ \
+	    -f $$(call src_list,$(2)) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+
+$(BUILD)/synth_$(1)/equivalence/passed: $(BUILD)/synth_$(1)/wcb.v $(BUILD)/synth_$(1)/reference/wcb_ref.v tools/eqcheck.yaml tools/eqcheck.py
+	$$(PYTHON) tools/eqcheck.py --command "$$(EQCHECK)" --threads $$(TOOL_THREADS) --job tools/eqcheck.yaml \
+	    --work $(BUILD)/synth_$(1)/equivalence --reference $(BUILD)/synth_$(1)/reference/wcb_ref.v \
+	    --netlist $(BUILD)/synth_$(1)/wcb.v --hints $(BUILD)/synth_$(1)/stages --remove-port scan_out \
+	    $$(addprefix --lib ,$$(EQCHECK_LIBS) $$(MACRO_LIBS))
+	touch $$@
+
+.PHONY: synth-$(1) equivalence-synth-$(1)
+synth-$(1): $(BUILD)/synth_$(1)/wcb.v
+equivalence-synth-$(1): $(BUILD)/synth_$(1)/equivalence/passed
+endef
+$(eval $(call synth_release,eco2,1.1,$(ECO2_PARAMETERS)))
+$(eval $(call synth_release,metal,1.2,$(METAL_PARAMETERS)))
 EQCHECK_ECO2_REFERENCE := $(SYNTH_ECO2_DIR)/reference/wcb_ref.v
-$(eval $(call content_stamp,reference_eco2,$(RTL_LIST) $(RTL_FILES),\
-    $(SYNTH_VERSION) ENTRIES=$(ENTRIES) $(ECO2_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
 
-$(EQCHECK_ECO2_REFERENCE): $(STAMPS)/reference_eco2.sha256
-	mkdir -p $(@D)
-	$(SYNTH) ref --top wcb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) -G ENTRIES=$(ENTRIES) $(addprefix -G ,$(ECO2_PARAMETERS)) \
-	    --threads $(TOOL_THREADS) --remove-port scan_out --findings $(@D)/findings.txt -o $@ \
-	    -f $(RTL_LIST) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+# RELEASED NETLISTS
+# Each revision's synthesized netlist must equal, byte for byte, the one that its release signed off.
+NETLIST_HASHES := eco/released_netlists.sha256
 
-$(SYNTH_ECO2_DIR)/equivalence/passed: $(SYNTH_ECO2_NETLIST) $(EQCHECK_ECO2_REFERENCE) tools/eqcheck.yaml tools/eqcheck.py
-	$(PYTHON) tools/eqcheck.py --command "$(EQCHECK)" --threads $(TOOL_THREADS) --job tools/eqcheck.yaml \
-	    --work $(SYNTH_ECO2_DIR)/equivalence --reference $(EQCHECK_ECO2_REFERENCE) --netlist $(SYNTH_ECO2_NETLIST) \
-	    --hints $(SYNTH_ECO2_DIR)/stages --remove-port scan_out $(addprefix --lib ,$(EQCHECK_LIBS) $(MACRO_LIBS))
-	touch $@
-
-.PHONY: synth-eco2 equivalence-synth-eco2
-synth-eco2: $(SYNTH_ECO2_NETLIST)
-equivalence-synth-eco2: $(SYNTH_ECO2_DIR)/equivalence/passed
+.PHONY: check-netlists
+check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST)
+	@sha256sum --strict -c $(NETLIST_HASHES) || { echo "check-netlists: a synthesized netlist differs from its release: FAIL"; exit 1; }
+	@echo "check-netlists: $$(wc -l < $(NETLIST_HASHES)) netlists equal to their releases: PASS"
 
 # CHANGED REGISTERS
 # Paired runs of the two syntheses list the registers whose next state the RTL change alters, one
