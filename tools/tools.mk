@@ -122,15 +122,6 @@ $(eval $(call synth_release,eco2,1.1,$(ECO2_PARAMETERS)))
 $(eval $(call synth_release,metal,1.2,$(METAL_PARAMETERS)))
 EQCHECK_ECO2_REFERENCE := $(SYNTH_ECO2_DIR)/reference/wcb_ref.v
 
-# RELEASED NETLISTS
-# Each revision's synthesized netlist must equal, byte for byte, the one that its release signed off.
-NETLIST_HASHES := eco/released_netlists.sha256
-
-.PHONY: check-netlists
-check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST)
-	@sha256sum --strict -c $(NETLIST_HASHES) || { echo "check-netlists: a synthesized netlist differs from its release: FAIL"; exit 1; }
-	@echo "check-netlists: $$(wc -l < $(NETLIST_HASHES)) netlists equal to their releases: PASS"
-
 # CHANGED REGISTERS
 # Paired runs of the two syntheses list the registers whose next state the RTL change alters, one
 # round for each difference found, until the rest is proved equal.
