@@ -119,26 +119,49 @@ ci-early: $(FLOW_OUT)/6_detail_place.odb
 # under the release bars, at which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-checks release
-signoff: route eco equivalence-eco eco2 equivalence-eco2
-	$(SIGNOFF) run signoff/wcb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/wcb_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/wcb_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-checks signoff-checks-eco2
+.PHONY: signoff signoff-checks release check-netlists
+SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal
+
+signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources
+	@failed=""; for level in $(SIGNOFF_LEVELS); do \
+	    echo "$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
+	$(MAKE) signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# RELEASED NETLISTS
+# Each revision's synthesized netlist must equal, byte for byte, the one that its release signed off.
+NETLIST_HASHES := eco/released_netlists.sha256
+
+check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST)
+	@sha256sum --strict -c $(NETLIST_HASHES) || { echo "check-netlists: a synthesized netlist differs from its release: FAIL"; exit 1; }
+	@echo "check-netlists: $$(wc -l < $(NETLIST_HASHES)) netlists equal to their releases: PASS"
+
 signoff-checks: route
-	$(MAKE) check-xprop check-vt check-scan check-layers clock-report check-cases
+	$(MAKE) check-xprop check-vt check-scan check-layers clock-report check-cases check-eco-parameters
 	$(PYTHON) checks/floorplan_check.py $(FINAL_DIR)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
 
-# The same checks on the layout of release 1.1, with its RTL parameters, and its changes against the base.
-ECO2_DEFINES := WCB_HIT_RESERVE=3 WCB_PACE_HOLD=1
-.PHONY: signoff-checks-eco2
+# The same checks on the layouts of releases 1.1 and 1.2, each with its own RTL, and their changes against the base.
+# $(call level_checks,OUT,RELEASE,DEFINES,CHAINS) runs them on the layout in OUT.
+level_checks = $(MAKE) check-xprop XPROP_OUT=$(CHECKS_OUT)/xprop_$(notdir $(1)) XPROP_RTL="$(call src_files,$(2))" \
+	    XPROP_DEFINES="$(3)" && \
+	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(1)/final.def CHECK_NETLIST=$(1)/final.v $(if $(4),CHECK_CHAINS=$(4)) && \
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(1)/final.odb CLOCK_REPORT_SPEF=$(1)/final.spef && \
+	$(PYTHON) checks/floorplan_check.py $(1)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
+
+.PHONY: signoff-checks-eco2 signoff-checks-spare signoff-checks-metal
 signoff-checks-eco2: eco2
-	$(MAKE) check-xprop XPROP_OUT=$(CHECKS_OUT)/xprop_eco2 XPROP_DEFINES="$(ECO2_DEFINES)"
-	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(ECO2_OUT)/final.def CHECK_NETLIST=$(ECO2_OUT)/final.v
-	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO2_OUT)/final.odb CLOCK_REPORT_SPEF=$(ECO2_OUT)/final.spef
+	$(call level_checks,$(ECO2_OUT),1.1,$(TB_DEFINES_1.1))
 	$(MAKE) check-eco2-changes check-bench-slot7
-	$(PYTHON) checks/floorplan_check.py $(ECO2_OUT)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
+
+signoff-checks-spare: spare
+	$(call level_checks,$(SPARE_OUT),1.1,$(TB_DEFINES_1.1))
+	$(MAKE) check-spare-changes
+
+signoff-checks-metal: metal
+	$(call level_checks,$(METAL_OUT),1.2,$(TB_DEFINES_1.2),$(METAL_CHAINS))
+	$(MAKE) check-metal-changes
