@@ -255,11 +255,18 @@ otherwise free. A flush or timeout may queue many entries in one cycle.
 
 Two counters keep both ports moving when snoops hit.
 
-- Drain pacing. The counter counts cycles in which D0 selected a hit entry
-  while the promoted or closed vector held a selectable entry. It restarts at
-  zero when D0 selects a promoted or closed entry. When it reaches 8,
-  ``bisnp_ready`` drops for one cycle and the counter restarts. A stalled RwD
-  with no hits never drops ``bisnp_ready``.
+- Drain pacing. The counter counts starve events, cycles in which D0 selected
+  a hit entry while the promoted or closed vector held a selectable entry. It
+  restarts at zero when D0 selects a promoted or closed entry. When a starve
+  event finds the count at ``PACE_LIMIT`` - 1, ``pace_drop`` is set for one
+  cycle, ``bisnp_ready`` drops for one cycle after it, and the counter
+  restarts at zero. Drops therefore come exactly ``PACE_LIMIT`` starve events
+  apart for as long as hits keep taking the drain ahead of a waiting line. A
+  stalled RwD with no hits never drops ``bisnp_ready``. The limit is 8 in
+  releases 1.0 and 1.1, where a 3-bit counter restarts by rolling over, and 9
+  in release 1.2, where the counter has four bits and restarts explicitly.
+  Without that restart the count would stay at 9 after the first drop, and
+  the next drops would come 16 events later.
 - Response pacing. The counter counts cycles in which a miss was loaded into
   the BIRsp register while a hit response was ready. It restarts when a hit
   response is loaded. When it reaches 8, ``bisnp_ready`` drops for one cycle
@@ -470,7 +477,7 @@ registered state, it is 0 in the next cycle when any of these holds:
 
 - fewer than ``HIT_RESERVE`` hit slots are free
 - fewer than 3 places in the four-place miss queue are free
-- one of the pacing counters has reached 8
+- ``pace_drop`` is set, or the response pacing counter has reached 8
 
 The snoop input register is a single register, not a two-slot skid buffer.
 S1 takes the snoop in that register every cycle and never stalls, so the
@@ -478,41 +485,62 @@ reserves above cover all snoops that can arrive before the lowered ready takes
 effect.
 
 ``HIT_RESERVE`` (3 to 8) and ``PACE_HOLD`` (0 or 1) are parameters of
-``wcb``. Three is the exact reserve (see `Eight hit slots`_). At 2 the slots
-overflow, and at 9 or more the snoop port stops after its first snoop. The
-revisions differ only in these two values.
+``wcb`` from release 1.1, and ``PACE_LIMIT`` (1 to 16, the range of the 4-bit
+counter) from release 1.2. Three is the exact reserve (see `Eight hit
+slots`_). At 2 the slots overflow, and at 9 or more the snoop port stops after
+its first snoop. The 1.2 RTL stops elaboration for a reserve or a limit
+outside its range. The revisions differ only in these values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 14 14 40
+   :widths: 14 14 12 12 12 36
 
    * - revision
      - release
      - ``HIT_RESERVE``
      - ``PACE_HOLD``
+     - ``PACE_LIMIT``
      - built as
    * - ``wcb``
      - 1.0, 870 MHz
      - 4
      - 0
+     - 8
      - the flow from the frozen netlist
    * - ``wcb_eco``
      - 1.0, 900 MHz
      - 4
      - 0
+     - 8
      - timing ECO on the routed ``wcb``
    * - ``wcb_eco2``
      - 1.1, 900 MHz
      - 3
      - 1
+     - 8
      - functional ECO on the routed ``wcb_eco``
+   * - ``wcb_spare``
+     - 1.2, 900 MHz
+     - 3
+     - 1
+     - 8
+     - spare cells added to the routed ``wcb_eco2``
+   * - ``wcb_metal``
+     - 1.2, 900 MHz
+     - 3
+     - 1
+     - 9
+     - metal-only ECO on the routed ``wcb_spare``
 
-The defaults are 4 and 0, and the macros ``WCB_HIT_RESERVE`` and
-``WCB_PACE_HOLD``, where defined, set them. That is how the bench and each
-revision's design description select the values. With the defaults the RTL
-synthesizes to the netlist of release 1.0, byte for byte. The netlist of
-``wcb_eco2`` is proved equal to the RTL with 3 and 1, through a synthesis of
-that RTL.
+The RTL in ``rtl/`` is the frozen text of release 1.0, which has none of the
+parameters. Release 1.1 is a patch on it and release 1.2 a second patch on
+top, both in ``eco/``, and make applies them to copies under ``build/src``.
+In the patched RTL the defaults are 4, 0 and 8, and the macros
+``WCB_HIT_RESERVE``, ``WCB_PACE_HOLD`` and ``WCB_PACE_LIMIT``, where defined,
+set them. That is how the bench and each revision's design description select
+the values. Each revision's netlist is proved equal to its own RTL through a
+synthesis of that RTL, and make compares each synthesized netlist with the
+one that its release signed off (see `RTL freeze`_).
 
 
 Configuration and error reporting
@@ -971,23 +999,42 @@ The stream settles into a cycle of 11 edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 22 13 15 15 35
 
-   * - reserve
-     - hits per cycle
+   * - release
+     - reserve
+     - hits per cycle, alone
+     - with a closed line waiting
      - steady pattern
-   * - 4 (release 1.0)
+   * - 1.0 (``wcb``, ``wcb_eco``)
+     - 4
+     - 7/11 = 0.636
      - 7/11 = 0.636
      - ready high for 7 cycles and low for 4, slots in use between 2 and 6
-   * - 3 (release 1.1)
+   * - 1.1 (``wcb_eco2``, ``wcb_spare``)
+     - 3
      - 8/11 = 0.727
+     - 8/12 = 0.667
      - ready high for 8 cycles and low for 3, slots in use between 3 and 6
+   * - 1.2 (``wcb_metal``)
+     - 3
+     - 8/11 = 0.727
+     - 8/11 = 0.727
+     - as 1.1
 
-With a reserve of 3 each burst is eight hits long, which is the drain pacing
-limit. Where a closed or promoted line stays selectable through the burst,
-the drain pacing counter reaches 8 and drops the ready for one more cycle, and
-the stream runs at 8 hits in 12 cycles (0.667). Bursts of seven at a reserve
-of 4 never reach the limit, so 7 in 11 holds with or without such a line.
+With a reserve of 3 each burst is eight hits long. In release 1.1 that is the
+drain pacing limit. Where a closed or promoted line stays selectable through
+the burst, the eighth starve event drops the ready for one more cycle, and the
+stream runs at 8 hits in 12 cycles. At the limit of 9 in release 1.2 the count
+peaks at 8, and the closed line that takes the drain in the gap between bursts
+restarts it, so the stream keeps 8 in 11. Bursts of seven at a reserve of 4
+never reach either limit.
+
+A closed line that is queued while ``rwd_ready`` stays high waits behind at
+most the rest of one burst, 9 - R hit drains in a row (8 in releases 1.1 and
+1.2, 7 in 1.0), because D0 takes the first cycle of the gap that the ready
+leaves between bursts. The drain pacing limit bounds the wait only where the
+burst is longer than the limit.
 
 The figures are lower than (8 - R)/6, the rate of a loop without delay (2/3
 and 5/6). One hit a cycle needs six slots in use at every edge, and the ready falls
