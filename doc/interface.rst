@@ -398,10 +398,14 @@ as given by ``bisnp_addr[7:6]``.
 
 ``bisnp_ready`` is 0 in the cycle after one in which fewer than the reserve of
 the eight hit slots are free, fewer than three of the four miss queue places
-are free, or a pacing counter reached 8. It is 1 in every other cycle outside
-a core reset. The hit-slot reserve is 4 in the revisions of release 1.0
-(``wcb``, ``wcb_eco``) and 3 in the revision of release 1.1 (``wcb_eco2``). In
-release 1.1, once seven misses have been loaded into the BIRsp register while
+are free, the drain pacing limit was reached, or the response pacing counter
+reached 8. It is 1 in every other cycle outside a core reset. The hit-slot
+reserve is 4 in the revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in
+those of releases 1.1 (``wcb_eco2``, ``wcb_spare``) and 1.2 (``wcb_metal``).
+The drain pacing limit is the number of hit lines that leave on RwD ahead of a
+waiting closed or promoted line before ``bisnp_ready`` drops for one cycle:
+8 in releases 1.0 and 1.1, 9 in release 1.2. Drops come exactly that many such
+drains apart. From release 1.1, once seven misses have been loaded into the BIRsp register while
 a hit response was ready, ``bisnp_ready`` stays 0 until a hit response is
 loaded. A hit holds its slot until its BIRsp is loaded, so with ``rwd_ready``
 low the port stops once 9 - R slots are in use for a reserve R. From an empty
@@ -854,6 +858,14 @@ Other numbers for verification
    * - snoops that hit open entries every cycle, ``rwd_ready`` and
        ``birsp_ready`` high, no other line queued
      - 7 taken in 11 cycles (0.636) with a hit-slot reserve of 4 (release
-       1.0), 8 in 11 (0.727) with 3 (release 1.1)
+       1.0), 8 in 11 (0.727) with 3 (releases 1.1 and 1.2)
    * - the same with a closed line waiting throughout
-     - 7 in 11 (release 1.0), 8 in 12 (0.667, release 1.1)
+     - 7 in 11 (release 1.0), 8 in 12 (0.667, release 1.1), 8 in 11 (0.727,
+       release 1.2)
+   * - hit lines leaving on RwD in a row while a closed or promoted line
+       waits, with no such line leaving between them
+     - ``bisnp_ready`` drops for one cycle after every 8th (releases 1.0 and
+       1.1) or 9th (release 1.2)
+   * - hit lines leaving on RwD in a row ahead of a closed line that is
+       queued while ``rwd_ready`` stays high
+     - at most 7 (release 1.0) or 8 (releases 1.1 and 1.2)
