@@ -240,10 +240,12 @@ reported by both reviews.
        9 or more the free count never reaches the reserve, and the snoop port
        stops after the first snoop out of reset.
      - low
-     - The specification gives the legal range, 3 to 8. The RTL holds no
-       elaboration check, because the RTL keeps no system task outside its
-       assertions.
-     - not covered (no run elaborates an illegal value)
+     - The specification gives the legal range, 3 to 8. From release 1.2 the
+       patched RTL stops elaboration outside it (and for a drain pacing limit
+       outside 1 to 16). The revisions of release 1.1 keep their RTL as
+       released, without the check.
+     - ``make check-eco-parameters`` (legal ends elaborate, four illegal
+       settings in the case file stop)
    * - 3.5
      - Text. The free count F was called the count of valid slots, the two
        snoops in flight were said to arrive after the ready falls, edge 7 was
@@ -256,3 +258,76 @@ reported by both reviews.
      - Each sentence was corrected in the specification and the interface
        specification.
      - not applicable
+
+
+Spare cells and drain pacing of release 1.2
+-------------------------------------------
+
+The plan for release 1.2 (spare cells in the 1.1 layout, then a metal-only ECO
+that raises the drain pacing limit from 8 to 9) was reviewed against the
+requirements and the whole plan before any change. The plan was corrected for
+each of the five findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 4.1
+     - The 3-bit drain pacing count restarts after a drop only by rolling
+       over from 7 to 0. Widened to four bits for a limit of 9, the ninth
+       starve event drops the ready and leaves the count at 9, so the next
+       drop needs 16 more events. Drops come at 9, 25 and 41 instead of 9, 18
+       and 27.
+     - high
+     - The counter restarts explicitly when the drop fires. The patch then
+       changes the cones of all four counter bits and ``pace_drop``.
+     - the bench's starve case at the 1.2 values (drops nine events apart)
+       and at the 1.1 values (eight apart), and the proof of the ``wcb_metal``
+       netlist against the 1.2 RTL
+   * - 4.2
+     - The layout proof refuses registers whose outputs drive nothing, and
+       the spare flops are such registers. In ``wcb_metal`` the new counter
+       bit sits in a flop with a spare's name, so pairing by name leaves one
+       register unpaired on each side, and the search for changed registers
+       takes only registers present in both syntheses.
+     - medium
+     - The proofs of both new levels accept unread spare flops with a written
+       reason, the ``wcb_metal`` proof pairs the used spare flop with the new
+       register by a stated map, and the added register is named to the
+       patch script.
+     - ``make equivalence-spare`` and ``make equivalence-metal``, each with
+       a bad input that the proof rejects
+   * - 4.3
+     - The scan check reads the base's chain list and derives each chain's
+       inversion from its flop count. The chain that takes the spare flop
+       shifts one more cycle with the opposite inversion, and a single spare
+       inverter used for hold would flip it again.
+     - medium
+     - The level's chain list is written from its own database, and scan
+       links take only buffers or inverter pairs.
+     - ``make check-scan`` on the ``wcb_metal`` layout, and the chain view
+       read back
+   * - 4.4
+     - The mixed hit-stream case expected 8 in 12 whenever the reserve is 3,
+       while the 1.2 revision should measure 8 in 11, and the interface
+       specification still named 8 as the pacing limit.
+     - medium
+     - The bench takes the pacing limit as it takes the reserve, ``wcb_metal``
+       carries goals of at least 0.72 on both hit-stream figures, and the
+       interface tables gained the 1.2 rows.
+     - the ``wcb_metal`` sign-off bench, both figures at 0.727
+   * - 4.5
+     - Release 1.1 edited ``rtl/`` and ``tb/`` in place, and nothing compared
+       the netlists of ``wcb``, ``wcb_eco`` and ``wcb_eco2`` with the released
+       ones, so a further edit there could change them unseen.
+     - low
+     - ``rtl/`` and ``tb/`` are back at the 1.0 text, the 1.1 and 1.2 changes
+       are patches in ``eco/`` applied to copies, and make compares each
+       synthesized netlist with the hash recorded at its release.
+     - ``make check-netlists``, run by ``make signoff``
+
