@@ -265,8 +265,8 @@ Two counters keep both ports moving when snoops hit.
   stalled RwD with no hits never drops ``bisnp_ready``. The limit is 8 in
   releases 1.0 and 1.1, where a 3-bit counter restarts by rolling over, and 9
   in release 1.2, where the counter has four bits and restarts explicitly.
-  Without that restart the count would stay at 9 after the first drop, and
-  the next drops would come 16 events later.
+  Without that restart the count would run on from 9 to 15 and wrap after the
+  first drop, and the next drop would come 16 events later.
 - Response pacing. The counter counts cycles in which a miss was loaded into
   the BIRsp register while a hit response was ready. It restarts when a hit
   response is loaded. When it reaches 8, ``bisnp_ready`` drops for one cycle
@@ -1011,7 +1011,7 @@ The stream settles into a cycle of 11 edges.
      - 7/11 = 0.636
      - 7/11 = 0.636
      - ready high for 7 cycles and low for 4, slots in use between 2 and 6
-   * - 1.1 (``wcb_eco2``, ``wcb_spare``)
+   * - 1.1, and 1.2 before the metal ECO (``wcb_eco2``, ``wcb_spare``)
      - 3
      - 8/11 = 0.727
      - 8/12 = 0.667
@@ -1030,11 +1030,17 @@ peaks at 8, and the closed line that takes the drain in the gap between bursts
 restarts it, so the stream keeps 8 in 11. Bursts of seven at a reserve of 4
 never reach either limit.
 
-A closed line that is queued while ``rwd_ready`` stays high waits behind at
-most the rest of one burst, 9 - R hit drains in a row (8 in releases 1.1 and
-1.2, 7 in 1.0), because D0 takes the first cycle of the gap that the ready
-leaves between bursts. The drain pacing limit bounds the wait only where the
-burst is longer than the limit.
+With ``rwd_ready`` high throughout and snoops that each hit one line, a
+closed line waits behind at most the rest of one burst, 9 - R hit drains in a
+row (8 in releases 1.1 and 1.2, 7 in 1.0), because D0 takes the first cycle of
+the gap that the ready leaves between bursts. No bound holds otherwise. A
+block snoop owes up to four lines, so eight slots can keep more than a dozen
+hit lines queued, and an RwD that is ready one cycle in five or more lets each
+freed slot bring a new hit before the next select. Either way a hit is queued
+at every D0 select. The drain pacing drop then slows the snoop port by one
+cycle but does not give the closed line the drain, which leaves only when the
+hits stop. That holds in every release (see the design review, Spare cells and
+drain pacing of release 1.2).
 
 The figures are lower than (8 - R)/6, the rate of a loop without delay (2/3
 and 5/6). One hit a cycle needs six slots in use at every edge, and the ready falls
@@ -1062,8 +1068,9 @@ Other sizes
 - Mesh skid buffer, two slots. ``mesh_wr_ready`` is a flop that is 1 while a
   slot is free after the edge, and W1 can wait, so one slot holds a waiting
   write while the other takes the write already on its way.
-- Pacing thresholds of 8 cost at most one snoop cycle in nine, and only while
-  hits are waiting or taking the drain.
+- Pacing thresholds of 8 cost at most one snoop cycle in nine (one in ten at
+  the drain pacing limit of 9), and only while hits are waiting or taking the
+  drain.
 - ``TIMEOUT`` of 8 bits in ticks of 16 cycles reaches 4,080 cycles (4.5 us at
   900 MHz). The default 0x40 is 1,024 cycles.
 - Flops. The entries take about 7,800, the owed masks 1,024, the mesh skid
@@ -1316,9 +1323,10 @@ What the models leave out
   timeout that keeps one write or snoop waiting by its choice of inputs while
   RwD and BIRsp stay ready often enough. A partial line is closed only by the
   timeout, a flush, space or a snoop, so with ``TIMEOUT`` = 0 a write can stay
-  in an open entry indefinitely, as specified. The pacing counters that bound
-  the wait of promoted lines and hit responses are left out, and the bench
-  covers them.
+  in an open entry indefinitely, as specified. The pacing counters are left
+  out, and the bench covers them. They bound the wait of a hit response (see
+  `Drain order and pacing`_), but not that of a closed or promoted line behind
+  hit drains (see `Eight hit slots`_).
 
 The reference model checks the same order and data rules on the bench's
 port transcript at full size. Each RwD line must be the in-order merge of
