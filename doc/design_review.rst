@@ -331,3 +331,68 @@ each of the five findings below.
        synthesized netlist with the hash recorded at its release.
      - ``make check-netlists``, run by ``make signoff``
 
+The change itself was then reviewed once more, by a review that took the
+requirements, the changed sections of both specifications and the RTL patch.
+It worked six cases edge by edge on the documents and on a directed bench of
+its own on the 1.2 RTL: a hit stream with a closed line waiting at limits 8
+and 9, RwD held and released, a run of more than 18 starve events, a core
+reset in the middle of a burst, both pacing counters at their limits in one
+cycle, and the bound on hit drains ahead of a waiting closed line. The rates
+(8 in 12 at 8 and 8 in 11 at 9), the drop spacing, the restart, the reset and
+the parameter ranges were found sound. It reported four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 4.6
+     - Drain pacing drops only ``bisnp_ready`` and never acts on D0, so once a
+       hit is queued at every select the drop changes nothing for a waiting
+       closed line. Block snoops that each owe four fresh lines, with RwD
+       ready, kept 13 to 22 hit lines queued: drops came nine events apart
+       and the closed line waited behind 375 hit drains, the whole window.
+       Line snoops with ``rwd_ready`` high one cycle in five to twelve did
+       the same (279 to 116 in a row, no closed select). The same holds in
+       every release.
+     - high
+     - None in release 1.2. The fix makes the limit act on D0 (at the limit,
+       D0 takes the promoted or closed vector), which changes the cones of
+       every register behind the select and is beyond a metal-only change on
+       spare cells. The specification now states the bound only where it
+       holds (line snoops with RwD ready, 9 - R) and says that none holds
+       otherwise. Listed open for an all-layer revision.
+     - not covered (the bench asserts the bound only in the stated case)
+   * - 4.7
+     - Line snoops with ``rwd_ready`` high one cycle in four. At a limit of 8
+       the drops every 32 cycles drift against the 12-cycle pattern and
+       sometimes land in a cycle where the ready would be high, so closed
+       lines took the drain (longest run 16). At 9 the drops come every 36
+       cycles and always land where the slot reserve already holds the ready
+       low: 349 hit drains in a row and no closed select.
+     - medium
+     - None. It is a case of 4.6, and the wait at 8 was bounded only by the
+       phase of the drop. Listed with 4.6.
+     - not covered
+   * - 4.8
+     - The interface specification still named 8 as the pacing limit and had
+       no 1.2 rows, so a bench written from it would expect 8 in 12 at
+       ``wcb_metal``. The specification's bench section built no
+       configuration with ``WCB_PACE_LIMIT``.
+     - medium
+     - The interface tables give the rule and the rates per release, and the
+       bench builds the 1.2 configuration (see the specification, Testbench).
+     - ``make sim`` at the 1.2 values, the ``wcb_metal`` sign-off bench
+   * - 4.9
+     - Text. Without the restart the count would not stay at 9 but run on to
+       15 and wrap. At a limit of 9 the pacing costs one snoop cycle in ten,
+       not nine. The rate table and the parameter table put ``wcb_spare`` in
+       different releases.
+     - low
+     - Each sentence was corrected.
+     - not applicable
+

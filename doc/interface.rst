@@ -866,6 +866,7 @@ Other numbers for verification
        waits, with no such line leaving between them
      - ``bisnp_ready`` drops for one cycle after every 8th (releases 1.0 and
        1.1) or 9th (release 1.2)
-   * - hit lines leaving on RwD in a row ahead of a closed line that is
-       queued while ``rwd_ready`` stays high
-     - at most 7 (release 1.0) or 8 (releases 1.1 and 1.2)
+   * - hit lines leaving on RwD in a row ahead of a waiting closed line,
+       with ``rwd_ready`` high throughout and snoops that each hit one line
+     - at most 7 (release 1.0) or 8 (releases 1.1 and 1.2). With block
+       snoops, or with ``rwd_ready`` high only at times, no bound holds.

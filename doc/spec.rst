@@ -1324,8 +1324,8 @@ What the models leave out
   RwD and BIRsp stay ready often enough. A partial line is closed only by the
   timeout, a flush, space or a snoop, so with ``TIMEOUT`` = 0 a write can stay
   in an open entry indefinitely, as specified. The pacing counters are left
-  out, and the bench covers them. They bound the wait of a hit response (see
-  `Drain order and pacing`_), but not that of a closed or promoted line behind
+  out, and the bench covers them. From release 1.1 they bound the wait of a hit
+  response (see `Drain order and pacing`_), but not that of a closed or promoted line behind
   hit drains (see `Eight hit slots`_).
 
 The reference model checks the same order and data rules on the bench's
