@@ -357,8 +357,8 @@ the parameter ranges were found sound. It reported four findings.
        ready, kept 13 to 22 hit lines queued: drops came nine events apart
        and the closed line waited behind 375 hit drains, the whole window.
        Line snoops with ``rwd_ready`` high one cycle in five to twelve did
-       the same (279 to 116 in a row, no closed select). The same holds in
-       every release.
+       the same (279 to 116 in a row, no closed select). The runs were at a
+       reserve of 3, and the mechanism is the same in every release.
      - high
      - None in release 1.2. The fix makes the limit act on D0 (at the limit,
        D0 takes the promoted or closed vector), which changes the cones of
