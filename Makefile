@@ -57,6 +57,7 @@ all: synth
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include model/pacing.mk
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/eco2.mk
