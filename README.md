@@ -65,6 +65,8 @@ Open and known weaknesses:
   one-cycle pause of response pacing always falls where the BIRsp register
   cannot load. Release 1.1 fixes it. The bench skips that case at the 1.0
   values with a printed note; run by hand, no hit BIRsp came in 3,000 cycles.
+  The reserve model shows the fault at each of the three paces (`make
+  model-pacing-bad`).
 - In 1.0 hit slot 7 is never used (the reserve of 4 stops the port at seven),
   so a fault on slot 7 alone would show at no port there. In 1.1 the bench
   fills it and catches a planted fault (`make check-bench-slot7`).
@@ -82,10 +84,12 @@ Open and known weaknesses:
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
 - The protocol models run outside CI (`make model`). The deadlock checks do not
-  cover inputs chosen to starve one request. The pipeline model takes about
-  240 s of its five-minute limit. The reserve model checks deadlock only at a
-  reserve of 3; at 4 its eight-slot cover fails first, so no deadlock pass
-  runs there.
+  cover inputs chosen to starve one request. Only the wait of a ready hit
+  response is bounded, by the reserve model (11 BIRsp loads). The pipeline
+  model takes about 240 s of its five-minute limit, and the reserve model
+  about 145 s since it holds the response pacing counter. The reserve model
+  checks deadlock only at a reserve of 3; at 4 its eight-slot cover fails
+  first, so no deadlock pass runs there.
 - The hand-off models agree with flat timing within the stated tolerance, but
   the APB hold is 6.3 ps pessimistic and clock-to-output 1 to 2 ps optimistic,
   both for no known cause, and models and flat timing come from one timer.
