@@ -49,7 +49,9 @@ def read_model(path, design):
                 tables[table] = (template, rows)
             arcs.append({"related": related.group(1) if related else "", "type": kind.group(1) if kind else
                          "combinational", "early": "sdf_cond" in group, "tables": tables})
-        pins[name] = {"direction": direction.group(1) if direction else "", "arcs": arcs}
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([-\d.eE+]+)\s*;", body, re.M)
+        pins[name] = {"direction": direction.group(1) if direction else "", "arcs": arcs,
+                      "capacitance": float(capacitance.group(1)) if capacitance else None}
     if not pins:
         raise ValueError(f"no pins in the cell {design} of {path}")
     return {"templates": templates, "pins": pins}
@@ -82,11 +84,19 @@ def lookup(model, table, point):
 
 def model_figures(model, load):
     """Setup and hold at the inputs and clock-to-output at the outputs, with sharp edges and the given load."""
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": load}
     figures = {}
     others = []
     for name, pin in model["pins"].items():
+        # The load axis of an output's arcs is the whole load on its driver, the block's own wire to the pin
+        # included, and the model gives that wire as the pin's capacitance. A timer adds the capacitance of the
+        # pin to the load of the net, and so does this lookup.
+        total = load
+        if pin["direction"] == "output" and pin["arcs"]:
+            if pin["capacitance"] is None:
+                raise ValueError(f"output {name} has no capacitance, which the load of its arcs includes")
+            total += pin["capacitance"]
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": total}
         for arc in pin["arcs"]:
             if arc["type"] in ("setup_rising", "hold_rising"):
                 kind = arc["type"].split("_")[0]
