@@ -11,7 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layers_check import read_settings  # noqa: E402
 import handoff_timing as timing  # noqa: E402
-from handoff_scan import check_scan  # noqa: E402
+from handoff_scan import check_chain_list, check_scan  # noqa: E402
+from handoff_spares import check_spares  # noqa: E402
 
 LAYER = "M7"
 CORNERS = ("slow", "fast")
@@ -335,11 +336,14 @@ def main():
     parser.add_argument("--sta", required=True, help="static timing command")
     parser.add_argument("--view", action="append", default=[], metavar="NAME=FILE", help="read FILE in place of a view")
     parser.add_argument("--netlist", required=True, help="the revision's routed netlist, for the scan chains")
+    parser.add_argument("--chains", required=True, help="the revision's scan chain list, as the layout stitched them")
+    parser.add_argument("--synthesis", required=True, help="the revision's synthesized netlist, for its ports")
+    parser.add_argument("--spare-list", action="store_true", help="the revision has a list of spare cells")
     parser.add_argument("--flat", nargs="+", required=True, metavar="MODE_CORNER=FILE",
                         help="flat timing of the revision for each mode and corner")
     parser.add_argument("--constraints", required=True, help="the committed SDC with the derates and the output load")
     parser.add_argument("--reset-sync", required=True, help="regular expression of the reset synchronizers' flops")
-    parser.add_argument("--only", default="manifest,lef,ports,sdc,layout,timing,gds,correlation,bypass,scan")
+    parser.add_argument("--only", default="manifest,lef,ports,sdc,layout,timing,gds,correlation,bypass,scan,spares")
     parser.add_argument("--work", help="folder for logs; default FOLDER/check")
     args = parser.parse_args()
 
@@ -347,7 +351,8 @@ def main():
     views = {name: name for name in [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_lvs.v"]
              + [f"{design}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
              + [f"{design}_{corner}.spef" for corner in CORNERS]
-             + [f"{design}_{mode}.sdc" for mode in MODES] + [f"{design}_scan_chains.txt"]}
+             + [f"{design}_{mode}.sdc" for mode in MODES] + [f"{design}_scan_chains.txt"]
+             + ([f"{design}_spare_list.csv"] if args.spare_list else [])}
     paths = {name: os.path.join(args.folder, name) for name in views}
     for replacement in args.view:
         name, _, path = replacement.partition("=")
@@ -378,6 +383,15 @@ def main():
 
     simulation, header = verilog_ports(paths[f"{design}.v"], design)
     if "ports" in parts:
+        try:
+            compare(f"the synthesis {args.synthesis}", verilog_ports(args.synthesis, design)[0], simulation)
+        except (OSError, ValueError) as error:
+            report("ports", f"cannot read the ports of the synthesis ({error})", False)
+        if macro is None:
+            try:
+                macro = lef_macro(paths[f"{design}.lef"], design)
+            except (OSError, ValueError) as error:
+                report("ports", f"cannot read the supply pins of {paths[f'{design}.lef']} ({error})", False)
         lvs, _ = verilog_ports(paths[f"{design}_lvs.v"], design)
         supplies = {name for name, pin in (macro or {"pins": {}})["pins"].items() if pin["use"] in ("POWER", "GROUND")}
         compare(f"{design}_lvs.v less supplies", {name: value for name, value in lvs.items() if name not in supplies},
@@ -442,6 +456,17 @@ def main():
                 report("scan", line, passed)
         except (OSError, ValueError) as error:
             report("scan", f"cannot read the scan chains against {args.netlist} ({error})", False)
+        try:
+            for passed, line in check_chain_list(paths[f"{design}_scan_chains.txt"], args.chains):
+                report("scan", line, passed)
+        except (OSError, ValueError) as error:
+            report("scan", f"cannot read the scan chains against {args.chains} ({error})", False)
+    if "spares" in parts and args.spare_list:
+        try:
+            for passed, line in check_spares(paths[f"{design}_spare_list.csv"], args.def_file, args.cell_lefs):
+                report("spares", line, passed)
+        except (OSError, ValueError) as error:
+            report("spares", f"cannot read the spare list against {args.def_file} ({error})", False)
     return finish(args.folder)
 
 

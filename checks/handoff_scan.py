@@ -122,3 +122,47 @@ def check_scan(view_path, netlist_path):
                     f"{len(scan_flops)} scan flops in the netlist, {len(twice)} listed twice, {len(missing)} on no "
                     f"chain, {len(unknown)} not scan flops"))
     return results
+
+
+# LAYOUT'S CHAIN LIST
+def read_chain_list(path):
+    """The chains as the layout stitched them: a line 'chain INDEX CLOCK LENGTH', then one flop a line."""
+    chains = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain" and len(words) == 4 and words[1] == str(len(chains)) and words[3].isdigit():
+                chains.append({"clock": words[2], "length": int(words[3]), "flops": []})
+            elif len(words) == 1 and chains and line[:1].isspace():
+                chains[-1]["flops"].append(words[0].replace("\\", ""))
+            else:
+                raise ValueError(f"cannot read line {number} of {path}")
+    if not chains:
+        raise ValueError(f"no chains in {path}")
+    return chains
+
+
+def check_chain_list(view_path, list_path):
+    _, chains = read_view(view_path)
+    stitched = read_chain_list(list_path)
+    differ = []
+    for index in range(max(len(chains), len(stitched))):
+        if index >= len(chains) or index >= len(stitched):
+            differ.append(f"chain {index} is in only one of the two")
+            continue
+        view = [flop for _, flop, _ in chains[index]["flops"]]
+        layout = stitched[index]["flops"]
+        if len(layout) != stitched[index]["length"]:
+            differ.append(f"chain {index} of the layout's list has {len(layout)} flops for a length of "
+                          f"{stitched[index]['length']}")
+        elif chains[index]["clock"] != stitched[index]["clock"] or view != layout:
+            position = next((at for at, (one, other) in enumerate(zip(view, layout), 1) if one != other),
+                            min(len(view), len(layout)) + 1)
+            differ.append(f"chain {index} on {chains[index]['clock']} differs from the layout's on "
+                          f"{stitched[index]['clock']} at position {position} of {len(view)} and {len(layout)}")
+    for line in differ[:10]:
+        print(f"scan {line}")
+    return [(not differ, f"{len(chains)} chains of the view against {len(stitched)} in the layout's list "
+             f"{list_path}, {len(differ)} differ in clock, order or length")]

@@ -7,17 +7,45 @@ HANDOFF_CORNERS := slow fast
 STA ?= sta
 
 # REVISIONS
-# $(call handoff_revision,LEVEL,DATABASE,DEF,GDS,NETLIST,SPEF,CONFIGURATION) adds a revision. Its views are written
-# from the routed database and timed at the period of its sign-off configuration. The SPEF is the revision's own
-# extraction, which the correlation check times the database with.
-HANDOFF_LEVELS :=
-handoff_revision = $(eval HANDOFF_LEVELS += $(1))$(eval HANDOFF_DB_$(1) := $(2))$(eval HANDOFF_DEF_$(1) := $(3))$(eval \
-    HANDOFF_GDS_$(1) := $(4))$(eval HANDOFF_NETLIST_$(1) := $(5))$(eval HANDOFF_SPEF_$(1) := $(6))$(eval \
-    HANDOFF_PERIOD_$(1) := $(shell sed -n 's/^vars = { PERIOD = "\([0-9]*\)" }$$/\1/p' $(7)))
+# Each revision gives its folder, its routed netlist, its scan chain list and its synthesis. The folder holds
+# final.odb, final.def and final.gds, and the views are timed at the period of the revision's sign-off configuration.
+SYNTH_METAL_NETLIST ?= $(BUILD)/synth_metal/wcb.v
+HANDOFF_LEVELS := base eco eco2 spare metal
+HANDOFF_base := $(FINAL_DIR) $(FINAL_DIR)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
+HANDOFF_eco := $(ECO_OUT) $(ECO_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
+HANDOFF_eco2 := $(ECO2_OUT) $(ECO2_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
+HANDOFF_spare := $(BUILD)/spare $(BUILD)/spare/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
+HANDOFF_metal := $(BUILD)/metal $(BUILD)/metal/final.v $(BUILD)/metal/scan_chains.txt $(SYNTH_METAL_NETLIST)
 
-$(call handoff_revision,base,$(FLOW_OUT)/9_drt.odb,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final.gds,$(FINAL_DIR)/final.v,$(FLOW_OUT)/9_drt.spef,signoff/wcb.toml)
-$(call handoff_revision,eco,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.def,$(ECO_OUT)/final.gds,$(ECO_OUT)/final.v,$(ECO_OUT)/final.spef,signoff/wcb_eco.toml)
-$(call handoff_revision,eco2,$(ECO2_OUT)/final.odb,$(ECO2_OUT)/final.def,$(ECO2_OUT)/final.gds,$(ECO2_OUT)/final.v,$(ECO2_OUT)/final.spef,signoff/wcb_eco2.toml)
+# The base database stays with the router's stages.
+HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
+
+# The correlation times each database with the revision's own extraction where the layout kept one, and otherwise
+# with the slow view's.
+HANDOFF_SPEF_base := $(FLOW_OUT)/9_drt.spef
+HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
+HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
+
+# Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder.
+HANDOFF_SPARE_LEVELS := spare metal
+
+define handoff_revision
+ifneq ($$(words $$(HANDOFF_$(1))),4)
+$$(error HANDOFF_$(1) names $$(words $$(HANDOFF_$(1))) of the folder, netlist, chain list and synthesis)
+endif
+HANDOFF_DIR_$(1) := $$(word 1,$$(HANDOFF_$(1)))
+HANDOFF_NETLIST_$(1) := $$(word 2,$$(HANDOFF_$(1)))
+HANDOFF_CHAINS_$(1) := $$(word 3,$$(HANDOFF_$(1)))
+HANDOFF_SYNTH_$(1) := $$(word 4,$$(HANDOFF_$(1)))
+HANDOFF_DB_$(1) ?= $$(HANDOFF_DIR_$(1))/final.odb
+HANDOFF_DEF_$(1) := $$(HANDOFF_DIR_$(1))/final.def
+HANDOFF_GDS_$(1) := $$(HANDOFF_DIR_$(1))/final.gds
+HANDOFF_SPEF_$(1) ?= $(HANDOFF_OUT)/$(1)/$$(DESIGN)_slow.spef
+HANDOFF_CONFIG_$(1) := signoff/$$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
+HANDOFF_PERIOD_$(1) := $$(shell sed -n 's/^vars = { PERIOD = "\([0-9]*\)" }$$$$/\1/p' $$(HANDOFF_CONFIG_$(1)) 2>/dev/null)
+HANDOFF_SPARES_$(1) := $(if $(filter $(1),$(HANDOFF_SPARE_LEVELS)),$$(DESIGN)_spare_list.csv)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_revision,$(level))))
 
 # CORNERS
 HANDOFF_CORNER_slow := SS
@@ -82,6 +110,10 @@ $(HANDOFF_OUT)/$(1)/$$(DESIGN).gds: $$(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(HANDOFF_OUT)/$(1)/$$(DESIGN)_spare_list.csv: $$(HANDOFF_DIR_$(1))/spare_list.csv
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 $(HANDOFF_OUT)/$(1)/$$(DESIGN).lef $(HANDOFF_OUT)/$(1)/$$(DESIGN).v $(HANDOFF_OUT)/$(1)/$$(DESIGN)_lvs.v &: \
         $(HANDOFF_OUT)/stamps/handoff_$(1)_views.sha256
 	@$$(call handoff_run,flow/handoff_views.tcl,$$(@D)/work/views.log,,$(1),abstract)
@@ -103,8 +135,8 @@ $(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.sdc: $(HANDOFF_OUT)/stamps/handoff_$(1)_sdc.sha
 $(HANDOFF_OUT)/$(1)/$$(DESIGN)_scan_chains.txt: $(HANDOFF_OUT)/stamps/handoff_$(1)_scan.sha256
 	@$$(call handoff_run,flow/handoff_scan.tcl,$$(@D)/work/scan.log,,$(1),scan)
 
-$(HANDOFF_OUT)/$(1)/MANIFEST: $$(addprefix $(HANDOFF_OUT)/$(1)/,$$(HANDOFF_VIEWS))
-	@cd $$(@D) && for view in $$(HANDOFF_VIEWS); do \
+$(HANDOFF_OUT)/$(1)/MANIFEST: $$(addprefix $(HANDOFF_OUT)/$(1)/,$$(HANDOFF_VIEWS) $$(HANDOFF_SPARES_$(1)))
+	@cd $$(@D) && for view in $$(HANDOFF_VIEWS) $$(HANDOFF_SPARES_$(1)); do \
 	    printf '%s %s %s\n' $$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1); \
 	done > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@echo "$$@:" && column -t $$@
@@ -121,9 +153,11 @@ HANDOFF_CHECK_ARGS = --design $(DESIGN) --settings flow/flow.mk --tech-lef $(CHE
     --fast-libs $(HANDOFF_LIBS_fast) --pnr "$(PNR)" --sta "$(STA) -no_splash -exit" \
     --constraints constraints/$(DESIGN)_common.sdc --reset-sync '$(RESET_SYNC_REGEXP)'
 # $(call handoff_check_level,LEVEL) gives the level's own files to the read-back check.
-handoff_check_level = --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) \
+handoff_check_level = --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) --chains $(HANDOFF_CHAINS_$(1)) \
+    --synthesis $(HANDOFF_SYNTH_$(1)) $(if $(HANDOFF_SPARES_$(1)),--spare-list) \
     --flat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)=$(HANDOFF_OUT)/$(1)/correlation/flat_$(mode)_$(corner).txt))
-handoff_check_inputs = $(HANDOFF_OUT)/$(1)/MANIFEST $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) \
+handoff_check_inputs = $(HANDOFF_OUT)/$(1)/MANIFEST $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) $(HANDOFF_CHAINS_$(1)) \
+    $(HANDOFF_SYNTH_$(1)) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/correlation/flat_$(mode)_$(corner).txt))
 
 .PHONY: handoff check-handoff check-handoff-cases
@@ -134,32 +168,39 @@ check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check_inputs,$(l
 	    $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
 
 # BAD INPUTS
-# Each bad input in tests/cases/ stands in for a view of the base level, and the check must fail on it with the
-# line that the case expects. A sed script edits a copy of the view that ends its name, and its "# expect" line
-# gives the failing line.
+# Each bad input in tests/cases/ stands in for a view or an input of the base level, or for the spare list of the
+# spare level, and the check must fail on it with the line that the case expects. A sed script edits a copy of the
+# file that ends its name, and its "# expect" line gives the failing line.
 HANDOFF_CASES := $(wildcard tests/cases/handoff_*)
 HANDOFF_CASE_OUT := $(HANDOFF_OUT)/cases
 
-check-handoff-cases: $(call handoff_check_inputs,base)
+check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inputs,spare)
 	@missed=0; for case in $(HANDOFF_CASES); do \
-	    work=$(HANDOFF_CASE_OUT)/$$(basename $$case); mkdir -p $$work; \
+	    work=$(HANDOFF_CASE_OUT)/$$(basename $$case); mkdir -p $$work; level=base; option=--view; \
 	    case $$case in \
 	        *.lef) view=$(DESIGN).lef; parts=lef; expect='^handoff lef: [1-9][0-9]* M7 obstructions or pins over .*: FAIL$$'; input=$$case ;; \
 	        *.sdc) view=$(DESIGN)_func.sdc; parts=sdc,timing; expect='^handoff timing: .* [1-9][0-9]* warnings or errors'; input=$$case ;; \
 	        *_func_slow_lib.sed) view=$(DESIGN)_func_slow.lib; parts=correlation ;; \
 	        *_func_fast_lib.sed) view=$(DESIGN)_func_fast.lib; parts=bypass,correlation ;; \
 	        *_scan_chains.sed) view=$(DESIGN)_scan_chains.txt; parts=scan ;; \
+	        *_spare_list.sed) view=$(DESIGN)_spare_list.csv; parts=spares; level=spare ;; \
+	        *_chain_list.sed) view=$(HANDOFF_CHAINS_base); parts=scan; option=--chains ;; \
+	        *_synthesis.sed) view=$(HANDOFF_SYNTH_base); parts=ports; option=--synthesis ;; \
 	        *) echo "$$case is no kind of bad input that the read-back check knows"; missed=$$((missed + 1)); continue ;; \
 	    esac; \
+	    if [ $$option = --view ]; then source=$(HANDOFF_OUT)/$$level/$$view; else source=$$view; fi; \
 	    case $$case in *.sed) \
-	        expect=$$(sed -n 's/^# expect //p' $$case); input=$$work/$$view; \
-	        if [ -z "$$expect" ]; then echo "$$case has no expect line"; missed=$$((missed + 1)); continue; fi; sed -f $$case $(HANDOFF_OUT)/base/$$view > $$input; \
-	        if cmp -s $$input $(HANDOFF_OUT)/base/$$view; then \
-	            echo "$$case changes nothing in $$view"; missed=$$((missed + 1)); continue; \
+	        expect=$$(sed -n 's/^# expect //p' $$case); input=$$work/$$(basename $$view); \
+	        if [ -z "$$expect" ]; then echo "$$case has no expect line"; missed=$$((missed + 1)); continue; fi; \
+	        sed -f $$case $$source > $$input; \
+	        if cmp -s $$input $$source; then \
+	            echo "$$case changes nothing in $$source"; missed=$$((missed + 1)); continue; \
 	        fi ;; \
 	    esac; \
-	    if $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/base $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,base) \
-	        --view $$view=$$input --only $$parts --work $$work > $$work/check.log 2>&1; then \
+	    if [ $$level = spare ]; then arguments="$(call handoff_check_level,spare)"; else arguments="$(call handoff_check_level,base)"; fi; \
+	    if [ $$option = --view ]; then replaced="--view $$view=$$input"; else replaced="$$option $$input"; fi; \
+	    if $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$$level $(HANDOFF_CHECK_ARGS) $$arguments \
+	        $$replaced --only $$parts --work $$work > $$work/check.log 2>&1; then \
 	        echo "$$case passed the read-back check"; missed=$$((missed + 1)); \
 	    elif line=$$(grep -E -m 1 "$$expect" $$work/check.log); then \
 	        echo "$$case caught: $$line"; \
