@@ -147,6 +147,27 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# PICTURES
+# The routed block of each revision for the documents, with the macros and their pin edges, the standard cells, the
+# spare cells, the reserved M7 stripes and the routing in colours of their own.
+PICTURE_OUT := $(BUILD)/pictures
+
+define handoff_picture
+$(PICTURE_OUT)/$$(DESIGN)_$(1)_routed.png: flow/layout_picture.py $$(HANDOFF_DEF_$(1))
+	@mkdir -p $$(@D)
+	@echo "$$(PYTHON) flow/layout_picture.py --def $$(HANDOFF_DEF_$(1)) --out $$@"
+	@$$(PYTHON) flow/layout_picture.py --def $$(HANDOFF_DEF_$(1)) --lefs $$(FINAL_LEFS) --macros $$(MACRO_MASTER) \
+	    --hidden $$(TAP_CELL) $$(FILL_CELLS) --out $$@ > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@grep -h "^picture " $$@.log
+
+.PHONY: picture-$(1)
+picture-$(1): $(PICTURE_OUT)/$$(DESIGN)_$(1)_routed.png
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_picture,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(HANDOFF_LEVELS),picture-$(level))
+
 # READ-BACK CHECK
 HANDOFF_CHECK_ARGS = --design $(DESIGN) --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF) \
     --cell-lefs $(filter-out $(CHECK_TECH_LEF),$(FINAL_LEFS)) --slow-libs $(HANDOFF_LIBS_slow) \

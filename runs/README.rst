@@ -52,8 +52,12 @@ is not a layout run and has no row.
 
 .. _10_check_cases.rst: 10_check_cases.rst
 
-``img/wcb_eco2_routed.png`` is the layout of run 18, drawn and scaled the same
-way. ``img/wcb_routed.png`` is drawn by ``flow/route_picture.tcl`` from the routed
-DEF of run 9 and scaled to 640 pixels. Runs 11 and 15 drew the same picture,
-byte for byte. ``signoff.csv`` is written by
-``signoff run --record``.
+``img/wcb_<revision>_routed.png`` is the routed layout of a revision, drawn by
+``make picture-<revision>`` (``flow/layout_picture.py``) from the revision's
+DEF at 800 pixels across. Macros are blue with their pin edge in yellow,
+standard cells grey, spare cells magenta and the reserved M7 stripes violet.
+The routing is drawn over them by the share of each pixel that its wires
+cover, in blue (M2, M3), orange (M4, M5), green (M6) and cyan (M7). Taps, fill
+and decaps are left out. These pictures replace the grey placement views that
+``flow/route_picture.tcl`` drew for runs 9 and 18. ``signoff.csv`` is written
+by ``signoff run --record``.
