@@ -93,7 +93,12 @@ switch $::env(HANDOFF_CHECK_STEP) {
             if {![llength $pin]} {
                 set pin [get_ports -quiet $name]
             }
+            # An open output, such as that of a spare cell, has no net, which the timer gives as NULL.
             set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "NULL"} {
+                incr unloaded
+                continue
+            }
             if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
                 puts "timing driver $name has no parasitics"
                 incr loaded

@@ -1,6 +1,7 @@
 import re
 
 SCAN_FLOP = re.compile(r"^SDFH")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
 LINK_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 
@@ -54,7 +55,20 @@ def read_netlist(path):
         aliases.setdefault(unescape(source), []).append(unescape(target))
     if not cells:
         raise ValueError(f"no cells in {path}")
-    return cells, loads, aliases
+    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\S+?)\s*;", body, re.M))
+    return cells, loads, aliases, outputs
+
+
+def idle(name, cells, loads, aliases, outputs):
+    """A spare flop: its clock driven by a tie cell and its output driving nothing."""
+    _, connections = cells[name]
+    clock = connections.get("CLK")
+    tied = clock is not None and any(TIE_CELL.match(cells[cell][0]) for cell, pin in loads.get(clock, [])
+                                     if cell in cells and pin in ("L", "H"))
+    output = connections.get("QN")
+    unloaded = output is None or (loads.get(output) == [(name, "QN")] and output not in aliases
+                                  and re.sub(r"\[\d+\]$", "", output) not in outputs)
+    return tied and unloaded
 
 
 def link_ends(net, parity, scan_out, cells, loads, aliases):
@@ -80,7 +94,7 @@ def link_ends(net, parity, scan_out, cells, loads, aliases):
 
 def check_scan(view_path, netlist_path):
     (count, total), chains = read_view(view_path)
-    cells, loads, aliases = read_netlist(netlist_path)
+    cells, loads, aliases, outputs = read_netlist(netlist_path)
     results = []
     broken = []
     listed = {}
@@ -112,6 +126,8 @@ def check_scan(view_path, netlist_path):
                     f"follow the routed netlist from scan_in to scan_out, {len(broken)} faults"))
 
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    idle_flops = {name for name in scan_flops - set(listed) if idle(name, cells, loads, aliases, outputs)}
+    scan_flops -= idle_flops
     twice = sorted(name for name, indices in listed.items() if len(indices) > 1)
     missing = sorted(scan_flops - set(listed))
     unknown = sorted(set(listed) - scan_flops)
@@ -120,7 +136,8 @@ def check_scan(view_path, netlist_path):
     results.append((not (twice or missing or unknown) and count == len(chains) and total == len(listed),
                     f"{len(listed)} flops in {len(chains)} chains (the view counts {total} in {count}) against "
                     f"{len(scan_flops)} scan flops in the netlist, {len(twice)} listed twice, {len(missing)} on no "
-                    f"chain, {len(unknown)} not scan flops"))
+                    f"chain, {len(unknown)} not scan flops, {len(idle_flops)} idle flops outside (clock tied, "
+                    f"output unloaded)"))
     return results
 
 

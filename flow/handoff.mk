@@ -189,9 +189,9 @@ check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check_inputs,$(l
 	    $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
 
 # BAD INPUTS
-# Each bad input in tests/cases/ stands in for a view or an input of the base level, or for the spare list of the
-# spare level, and the check must fail on it with the line that the case expects. A sed script edits a copy of the
-# file that ends its name, and its "# expect" line gives the failing line.
+# Each bad input in tests/cases/ stands in for a view or an input of the base level, or for the spare list or
+# netlist of the spare level, and the check must fail on it with the line that the case expects. A sed script
+# edits a copy of the file that ends its name, and its "# expect" line gives the failing line.
 HANDOFF_CASES := $(wildcard tests/cases/handoff_*)
 HANDOFF_CASE_OUT := $(HANDOFF_OUT)/cases
 
@@ -207,6 +207,7 @@ check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inpu
 	        *_spare_list.sed) view=$(DESIGN)_spare_list.csv; parts=spares; level=spare ;; \
 	        *_chain_list.sed) view=$(HANDOFF_CHAINS_base); parts=scan; option=--chains ;; \
 	        *_synthesis.sed) view=$(HANDOFF_SYNTH_base); parts=ports; option=--synthesis ;; \
+	        *_spare_netlist.sed) view=$(HANDOFF_NETLIST_spare); parts=scan; option=--netlist; level=spare ;; \
 	        *) echo "$$case is no kind of bad input that the read-back check knows"; missed=$$((missed + 1)); continue ;; \
 	    esac; \
 	    if [ $$option = --view ]; then source=$(HANDOFF_OUT)/$$level/$$view; else source=$$view; fi; \

@@ -98,10 +98,40 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     lappend chains [list $index $clocks $scan_in $scan_out $flops $parity]
 }
 
+# IDLE FLOPS
+# A spare flop stays out of the chains. It is told by its connections, never by its name: its clock is driven by a
+# tie cell and its output drives nothing.
+proc idle_flop {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set tied 0
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tied [expr {[[[$iterm getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}}]
+        }
+    }
+    set output [$inst findITerm QN]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set net [$output getNet]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return $tied
+}
+
 set scan_flops 0
+set idle 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $placed $name] && [idle_flop $inst]} {
+            incr idle
+        } else {
+            incr scan_flops
+        }
     }
 }
 if {$scan_flops != [dict size $placed]} {
@@ -129,5 +159,5 @@ foreach chain $chains {
     incr inverted [lindex $chain 5]
 }
 puts [format "scan %s: %d chains, %d flops, %d to %d flops a chain, %d links through an inverter, %d chains\
- inverting at scan_out" ${design}_scan_chains.txt [llength $chains] [dict size $placed] [tcl::mathfunc::min {*}$lengths] \
-          [tcl::mathfunc::max {*}$lengths] $inverting_links $inverted]
+ inverting at scan_out, %d idle flops outside" ${design}_scan_chains.txt [llength $chains] [dict size $placed] \
+          [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $inverting_links $inverted $idle]
