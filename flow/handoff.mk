@@ -26,8 +26,9 @@ HANDOFF_SPEF_base := $(FLOW_OUT)/9_drt.spef
 HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
 HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
 
-# Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder.
-HANDOFF_SPARE_LEVELS := spare metal
+# Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder. The metal
+# revision writes none, and the spare revision's list does not show the spares that the metal patch uses.
+HANDOFF_SPARE_LEVELS := spare
 
 define handoff_revision
 ifneq ($$(words $$(HANDOFF_$(1))),4)
