@@ -9,11 +9,13 @@ macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
 (release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
 lets the snoop port use all eight hit slots.
 
-![Routed block, ECO2 revision](runs/img/wcb_eco2_routed.png)
+![Routed block, metal revision of release 1.2](runs/img/wcb_metal_routed.png)
 
-The routed ECO2 revision: macros in blue with their pin edges in yellow,
-standard cells in grey, the reserved M7 stripes in violet, and the routing by
-layer pair (M2 and M3 blue, M4 and M5 orange, M6 green, M7 cyan).
+The routed metal revision of release 1.2: macros in blue with their pin edges
+in yellow, standard cells in grey, spare-cell clusters in magenta, the reserved
+M7 stripes in violet, and the routing by layer pair (M2 and M3 blue, M4 and M5
+orange, M6 green, M7 cyan). The pictures of the other revisions are beside it
+in `runs/img/`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
