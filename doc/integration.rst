@@ -11,9 +11,9 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Three revisions are signed off. All have the same outline, pins, power grid
-and clock tree, so they can be swapped without changing the floorplan of the
-top level.
+Three revisions are signed off, and release 1.2 adds two more. All have the
+same outline, pins, power grid and clock tree, so they can be swapped without
+changing the floorplan of the top level.
 
 =========  =======  =========  ===================  ==============================================
 revision   release  clock      view folder          use
@@ -21,6 +21,8 @@ revision   release  clock      view folder          use
 base       1.0      870 MHz    ``handoff/base``     the netlist-freeze database
 ECO        1.0      900 MHz    ``handoff/eco``      the 1.0 release for the 900 MHz fabric bin
 ECO2       1.1      900 MHz    ``handoff/eco2``     the current release, for new integrations
+spare      1.2      900 MHz    ``handoff/spare``    the ECO2 layout with clusters of spare cells
+metal      1.2      900 MHz    ``handoff/metal``    a metal-only ECO on the spare layout
 =========  =======  =========  ===================  ==============================================
 
 We recommend the ECO2 revision. It is the ECO revision with a functional patch
@@ -52,6 +54,7 @@ file                      contents
 ``wcb_func.sdc``          functional-mode constraints, resolved to values
 ``wcb_shift.sdc``         scan-shift constraints, resolved to values
 ``wcb_scan_chains.txt``   the scan chains as routed (see Scan)
+``wcb_spare_list.csv``    the spare cells, in the spare revision only (see Spare cells)
 ``MANIFEST``              each view with its size and sha256
 ========================  ===========================================================
 
@@ -82,7 +85,8 @@ Model correlation
 -----------------
 
 ``make handoff`` compares each model with flat timing of the revision's own
-routed database and SPEF, in the router's static timer, one corner in a
+routed database and SPEF (the slow view's extraction for the spare and metal
+revisions, which keep none), in the router's static timer, one corner in a
 session, with the same constraints that the model was written from. Each data
 input arrives at 0 on the clock of its budget, and the clock uncertainty is
 set to 0. For every arc and edge the check compares setup and hold at the
@@ -90,21 +94,32 @@ inputs with sharp edges, and the clock-to-output at the outputs at the
 constraints' 5 fF load, early and late, with the model's delay derated as
 above.
 
+The clock-to-output tables of a model are indexed by the whole load on the
+block's output driver, which includes the block's own wire to the pin. The
+model gives that wire as the output pin's capacitance (0.16 to 0.62 fF). The
+top level's timer must add the pin capacitance to the load of the net, as
+OpenSTA and the router's timer do. The check looks the tables up at 5 fF plus
+the pin capacitance for the same reason. A timer that leaves the pin
+capacitance out reads the clock-to-output 0.45 to 2.34 ps short at SS and 0.22
+to 1.03 ps short at FF.
+
 A difference is called optimistic when the model asks less of the top level
 than the block needs (a smaller setup or hold, a shorter late or a longer
 early clock-to-output), and pessimistic otherwise. The check allows:
 
 - 3 ps optimistic. Such an error is taken straight from the top level's
   margin, and the ECO revision keeps 10 ps of hold at the fast corner for
-  integration. It covers the two decimals of the tables and the 1 to 2 ps by
-  which the models' clock-to-output runs short of flat timing at both loads
-  that we tried (2.88 and 5 fF), whose cause we have not found.
+  integration. It covers the two decimals of the tables.
 - 10 ps pessimistic. Such an error costs margin but hides no violation, and
   10 ps is the hold margin that the ECO revision keeps.
 
-An arc that only one side has also fails the check. In run 16 the worst
-differences were 1.9 ps optimistic (the clock-to-output of the RwD data at SS)
-and 6.3 ps pessimistic (the APB hold at SS in the base revision).
+An arc that only one side has also fails the check. In the hand-off run of
+release 1.2 (Hand-off views 1.2, the run record) no clock-to-output arc of any
+revision was optimistic. The models' clock-to-output was up to 1.4 ps
+pessimistic at SS and 0.4 ps at FF, where their load axis skips points that
+the cell tables have and the lookup interpolates across the gap. The worst differences overall were
+0.01 ps optimistic and 6.3 ps pessimistic (the APB hold at SS in the base
+revision).
 
 
 Outline and pins
@@ -275,7 +290,7 @@ Scan
 =============  ===============  =========================================
 chain          clock            length
 =============  ===============  =========================================
-0 to 14        ``clk``          900 or 901 flops
+0 to 14        ``clk``          900 or 901 flops (chain 5 has 902 in the metal revision)
 15             ``pclk``         93 flops
 =============  ===============  =========================================
 
@@ -296,12 +311,48 @@ each chain in shift order:
   ``scan_in``, where the polarity is that of the flop's ``SI`` against
   ``scan_in``.
 
-In both revisions no link between two flops passes an inverter, so the
-polarity alternates from flop to flop, and the 14 chains of odd length
-invert at ``scan_out``. ``make handoff`` reads the list back against the
-revision's routed netlist: every link must reach the listed flop, at the
-listed polarity, through buffers and inverters alone, and every scan flop of
-the netlist must stand in exactly one chain.
+In every revision no link between two flops passes an inverter, so the
+polarity alternates from flop to flop, and the chains of odd length invert at
+``scan_out``: 14 chains, and 13 in the metal revision, whose patch put the
+spare flop ``spare_c16_flop`` into chain 5 at position 300. The other spare
+flops (28 in the spare revision, 27 in the metal one) are on no chain. Their
+clock is tied low by a tie cell and their output drives nothing, so they
+never capture.
+
+``make handoff`` reads the list back against the revision's routed netlist:
+every link must reach the listed flop, at the listed polarity, through
+buffers and inverters alone, and every scan flop of the netlist must stand in
+exactly one chain, unless a tie cell drives its clock and its output drives
+nothing. The list must also give the flops of each chain in the order of the
+chain list that the layout wrote when it stitched them.
+
+
+Spare cells
+-----------
+
+The spare revision carries 392 spare cells in 28 clusters, with one scan flop
+and a tie-low and a tie-high cell in each cluster. Their names give the
+cluster and the function (``spare_c07_nand2_1``, ``spare_c07_flop``).
+``wcb_spare_list.csv`` is the list that the layout wrote, one line per cell:
+
+===========  ================================================================
+column       contents
+===========  ================================================================
+instance     instance name
+cell         master
+x, y         placement origin in um
+cluster      cluster index, the number in the name
+state        ``used`` when an output drives a load or the flop's clock is not
+             tied, ``free`` otherwise
+===========  ================================================================
+
+The tie cells drive their cluster's inputs, so they are listed as used.
+``make handoff`` reads the list back against the revision's DEF: every
+``spare_*`` instance must be listed with its master and place, nothing listed
+may be missing, and the state must follow from the connections.
+
+The metal revision writes no list of its own, so its views have none. Its
+patch uses 40 spare cells that the spare revision's list gives as free.
 
 
 Estimates

@@ -93,8 +93,11 @@ Open and known weaknesses:
   reserve of 3; at 4 its eight-slot cover fails first, so no deadlock pass
   runs there.
 - The hand-off models agree with flat timing within the stated tolerance, but
-  the APB hold is 6.3 ps pessimistic and clock-to-output 1 to 2 ps optimistic,
-  both for no known cause, and models and flat timing come from one timer.
+  the APB hold is 6.3 ps pessimistic for no known cause, and models and flat
+  timing come from one timer. The clock-to-output that looked 1 to 2 ps
+  optimistic was the check's: it left out the output pin's capacitance, which
+  the models' load axis includes. A top-level timer that leaves it out reads
+  the arcs up to 2.3 ps short (see the integration notes).
 - Each project check has been seen to fail on one bad input (`make
   check-cases`), but only for one of its rules. The clock report's
   port-register limit and the floorplan check's outline, macro, strap and scan
@@ -180,7 +183,8 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
 | `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the equivalence proofs, the sign-off run of each of the three revisions, and the project's own checks on the base and 1.1 layouts with their bad-input cases (`make check-cases`) |
 | `make release` | `make signoff` with all three sign-off runs under the release bars, at which nothing may be open |
-| `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist |
+| `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, and the spare list against the DEF |
+| `make picture-<revision>` | a picture of the routed revision under `build/pictures/`, as in `runs/img/` |
 | `make sim`, `make model` | the testbench in Verilator at both parameter sets, and the three protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
