@@ -1111,7 +1111,9 @@ states.
   and reads the free counts of the registered state, as in `Snoop port flow
   control`_. Entries, lines, tags and data are left out. Each edge picks the
   inputs: a snoop accepted, whether the snoop in S1 hits, how many slots see
-  their last owed line leave on RwD, ``birsp_ready`` and a pacing counter at 8.
+  their last owed line leave on RwD, ``birsp_ready`` and a drain pacing drop.
+  The response pacing counter and ``PACE_HOLD`` are modelled as in
+  ``wcb_snoop``.
 
 The message and pipeline models check the same properties.
 
@@ -1142,6 +1144,32 @@ The reserve model checks the following.
 - Two covers must be hit: all eight slots in use, and all four miss queue
   places in use. Rumur fails a cover that is never hit, so a reserve above the
   exact value fails the model as well.
+- A ready hit response is loaded within 11 BIRsp loads, counted from the cycle
+  in which it becomes ready or from the last hit load. In the periodic case
+  (``wcb_reserve_periodic``), where the device sends a snoop whenever
+  ``bisnp_ready`` is high and ``birsp_ready`` is high at one edge in 2, 3 or 4
+  at every phase, it is also loaded within 11 periods of ``birsp_ready``.
+  Covers show that both bounds are reached, so a bound one lower fails.
+
+The bound of 11 loads follows from the pacing hold. The counter stops at 7 at
+the edge L of the seventh miss loaded over the hit, and the port is closed
+from edge L+1 until a hit is loaded. Only the misses in the queue after L, the
+snoop in S1 and a snoop accepted at L+1 can still pass the hit. A snoop
+accepted at L+1 needs the ready set at L, which needs at most one place in use
+before L, so at most one miss is queued after L. A snoop accepted at L alone
+needs at most one place in use before L-1, so at most two are queued after L.
+With no snoop accepted at L or L+1, the queue holds at most four misses before
+L and three after it. At most three misses follow the seventh, and the hit
+takes the eleventh load. The bench's bound of 12 in `Pacing hold`_ also counts
+the place that the seventh load frees. Each hit load restarts the count, so of
+k responses ready at once, the k-th is bounded by 11k loads.
+
+With the values of release 1.0 (reserve 4, no hold), ``make
+model-pacing-bad`` runs the periodic case at one ``birsp_ready`` edge in 2, 3
+and 4 and passes only when each run fails the load bound. The traces were 23
+to 46 edges long. In the pace-2 trace the miss queue reserve closes the port
+most of the time, and the one-cycle pause falls inside such a closure. The
+model shows that the hit waits past the bound, not that it starves for ever.
 
 Results
 ~~~~~~~
@@ -1162,16 +1190,24 @@ Results
      - 7,971,052
      - 234 s
    * - ``wcb_reserve.m``
-     - 82,817
-     - 2,070,368
-     - 18 s
+     - 558,661
+     - not recorded
+     - 142 to 144 s
+   * - ``wcb_reserve.m``, periodic case
+     - 4,031,312
+     - not recorded
+     - 87 to 115 s
 
-The figures are from one ``make model`` run with the three models as they
-stand, which took 303 s in all. Rumur decides liveness after the search, in one
+The figures of the message and pipeline models are from one ``make model``
+run, which took 303 s in all. Those of the reserve model are from runs after it
+gained the response pacing counter and the periodic case, when a whole ``make
+model`` took 9 min 19 s, each model within its five minutes. Rumur decides liveness after the search, in one
 thread. The pipeline model spends 33 s in the search and about 200 s in the
 liveness pass. A second run of ``make model`` took 244 s for it, so its margin
-to the five-minute limit is about 55 to 65 s. The reserve model spends 3 s in
-the search and 15 s in the liveness pass.
+to the five-minute limit is about 55 to 65 s. The reserve model spends 24 s in
+the search and the rest in the liveness pass. In the periodic case the device
+never lets the system empty, so its deadlock property holds trivially and only
+the two bounds apply.
 
 All three pass on the rules of this specification. Each check was also seen to
 fail on a changed model. A snoop search that leaves out the skid slots fails the
@@ -1309,13 +1345,14 @@ What the models leave out
 - In the reserve model, a hit and the handshakes that clear its owed bits are
   free inputs, so the last owed line can leave one edge after S1, where the
   RTL takes at least five edges. Tags are left out, so the device can send a
-  snoop whenever ``bisnp_ready`` is high. A pacing counter at 8 is a free
-  input that can only lower the ready. Each of these adds behaviour and
+  snoop whenever ``bisnp_ready`` is high. The drain pacing drop is a free
+  input that can only lower the ready, and it is off in the periodic case. Each of these adds behaviour and
   removes none, so the model's pass holds for the RTL's timing. The model
   checks no order or data, which the other two models cover.
 - The pacing counters, latency limits, parity and poison, the APB side,
   resets, the bank mapping and the eight chunk-full bits. Only the reserve
-  model has the pacing drop, as a free input.
+  model has pacing: the response counter as in the RTL, and the drain drop
+  as a free input.
 - In the pipeline model, partial writes go to byte 0 only. With both byte
   positions the model reached 6,383,420 states in 222 s, too close to the
   limit. Merges of different bytes are checked in the message model.
