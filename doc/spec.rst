@@ -258,9 +258,10 @@ Two counters keep both ports moving when snoops hit.
 - Drain pacing. The counter counts starve events, cycles in which D0 selected
   a hit entry while the promoted or closed vector held a selectable entry. It
   restarts at zero when D0 selects a promoted or closed entry. When a starve
-  event finds the count at ``PACE_LIMIT`` - 1, ``pace_drop`` is set for one
-  cycle, ``bisnp_ready`` drops for one cycle after it, and the counter
-  restarts at zero. Drops therefore come exactly ``PACE_LIMIT`` starve events
+  event in the D0 cycle that ends at edge e finds the count at
+  ``PACE_LIMIT`` - 1, ``pace_drop`` is set at e, ``bisnp_ready`` is 0 in the
+  cycle after edge e+1, and the counter restarts at zero. The hit line
+  selected at e reaches its RwD handshake at edge e+4 at the earliest. Drops therefore come exactly ``PACE_LIMIT`` starve events
   apart for as long as hits keep taking the drain ahead of a waiting line. A
   stalled RwD with no hits never drops ``bisnp_ready``. The limit is 8 in
   releases 1.0 and 1.1, where a 3-bit counter restarts by rolling over, and 9
