@@ -65,7 +65,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=timeout,pacing_hold",
+      "+test=timeout,pacing_hold,drain_pacing",
       "+test=alloc,priority,hit_slots"
     ]
   },
