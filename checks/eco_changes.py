@@ -51,21 +51,27 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--spares", help="regular expression of added spare cells, counted on a line of their own")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     start = read_components(args.start)
     final = read_components(args.final)
     added = [name for name in final if name not in start]
+    spares = [name for name in added if args.spares and re.search(args.spares, name)]
+    added = [name for name in added if name not in spares]
     removed = [name for name in start if name not in final]
     resized = [name for name in final if name in start and final[name][0] != start[name][0]]
     moved = [name for name in final if name in start and final[name][1:] != start[name][1:]]
-    changed = len(added) + len(removed) + len(resized) + len(moved)
+    changed = len(added) + len(spares) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(start)
     verdict = "PASS" if share < args.limit_pct else "FAIL"
     lines = [f"start {args.start}: {len(start)} logic cells", f"final {args.final}: {len(final)} logic cells",
-             f"added {len(added)}", f"removed {len(removed)}", f"resized {len(resized)}", f"moved {len(moved)}",
-             f"{verdict} changes: {changed} of {len(start)} cells ({share:.2f}%), limit under {args.limit_pct:g}%"]
+             f"added {len(added)}"]
+    if args.spares:
+        lines.append(f"spares {len(spares)}")
+    lines += [f"removed {len(removed)}", f"resized {len(resized)}", f"moved {len(moved)}",
+              f"{verdict} changes: {changed} of {len(start)} cells ({share:.2f}%), limit under {args.limit_pct:g}%"]
     print("\n".join(lines))
     if verdict == "FAIL":
         sys.exit(1)
