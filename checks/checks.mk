@@ -44,7 +44,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers layers-special scan vt xprop clock eco-changes
+CHECK_CASES := floorplan layers layers-special scan scan-spare vt xprop clock eco-changes
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -116,6 +116,17 @@ check-case-scan: tests/cases/scan_broken_link.sed
 	@$(PYTHON) checks/scan_check.py --netlist $(CASES_OUT)/scan.v --chains $(CHECK_CHAINS) \
 	    --cells $(CHECK_CELL_MODELS) --macro rtl/models/fakeregfile_64x64.sv --work $(CASES_OUT)/scan \
 	    > $(CASES_OUT)/scan.log 2>&1; status=$$?; $(call case_verdict,scan)
+
+# In the spare layout, one spare flop has its clock on the clock port and another drives a spare inverter. Both are
+# out of the chains, so both must be reported.
+check-case-scan-spare: CASE_LINE = ^scan_cover .*, 2 left out otherwise: FAIL$$
+check-case-scan-spare: CASE_FAILING = : FAIL$$
+check-case-scan-spare: tests/cases/scan_spare_flop.sed $(BUILD)/spare/final.v
+	@mkdir -p $(CASES_OUT)
+	@$(call case_inputs,$(CHECK_CHAINS)); $(call case_copy,$<,$(BUILD)/spare/final.v,$(CASES_OUT)/scan_spare.v)
+	@$(PYTHON) checks/scan_check.py --netlist $(CASES_OUT)/scan_spare.v --chains $(CHECK_CHAINS) \
+	    --cells $(CHECK_CELL_MODELS) --macro rtl/models/fakeregfile_64x64.sv --work $(CASES_OUT)/scan_spare \
+	    > $(CASES_OUT)/scan-spare.log 2>&1; status=$$?; $(call case_verdict,scan-spare)
 
 # THRESHOLD VOLTAGE MIX
 # Two SLVT cells among six, with SLVT fill and a tap that are not counted

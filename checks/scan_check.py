@@ -9,6 +9,9 @@ KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 INVERTING_FLOPS = re.compile(r"^(SDFH|SDFL|DFFHQN|DFFLQN)")
 SCAN_FLOPS = re.compile(r"^SDF[HL]")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE_CELLS = re.compile(r"^TIE(HI|LO)")
+CLOCK_PINS = {"CLK"}
+OUTPUT_PINS = {"Q", "QN"}
 MARGIN = 128              # shifts beyond the longest chain
 
 # Sequential cells, written here because Verilator cannot run the kit's UDP tables.
@@ -52,15 +55,58 @@ def read_chains(path):
     return chains
 
 
-def read_instances(path):
+def read_netlist(path):
+    """Master and pin connections of every instance, and the nets that output ports or assigns read."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
     instances = {}
-    for line in open(path):
-        match = re.match(r"^\s*(\w+)\s+\\?(\S+)\s*\(", line)
-        if match and match.group(1) != "module":
-            instances[match.group(2)] = match.group(1)
+    read_nets = set()
+    token = r"(\\\S+|[A-Za-z_][\w$]*)"
+    for statement in text.split(";"):
+        statement = statement.strip()
+        first = statement.split(None, 1)[0] if statement else ""
+        if first in ("", "module", "endmodule", "input", "inout", "wire", "reg"):
+            continue
+        if first == "output":
+            read_nets.update(name.strip().lstrip("\\") for name in re.sub(r"\[[^\]]*\]", "", statement[6:]).split(","))
+            continue
+        if first == "assign":
+            read_nets.update(net.lstrip("\\") for net in re.findall(r"\\?[\w$.\[\]]+", statement.split("=", 1)[1]))
+            continue
+        match = re.match(token + r"\s+" + token + r"\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            fail(f"cannot read the statement '{statement[:80]}' of {path}")
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)):
+            if pin.group(2):
+                pins[pin.group(1)] = pin.group(2).lstrip("\\").strip()
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
     if not instances:
         fail(f"no instance in {path}")
-    return instances
+    return instances, read_nets
+
+
+def left_out(instances, read_nets, chained):
+    """Scan flops outside the chains: those tied off (clock on a constant, output driving nothing), and the rest."""
+    tie_nets = {net for master, pins in instances.values() if TIE_CELLS.match(master) for net in pins.values()}
+    readers = {}
+    for name, (master, pins) in instances.items():
+        for net in pins.values():
+            readers.setdefault(net, set()).add(name)
+    tied, faults = [], []
+    for name, (master, pins) in sorted(instances.items()):
+        if not SCAN_FLOPS.match(master) or name in chained:
+            continue
+        clocks = [pins.get(pin) for pin in CLOCK_PINS]
+        loads = [net for pin, net in pins.items()
+                 if pin in OUTPUT_PINS and (readers[net] - {name} or re.sub(r"\[\d+\]$", "", net) in read_nets)]
+        if all(net in tie_nets or re.fullmatch(r"1'b[01]", net or "") for net in clocks) and not loads:
+            tied.append(name)
+            continue
+        reasons = [f"its clock is on net {net or 'none'}, not a constant" for net in clocks
+                   if net not in tie_nets and not re.fullmatch(r"1'b[01]", net or "")]
+        reasons += [f"its output drives net {net}" for net in loads]
+        faults.append(f"flop {name} is in no chain, and {' and '.join(reasons)}")
+    return tied, faults
 
 
 def kit_models(cells_dir):
@@ -111,7 +157,22 @@ def main():
         if not Path(path).is_file():
             fail(f"no file {path}")
     chains = read_chains(args.chains)
-    instances = read_instances(args.netlist)
+    netlist, read_nets = read_netlist(args.netlist)
+    instances = {name: master for name, (master, pins) in netlist.items()}
+
+    # COVER
+    # A scan flop may stay out of the chains only tied off, with its clock on a constant and its output driving
+    # nothing, as a spare flop is. Such a fault stops the check before the shift run.
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    scan_flops = sum(bool(SCAN_FLOPS.match(master)) for master in instances.values())
+    tied, faults = left_out(netlist, read_nets, chained)
+    for line in faults:
+        print(line)
+    verdict = "FAIL" if faults else "PASS"
+    print(f"scan_cover {scan_flops - len(tied) - len(faults)} of {scan_flops} scan flops in chains, {len(tied)} left out "
+          f"tied off, {len(faults)} left out otherwise: {verdict}")
+    if faults:
+        return 1
 
     # EXPECTED DELAY AND POLARITY
     for index, chain in enumerate(chains):
