@@ -1,4 +1,5 @@
 import argparse
+import gzip
 import pathlib
 import re
 import shlex
@@ -21,6 +22,72 @@ def remove_ports(text, ports):
         if count != 1:
             sys.exit(f"eqcheck.py: no output declaration of {port}")
     return text
+
+
+def read_cells(paths):
+    """Flip-flops with their clock and output pins, and the cells whose outputs are constant, from the libraries."""
+    flops, constants = {}, set()
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        starts = list(re.finditer(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text, re.M))
+        for index, start in enumerate(starts):
+            body = text[start.end():starts[index + 1].start() if index + 1 < len(starts) else len(text)]
+            pins = re.split(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body)
+            clocks, outputs = set(), set()
+            for name, attributes in zip(pins[1::2], pins[2::2]):
+                if re.search(r"\bclock\s*:\s*true", attributes):
+                    clocks.add(name)
+                if re.search(r"\bdirection\s*:\s*output", attributes):
+                    outputs.add(name)
+                    if re.search(r"\bfunction\s*:\s*\"[01]\"", attributes):
+                        constants.add(start.group(1))
+            if re.search(r"\bff\s*\(", body):
+                flops[start.group(1)] = (clocks, outputs)
+    return flops, constants
+
+
+def instances(text):
+    """Each instance statement's master, name, pin connections and span in the text."""
+    found = []
+    token = r"(\\\S+|[A-Za-z_][\w$]*)"
+    for match in re.finditer(r"^\s*" + token + r"\s+" + token + r"\s*\(([^;]*)\)\s*;", text, re.M):
+        if match.group(1) in ("module", "assign"):
+            continue
+        pins = {pin.group(1): pin.group(2).strip().lstrip("\\").strip()
+                for pin in re.finditer(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)) if pin.group(2).strip()}
+        found.append((match.group(1), match.group(2).lstrip("\\"), pins, match.span()))
+    return found
+
+
+def drop_spare_flops(golden, netlist, flops, constants):
+    """Take out the candidate's flip-flops that pair with no golden register, have every clock pin on a constant and
+    drive nothing. Such a spare flop holds a state that no output or register can see, so the proof is the same
+    without it. Any other unpaired register stays, and the paired proof rejects it."""
+    golden_registers = {name for master, name, pins, span in instances(golden) if master in flops}
+    cells = instances(netlist)
+    constant_nets = {net for master, name, pins, span in cells if master in constants for net in pins.values()}
+    constant_nets |= {"1'b0", "1'b1"}
+    readers = {}
+    for master, name, pins, span in cells:
+        for net in pins.values():
+            readers.setdefault(net, set()).add(name)
+    outputs = set()
+    for declaration in re.finditer(r"^\s*output\s+(\[[^\]]*\]\s*)?([^;]+);", netlist, re.M):
+        outputs.update(name.strip().lstrip("\\") for name in declaration.group(2).split(","))
+    for assign in re.finditer(r"^\s*assign\s+[^=]+=([^;]+);", netlist, re.M):
+        outputs.update(net.lstrip("\\") for net in re.findall(r"\\?[\w$.\[\]]+", assign.group(1)))
+    dropped = []
+    for master, name, pins, span in cells:
+        if master not in flops or name in golden_registers:
+            continue
+        clocks, flop_outputs = flops[master]
+        read = [net for pin, net in pins.items() if pin in flop_outputs
+                and (readers[net] - {name} or re.sub(r"\[\d+\]$", "", net) in outputs)]
+        if clocks and all(pins.get(pin) in constant_nets for pin in clocks) and not read:
+            dropped.append((name, span))
+    for name, (start, end) in sorted(dropped, key=lambda item: item[1], reverse=True):
+        netlist = netlist[:start] + "\n" + netlist[end:]
+    return netlist, sorted(name for name, span in dropped)
 
 
 def main():
@@ -52,6 +119,10 @@ def main():
         shutil.copyfile(reference.with_name(reference.name + ".boxes"), inputs / "wcb_ref.v.boxes")
         shutil.copytree(pathlib.Path(args.hints).resolve(), inputs / "stages")
     netlist = pathlib.Path(args.netlist).read_text()
+    if args.paired:
+        netlist, spares = drop_spare_flops(golden, netlist, *read_cells(args.lib))
+        print(f"eqcheck.py: {len(spares)} unread flops with a constant clock and no golden register left out"
+              + (f": {', '.join(spares[:4])}{', ...' if len(spares) > 4 else ''}" if spares else ""))
     (inputs / "wcb.v").write_text(remove_ports(netlist, args.remove_port))
 
     libraries = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.lib)

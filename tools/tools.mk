@@ -117,3 +117,15 @@ $(ECO2_CHANGED): $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) tools/eqcheck_layout.yam
 	$(PYTHON) tools/eqcheck_changed.py --reference $(SYNTH_NETLIST) --netlist $(SYNTH_ECO2_NETLIST) --work $(@D)/changed \
 	    --prove "$(PYTHON) tools/eqcheck.py --command $(EQCHECK) --threads $(TOOL_THREADS) --job tools/eqcheck_layout.yaml \
 	    --paired --hints none --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS))" --out $@
+
+# SPARE FLOPS IN THE PAIRED PROOF
+# eqcheck.py leaves out a candidate's flop that pairs with no golden register only while its clock is on a constant
+# and its output drives nothing. In a copy of the spare netlist, one spare flop feeds a real register through a spare
+# AND2, so it stays in, and eqcheck must refuse to pair the register that rests on it.
+check-case-equivalence-spare: CASE_LINE = Verdict: .*unmatched-registers
+check-case-equivalence-spare: CASE_FAILING = Verdict:
+check-case-equivalence-spare: tests/cases/equivalence_spare_read.sed $(BUILD)/spare/final.v $(SYNTH_ECO2_NETLIST)
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(BUILD)/spare/final.v,$(CASES_OUT)/equivalence_spare.v)
+	@$(call prove_paired,$(SYNTH_ECO2_NETLIST),$(CASES_OUT)/equivalence_spare.v,$(CASES_OUT)/equivalence_spare) \
+	    > $(CASES_OUT)/equivalence-spare.log 2>&1; status=$$?; $(call case_verdict,equivalence-spare)
