@@ -44,7 +44,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers layers-special scan scan-spare vt xprop clock eco-changes
+CHECK_CASES := floorplan layers layers-special scan scan-spare vt xprop clock eco-changes equivalence-spare
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
