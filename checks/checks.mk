@@ -44,7 +44,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers layers-special scan scan-spare vt xprop clock eco-changes equivalence-spare
+CHECK_CASES := floorplan floorplan-spare layers layers-special scan scan-spare vt xprop clock eco-changes equivalence-spare
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -88,6 +88,15 @@ check-case-floorplan: tests/cases/floorplan_pin_edge.sed
 	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan.def)
 	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
 	    > $(CASES_OUT)/floorplan.log 2>&1; status=$$?; $(call case_verdict,floorplan)
+
+# A spare flop of the spare layout clocked from the clock port, which puts it back among the flops that need a chain
+check-case-floorplan-spare: CASE_LINE = ^FAIL scan (chains|enable): 
+check-case-floorplan-spare: CASE_FAILING = ^FAIL
+check-case-floorplan-spare: tests/cases/floorplan_spare_clock.sed $(BUILD)/spare/final.def
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(BUILD)/spare/final.def,$(CASES_OUT)/floorplan_spare.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_spare.def --settings flow/flow.mk \
+	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-spare.log 2>&1; status=$$?; $(call case_verdict,floorplan-spare)
 
 # RESERVED M7 STRIPES
 # A signal net with M7 wiring in the first reserved stripe, beside one in a free column

@@ -324,7 +324,15 @@ def check_scan(check, design, outputs, settings):
                     stack.append(pin_net[(inst, "Y")])
         return found, seen
 
-    flops = {name for name, (cell, _, _) in components.items() if cell.startswith("SDFH")}
+    # A scan flop whose clock comes from a tie cell and whose output drives nothing, as a spare flop's, belongs to no
+    # chain and takes no scan enable.
+    def tied_off(flop):
+        clock = driver(pin_net.get((flop, "CLK")))
+        output = pin_net.get((flop, "QN"))
+        return (clock is not None and components[clock[0]][0].startswith("TIE")
+                and (output is None or not loads[output] and all(inst != "PIN" for inst, _ in nets[output])))
+
+    flops = {name for name, (cell, _, _) in components.items() if cell.startswith("SDFH") and not tied_off(name)}
     plain = [name for name, (cell, _, _) in components.items()
              if re.match(r"(DFF|DHL|DLL|SDFL)", cell) and not re.search(settings["RESET_SYNC_REGEXP"], name)]
     check.expect("scan flops", not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
