@@ -45,7 +45,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan layers layers-special scan vt xprop clock eco-changes
+CHECK_CASES := floorplan floorplan-spare layers layers-special scan scan-spare vt xprop clock eco-changes equivalence-spare
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -90,6 +90,15 @@ check-case-floorplan: tests/cases/floorplan_pin_edge.sed
 	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
 	    > $(CASES_OUT)/floorplan.log 2>&1; status=$$?; $(call case_verdict,floorplan)
 
+# A spare flop of the spare layout clocked from the clock port, which puts it back among the flops that need a chain
+check-case-floorplan-spare: CASE_LINE = ^FAIL scan (chains|enable): 
+check-case-floorplan-spare: CASE_FAILING = ^FAIL
+check-case-floorplan-spare: tests/cases/floorplan_spare_clock.sed $(BUILD)/spare/final.def
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(BUILD)/spare/final.def,$(CASES_OUT)/floorplan_spare.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_spare.def --settings flow/flow.mk \
+	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-spare.log 2>&1; status=$$?; $(call case_verdict,floorplan-spare)
+
 # RESERVED M7 STRIPES
 # A signal net with M7 wiring in the first reserved stripe, beside one in a free column
 check-case-layers: CASE_LINE = ^m7_stripes [1-9][0-9]* signal shapes in .*: FAIL$$
@@ -117,6 +126,17 @@ check-case-scan: tests/cases/scan_broken_link.sed
 	@$(PYTHON) checks/scan_check.py --netlist $(CASES_OUT)/scan.v --chains $(CHECK_CHAINS) \
 	    --cells $(CHECK_CELL_MODELS) --macro rtl/models/fakeregfile_64x64.sv --work $(CASES_OUT)/scan \
 	    > $(CASES_OUT)/scan.log 2>&1; status=$$?; $(call case_verdict,scan)
+
+# In the spare layout, one spare flop has its clock on the clock port and another drives a spare inverter. Both are
+# out of the chains, so both must be reported.
+check-case-scan-spare: CASE_LINE = ^scan_cover .*, 2 left out otherwise: FAIL$$
+check-case-scan-spare: CASE_FAILING = : FAIL$$
+check-case-scan-spare: tests/cases/scan_spare_flop.sed $(BUILD)/spare/final.v
+	@mkdir -p $(CASES_OUT)
+	@$(call case_inputs,$(CHECK_CHAINS)); $(call case_copy,$<,$(BUILD)/spare/final.v,$(CASES_OUT)/scan_spare.v)
+	@$(PYTHON) checks/scan_check.py --netlist $(CASES_OUT)/scan_spare.v --chains $(CHECK_CHAINS) \
+	    --cells $(CHECK_CELL_MODELS) --macro rtl/models/fakeregfile_64x64.sv --work $(CASES_OUT)/scan_spare \
+	    > $(CASES_OUT)/scan-spare.log 2>&1; status=$$?; $(call case_verdict,scan-spare)
 
 # THRESHOLD VOLTAGE MIX
 # Two SLVT cells among six, with SLVT fill and a tap that are not counted
