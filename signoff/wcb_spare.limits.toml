@@ -1,0 +1,1 @@
+include = "signoff/wcb.limits.toml"
