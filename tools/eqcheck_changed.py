@@ -5,6 +5,42 @@ import re
 import subprocess
 import sys
 
+ADDED_BUFFER = "BUFx2_ASAP7_75t_R"
+
+
+def instance_name(text, register):
+    """The one instance of a register, given by its RTL name or with the suffix that synthesis adds."""
+    names = set(re.findall(r"\\(" + re.escape(register) + r"(?:\$\S*)?)\s+\(", text))
+    if len(names) != 1:
+        return None
+    return names.pop()
+
+
+def cut_added(text, registers, ports):
+    """Replace each added register by a buffer from a new input port, which then stands for its output."""
+    for register in registers:
+        port = f"eco_added_{len(ports)}"
+        name = instance_name(text, register)
+        pattern = re.compile(r"^\s*\w+\s+\\" + re.escape(name) + r"\s+\((.*?)\);", re.S | re.M)
+        match = pattern.search(text)
+        output = re.search(r"\.QN?\(\s*([^()]*?)\s*\)", match.group(1)) if match else None
+        if output is None:
+            sys.exit(f"eqcheck_changed.py: no output of the added register {register}")
+        buffer = f"  {ADDED_BUFFER} eco_added_buffer_{len(ports)} (.A({port}), .Y({output.group(1)}));"
+        text = text[:match.start()] + buffer + text[match.end():]
+        ports.append(port)
+    return text
+
+
+def add_inputs(text, ports):
+    if ports:
+        header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+        text = text[:header.end(1)] + ", " + ", ".join(ports) + text[header.end(1):]
+        declarations = "".join(f"  input {port};\n" for port in ports)
+        end = text.index(";", header.end(1)) + 1
+        text = text[:end] + "\n" + declarations + text[end:]
+    return text
+
 
 def cut_registers(text, registers):
     """Feed each listed register's data pin from a new input port, so that a paired run compares it no more."""
@@ -16,13 +52,7 @@ def cut_registers(text, registers):
         if count != 1:
             sys.exit(f"eqcheck_changed.py: no data pin of {register} in a netlist")
         ports.append(port)
-    if ports:
-        header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
-        text = text[:header.end(1)] + ", " + ", ".join(ports) + text[header.end(1):]
-        declarations = "".join(f"  input {port};\n" for port in ports)
-        end = text.index(";", header.end(1)) + 1
-        text = text[:end] + "\n" + declarations + text[end:]
-    return text
+    return add_inputs(text, ports)
 
 
 def main():
@@ -31,6 +61,7 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--added", action="append", default=[], help="register of --netlist alone, by its RTL name")
     parser.add_argument("--rounds", type=int, default=100)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -41,6 +72,24 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     reference = pathlib.Path(args.reference).read_text()
     netlist = pathlib.Path(args.netlist).read_text()
+
+    # ADDED REGISTERS
+    # A paired run refuses a register that has no partner, so each added one is taken out of the new netlist and its
+    # output comes from an input port of both. What it feeds then differs and is found below.
+    added = []
+    for register in args.added:
+        name = instance_name(netlist, register)
+        if name is None:
+            sys.exit(f"eqcheck_changed.py: the added register {register} is not exactly one instance of --netlist")
+        if instance_name(reference, register) is not None:
+            sys.exit(f"eqcheck_changed.py: the added register {register} is in --reference too")
+        added.append(name)
+    added_ports = []
+    netlist = add_inputs(cut_added(netlist, added, added_ports), added_ports)
+    reference = add_inputs(reference, added_ports)
+    if added:
+        print(f"added registers: {', '.join(added)}")
+
     registers = []
     for round_number in range(args.rounds):
         (work / "reference.v").write_text(cut_registers(reference, registers))
@@ -73,9 +122,10 @@ def main():
         sys.exit(f"eqcheck_changed.py: still not equivalent after {args.rounds} rounds")
     if not registers:
         sys.exit("eqcheck_changed.py: no register changed, so there is no patch to make")
+    registers = sorted(registers + added)
     with open(args.out, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in sorted(registers)))
-    print(f"changed registers: {len(registers)}: {', '.join(sorted(registers))}")
+        handle.write("".join(f"{name}\n" for name in registers))
+    print(f"changed registers: {len(registers)}: {', '.join(registers)}")
 
 
 if __name__ == "__main__":
