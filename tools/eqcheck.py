@@ -23,6 +23,24 @@ def remove_ports(text, ports):
     return text
 
 
+def rename_registers(text, path):
+    """Give each mapped instance of the netlist the name of its golden register, so that paired runs match them."""
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split(None, 2)
+        if not words:
+            continue
+        if len(words) < 3:
+            sys.exit(f"eqcheck.py: line {number} of {path} needs a golden register, an instance and a reason")
+        golden, instance, _ = words
+        if re.search(r"\\" + re.escape(golden) + r"\s", text):
+            sys.exit(f"eqcheck.py: the netlist already has {golden}")
+        text, count = re.subn(r"^(\s*\w+\s+)\\?" + re.escape(instance) + r"(\s*\()",
+                              lambda match: f"{match.group(1)}\\{golden} {match.group(2)}", text, flags=re.M)
+        if count != 1:
+            sys.exit(f"eqcheck.py: {instance} of {path} is {count} instances of the netlist, not one")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist equal to its RTL reference.")
     parser.add_argument("--command", required=True)
@@ -35,6 +53,7 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--register-map", help="golden register, netlist instance and reason, one pair a line")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder.
@@ -52,6 +71,8 @@ def main():
         shutil.copyfile(reference.with_name(reference.name + ".boxes"), inputs / "wcb_ref.v.boxes")
         shutil.copytree(pathlib.Path(args.hints).resolve(), inputs / "stages")
     netlist = pathlib.Path(args.netlist).read_text()
+    if args.register_map:
+        netlist = rename_registers(netlist, args.register_map)
     (inputs / "wcb.v").write_text(remove_ports(netlist, args.remove_port))
 
     libraries = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.lib)

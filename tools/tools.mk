@@ -51,12 +51,13 @@ prove_equal = $(PYTHON) tools/eqcheck.py --command "$(EQCHECK)" --threads $(TOOL
     --remove-port scan_out $(addprefix --lib ,$(EQCHECK_LIBS) $(MACRO_LIBS))
 EQCHECK_LIBS ?= $(SLOW_LIBS)
 
-# $(call prove_paired,GOLDEN,NETLIST,FOLDER) proves a layout netlist equal to the synthesized one,
+# $(call prove_paired,GOLDEN,NETLIST,FOLDER[,MAP]) proves a layout netlist equal to the synthesized one,
 # register by register, with the scan and test inputs held off. With the proof of the synthesized
-# netlist against the RTL, it makes the layout netlist equal to the RTL.
+# netlist against the RTL, it makes the layout netlist equal to the RTL. MAP pairs layout instances
+# of other names, such as spare flops, with golden registers.
 prove_paired = $(PYTHON) tools/eqcheck.py --command "$(EQCHECK)" --threads $(TOOL_THREADS) --job tools/eqcheck_layout.yaml \
     --work $(3) --paired --reference $(1) --netlist $(2) --hints none \
-    --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS))
+    --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS)) $(if $(4),--register-map $(4))
 
 $(SYNTH_DIR)/equivalence/passed: $(SYNTH_NETLIST) $(EQCHECK_REFERENCE) tools/eqcheck.yaml tools/eqcheck.py
 	$(call prove_equal,$(SYNTH_NETLIST),$(SYNTH_DIR)/equivalence)
@@ -117,3 +118,10 @@ $(ECO2_CHANGED): $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) tools/eqcheck_layout.yam
 	$(PYTHON) tools/eqcheck_changed.py --reference $(SYNTH_NETLIST) --netlist $(SYNTH_ECO2_NETLIST) --work $(@D)/changed \
 	    --prove "$(PYTHON) tools/eqcheck.py --command $(EQCHECK) --threads $(TOOL_THREADS) --job tools/eqcheck_layout.yaml \
 	    --paired --hints none --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS))" --out $@
+
+# $(call find_changed,OLD,NEW,FOLDER,ADDED,OUT) lists the registers of NEW whose next state differs from OLD, in the
+# rounds above. ADDED names, by their RTL names, the registers that NEW alone has.
+find_changed = rm -rf $(3); mkdir -p $(3); \
+    $(PYTHON) tools/eqcheck_changed.py --reference $(1) --netlist $(2) --work $(3) $(foreach register,$(4),--added '$(register)') \
+    --prove "$(PYTHON) tools/eqcheck.py --command $(EQCHECK) --threads $(TOOL_THREADS) --job tools/eqcheck_layout.yaml \
+    --paired --hints none --remove-port scan_out $(addprefix --lib ,$(LAYOUT_LIBS) $(MACRO_LIBS))" --out $(5)
