@@ -60,6 +60,7 @@ all: synth
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/metal.mk
 -include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
