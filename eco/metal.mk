@@ -81,13 +81,14 @@ $(METAL_OUT)/equivalence/passed: $(METAL_OUT)/final.odb $(METAL_REGISTER_MAP) $(
 	$(call prove_paired,$(SYNTH_METAL_NETLIST),$(METAL_OUT)/final.v,$(METAL_OUT)/equivalence,$(METAL_REGISTER_MAP))
 	touch $@
 
-# A map that pairs the new register with another spare flop must fail the proof.
+# A map that pairs the new register with an unused spare flop must fail the proof. The spare flop that the
+# patch reads is then a register without a partner, which the checker reports as unmatched (exit 2).
 $(METAL_OUT)/equivalence_bad_map/failed: $(METAL_OUT)/final.odb tests/cases/metal_register_map_wrong.txt $(EQUIVALENCE_FILES)
 	@rm -f $@
 	@$(call prove_paired,$(SYNTH_METAL_NETLIST),$(METAL_OUT)/final.v,$(@D),tests/cases/metal_register_map_wrong.txt) \
 	    > $(@D).log 2>&1; status=$$?; tail -2 $(@D).log; \
-	if [ $$status -eq 1 ] && grep -q "NOT-EQUIVALENT" $(@D).log; then \
-	    echo "case metal-register-map caught: wrong map not equivalent"; touch $@; \
+	if [ $$status -ne 0 ] && grep -q "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE (exit 2): unmatched-registers\)" $(@D).log; then \
+	    echo "case metal-register-map caught: the wrong map is not proved (exit $$status)"; touch $@; \
 	else \
 	    echo "case metal-register-map missed (exit $$status), see $(@D).log: FAIL"; exit 1; \
 	fi
