@@ -30,6 +30,7 @@ run   commit     stage reached               setup            TNS       hold    
 17    151606a    ECO2 sign-off, 1.111 ns     +44.8 ps         0         +11.4 ps                           0     30,620 um2 die    `14_functional_eco_1_1.rst`_
 18    7fadc84    ECO2 sign-off, PASS         +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `14_functional_eco_1_1.rst`_
 19    b0898d2    release 1.1, all PASS       +50.9 (ECO2)     0         +11.4 (ECO2)                       0     30,620 um2 die    `15_release_1_1.rst`_
+20    78628f6    metal ECO 1.2, sign-off     +21.1 ps         0         +10.7 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -46,6 +47,7 @@ run   commit     stage reached               setup            TNS       hold    
 .. _13_handoff_views_1_1.rst: 13_handoff_views_1_1.rst
 .. _14_functional_eco_1_1.rst: 14_functional_eco_1_1.rst
 .. _15_release_1_1.rst: 15_release_1_1.rst
+.. _17_metal_eco_1_2.rst: 17_metal_eco_1_2.rst
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.
