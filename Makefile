@@ -63,6 +63,7 @@ all: synth
 -include eco/eco.mk
 -include eco/eco2.mk
 -include eco/spare.mk
+-include eco/metal.mk
 -include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)

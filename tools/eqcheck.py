@@ -88,6 +88,22 @@ def drop_spare_flops(golden, netlist, flops, constants):
     for name, (start, end) in sorted(dropped, key=lambda item: item[1], reverse=True):
         netlist = netlist[:start] + "\n" + netlist[end:]
     return netlist, sorted(name for name, span in dropped)
+def rename_registers(text, path):
+    """Give each mapped instance of the netlist the name of its golden register, so that paired runs match them."""
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split(None, 2)
+        if not words:
+            continue
+        if len(words) < 3:
+            sys.exit(f"eqcheck.py: line {number} of {path} needs a golden register, an instance and a reason")
+        golden, instance, _ = words
+        if re.search(r"\\" + re.escape(golden) + r"\s", text):
+            sys.exit(f"eqcheck.py: the netlist already has {golden}")
+        text, count = re.subn(r"^(\s*\w+\s+)\\?" + re.escape(instance) + r"(\s*\()",
+                              lambda match: f"{match.group(1)}\\{golden} {match.group(2)}", text, flags=re.M)
+        if count != 1:
+            sys.exit(f"eqcheck.py: {instance} of {path} is {count} instances of the netlist, not one")
+    return text
 
 
 def main():
@@ -102,6 +118,7 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--register-map", help="golden register, netlist instance and reason, one pair a line")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder.
@@ -119,6 +136,8 @@ def main():
         shutil.copyfile(reference.with_name(reference.name + ".boxes"), inputs / "wcb_ref.v.boxes")
         shutil.copytree(pathlib.Path(args.hints).resolve(), inputs / "stages")
     netlist = pathlib.Path(args.netlist).read_text()
+    if args.register_map:
+        netlist = rename_registers(netlist, args.register_map)
     if args.paired:
         netlist, spares = drop_spare_flops(golden, netlist, *read_cells(args.lib))
         print(f"eqcheck.py: {len(spares)} unread flops with a constant clock and no golden register left out"
