@@ -163,8 +163,8 @@ signoff-checks-eco2: eco2
 
 signoff-checks-spare: spare
 	$(call level_checks,$(SPARE_OUT),1.1,$(TB_DEFINES_1.1))
-	$(MAKE) check-spare-changes
+	$(MAKE) check-spare-changes check-case-scan-spare
 
 signoff-checks-metal: metal
 	$(call level_checks,$(METAL_OUT),1.2,$(TB_DEFINES_1.2),$(METAL_CHAINS))
-	$(MAKE) check-metal-changes
+	$(MAKE) check-metal-changes check-metal-map-case

@@ -93,10 +93,26 @@ $(METAL_OUT)/equivalence_bad_map/failed: $(METAL_OUT)/final.odb tests/cases/meta
 	    echo "case metal-register-map missed (exit $$status), see $(@D).log: FAIL"; exit 1; \
 	fi
 
+# SPARE LIST
+# Written from the layout, so that the next metal-only change starts from the spares that this one left free.
+$(METAL_OUT)/spare_list.csv: eco/spare_list.tcl $(METAL_OUT)/final.odb
+	SPARE_LIST_DB=$(METAL_OUT)/final.odb SPARE_LIST_OUT=$@.new $(PNR) eco/spare_list.tcl > $(METAL_OUT)/spare_list.log 2>&1 \
+	    || { tail -5 $(METAL_OUT)/spare_list.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	grep -h "^spare list:" $(METAL_OUT)/spare_list.log
+
+# CHANGES AGAINST THE BASE
+# The metal-only round adds no cell, so the count equals the spare level's.
+METAL_CHAINS = $(METAL_OUT)/scan_chains.txt
+$(METAL_OUT)/changes_from_base.txt: checks/eco_changes.py $(FINAL_DIR)/final.def $(METAL_OUT)/final.def
+	$(PYTHON) checks/eco_changes.py --start $(FINAL_DIR)/final.def --final $(METAL_OUT)/final.def \
+	    --limit-pct $(ECO_CHANGE_LIMIT_PCT) --spares '^spare_' --out $@
+
 # SCAN
 # The level's chains are traced from its own database, since the spare flop joined one.
-.PHONY: metal equivalence-metal check-metal-map-case check-scan-metal
-metal: $(METAL_OUT)/final.gds $(METAL_OUT)/final.png $(METAL_TIMING)
+.PHONY: metal equivalence-metal check-metal-map-case check-scan-metal check-metal-changes
+metal: $(METAL_OUT)/final.gds $(METAL_OUT)/final.png $(METAL_TIMING) $(METAL_OUT)/spare_list.csv
+check-metal-changes: $(METAL_OUT)/changes_from_base.txt
 equivalence-metal: $(METAL_OUT)/equivalence/passed
 check-metal-map-case: $(METAL_OUT)/equivalence_bad_map/failed
 check-scan-metal: $(METAL_OUT)/final.odb

@@ -68,15 +68,10 @@ $(SPARE_OUT)/changes_from_base.txt: checks/eco_changes.py $(FINAL_DIR)/final.def
 	    --limit-pct $(ECO_CHANGE_LIMIT_PCT) --spares '^spare_' --out $@
 
 # PROJECT CHECKS
-.PHONY: spare equivalence-spare check-spare-changes signoff-checks-spare
+.PHONY: spare equivalence-spare check-spare-changes
 spare: $(SPARE_OUT)/final.gds $(SPARE_OUT)/final.png
 equivalence-spare: $(SPARE_OUT)/equivalence/passed
 check-spare-changes: $(SPARE_OUT)/changes_from_base.txt
-
-signoff-checks-spare: spare
-	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(SPARE_OUT)/final.def CHECK_NETLIST=$(SPARE_OUT)/final.v
-	$(MAKE) check-spare-changes check-case-scan-spare
-	$(PYTHON) checks/floorplan_check.py $(SPARE_OUT)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
 
 clean::
 	rm -rf $(SPARE_OUT)

@@ -9,7 +9,6 @@ STA ?= sta
 # REVISIONS
 # Each revision gives its folder, its routed netlist, its scan chain list and its synthesis. The folder holds
 # final.odb, final.def and final.gds, and the views are timed at the period of the revision's sign-off configuration.
-SYNTH_METAL_NETLIST ?= $(BUILD)/synth_metal/wcb.v
 HANDOFF_LEVELS := base eco eco2 spare metal
 HANDOFF_base := $(FINAL_DIR) $(FINAL_DIR)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
 HANDOFF_eco := $(ECO_OUT) $(ECO_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
@@ -27,8 +26,8 @@ HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
 HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
 
 # Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder. The metal
-# revision writes none, and the spare revision's list does not show the spares that the metal patch uses.
-HANDOFF_SPARE_LEVELS := spare
+# revision's list is written from its own database, so it shows the spares that its patch uses.
+HANDOFF_SPARE_LEVELS := spare metal
 
 define handoff_revision
 ifneq ($$(words $$(HANDOFF_$(1))),4)
