@@ -797,6 +797,48 @@ Power grid and IR drop
   estimate before layout gives about 11 mV on a logic path.
 
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries clusters of spare cells, so that a later
+logic change can be made in metal alone. They are added to the routed 1.1
+database as the revision ``wcb_spare`` (``eco/spare_cells.tcl``), in free
+sites with every other cell locked, and only their tie nets are routed.
+
+- A cluster holds 14 cells named ``spare_cNN_<function>_<n>``: two inverters
+  and two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and OAI22,
+  one scan flop (``SDFHx1``, the registers' own cell) and a tie-low and a
+  tie-high cell. Inverters and buffers are over a third of the netlist's
+  cells, so a cluster has two of each. Each gate has the drive that the
+  netlist uses most for its function and that the dont-use list allows, in
+  LVT, because a change through a spare adds up to a cluster's distance of
+  wire to its path. The flop is RVT like the registers.
+- Inputs of NAND2 and AND2 are on the cluster's tie-high net and every other
+  input on its tie-low net, the flop's clock, data, scan enable and scan input
+  among them. Outputs are open. The clock tree is unchanged and the spares
+  draw no clock power. A spare flop stays out of the scan chains, and the scan
+  checks accept that only while its clock is on a tie cell and its output
+  drives nothing.
+- Count. Every change against the base, the spares included, must stay under
+  3% of the base's 65,285 cells, which allows 1,958. The two ECO rounds take
+  1,529, and 30 are kept back for later rounds, which leaves 399 cells, or 28
+  clusters of 14 (392 cells, 2.94% with the rounds).
+- Pitch. Control logic (the snoop unit, the drain order, the registers and the
+  match array's control, apart from its line registers) covers 5,351 um2 of
+  rows, and the data path 18,162 um2. Control clusters lie 1.5 times closer
+  than data-path ones. With pitch p over control and 1.5p elsewhere, 28
+  clusters need 5,351/p2 + 18,162/(1.5p)2 = 28, so p = 21.9 um. Placed on
+  rows, the grid came out at 23.9 x 22.5 um over control and 35.9 x 33.8 um
+  elsewhere, 12 control and 16 data-path clusters.
+- Distance. No standard cell lies farther than 34.6 um from a cluster in the
+  control logic, or 39.0 um in the data path. A gate of a later change can
+  therefore be reached within about 25 ps of LVT wire at SS.
+
+The spare list (instance, cell, place, cluster, used or free) is written from
+each layout's database and is a hand-off view, because the next metal-only
+change starts from it.
+
+
 
 RTL freeze
 ~~~~~~~~~~
@@ -818,6 +860,15 @@ review of the change (the Warpath-WCB design review, Hit-slot reserve of
 release 1.1). With the defaults the synthesized netlist is the file of
 release 1.0, byte for byte (sha256 ``04be7918...``). The 1.1 values reach the
 900 MHz layout only through the functional ECO.
+
+Release 1.2 returned ``rtl/`` and ``tb/`` to the text of release 1.0 and carries
+the 1.1 change as a patch in ``eco/``, with the drain pacing limit of 1.2 as a
+second patch on top. Make applies them to copies under ``build/src``, and each
+revision synthesizes, simulates and signs off its own copy. ``make
+check-netlists`` compares each synthesized netlist with the one its release
+signed off: ``04be7918...`` for ``wcb`` and ``wcb_eco``, ``75c54b26...`` for
+``wcb_eco2`` and ``wcb_spare``, and ``61d5a6d9...`` for ``wcb_metal``. The 1.2
+value reaches the layout only through the metal-only ECO on the spare cells.
 
 =========================  ===============================
 figure                     measured
