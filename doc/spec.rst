@@ -831,8 +831,7 @@ sites with every other cell locked, and only their tie nets are routed.
   rows, the grid came out at 23.9 x 22.5 um over control and 35.9 x 33.8 um
   elsewhere, 12 control and 16 data-path clusters.
 - Distance. No standard cell lies farther than 34.6 um from a cluster in the
-  control logic, or 39.0 um in the data path. A gate of a later change can
-  therefore be reached within about 25 ps of LVT wire at SS.
+  control logic, or 39.0 um in the data path.
 
 The spare list (instance, cell, place, cluster, used or free) is written from
 each layout's database and is a hand-off view, because the next metal-only
