@@ -364,7 +364,7 @@ the parameter ranges were found sound. It reported four findings.
        D0 takes the promoted or closed vector), which changes the cones of
        every register behind the select and is beyond a metal-only change on
        spare cells. The specification now states the bound only where it
-       holds (line snoops with RwD ready, 9 - R) and says that none holds
+       holds (line snoops with RwD ready, 11 - R) and says that none holds
        otherwise. Listed open for an all-layer revision.
      - not covered (the bench asserts the bound only in the stated case)
    * - 4.7

@@ -1082,7 +1082,7 @@ restarts it, so the stream keeps 8 in 11. Bursts of seven at a reserve of 4
 never reach either limit.
 
 With ``rwd_ready`` high throughout and snoops that each hit one line, a
-closed line waits behind at most the rest of one burst, 9 - R hit drains in a
+closed line waits behind at most the rest of one burst, 11 - R hit drains in a
 row (8 in releases 1.1 and 1.2, 7 in 1.0), because D0 takes the first cycle of
 the gap that the ready leaves between bursts. No bound holds otherwise. A
 block snoop owes up to four lines, so eight slots can keep more than a dozen

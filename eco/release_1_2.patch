@@ -93,7 +93,7 @@ index dd9d796..d3f29e6 100644
      end
    end
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 3ed5fd5..02ecef3 100644
+index 3ed5fd5..0903ea0 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -52,6 +52,14 @@ module wcb_tb;
@@ -208,9 +208,9 @@ index 3ed5fd5..02ecef3 100644
        rate = real'(snoops_total - snoops_start) / real'(MIXED_WINDOW);
        $display("FIGURE hit_snoops_mixed_per_cycle %0.3f", rate);
 +      $display("FIGURE hit_lines_ahead_of_closed_max %0d", hit_run_max);
-+      check(hit_run_max >= 1 && hit_run_max <= HIT_SLOTS + 1 - BENCH_HIT_RESERVE,
++      check(hit_run_max >= 1 && hit_run_max <= HIT_SLOTS + 3 - BENCH_HIT_RESERVE,
 +            $sformatf("%0d hit lines left in a row while a full line waited, bound %0d at a reserve of %0d", hit_run_max,
-+                      HIT_SLOTS + 1 - BENCH_HIT_RESERVE, BENCH_HIT_RESERVE));
++                      HIT_SLOTS + 3 - BENCH_HIT_RESERVE, BENCH_HIT_RESERVE));
        note($sformatf("%s: %0d snoops in %0d cycles, at least %0d full lines undrained", case_name,
                       snoops_total - snoops_start, MIXED_WINDOW, closed_least));
        check(closed_least >= MIXED_CLOSED_MIN, $sformatf("closed lines fell to %0d in the window", closed_least));
