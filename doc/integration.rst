@@ -11,29 +11,42 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Three revisions are signed off, and release 1.2 adds two more. All have the
-same outline, pins, power grid and clock tree, so they can be swapped without
-changing the floorplan of the top level.
+Five revisions are signed off. All have the same outline, pins, power grid
+and clock tree, so they can be swapped without changing the floorplan of the
+top level.
 
 =========  =======  =========  ===================  ==============================================
 revision   release  clock      view folder          use
 =========  =======  =========  ===================  ==============================================
 base       1.0      870 MHz    ``handoff/base``     the netlist-freeze database
 ECO        1.0      900 MHz    ``handoff/eco``      the 1.0 release for the 900 MHz fabric bin
-ECO2       1.1      900 MHz    ``handoff/eco2``     the current release, for new integrations
+ECO2       1.1      900 MHz    ``handoff/eco2``     the 1.1 release, where it is already integrated
 spare      1.2      900 MHz    ``handoff/spare``    the ECO2 layout with clusters of spare cells
-metal      1.2      900 MHz    ``handoff/metal``    a metal-only ECO on the spare layout
+metal      1.2      900 MHz    ``handoff/metal``    the current release, for new integrations
 =========  =======  =========  ===================  ==============================================
 
-We recommend the ECO2 revision. It is the ECO revision with a functional patch
-of about 100 cells: the snoop port keeps three hit slots in reserve instead of
-four (up to 8 hits in 11 cycles instead of 7), and response pacing holds the
-port until a hit is loaded, which removes a case where a hit's BIRsp could
-wait for good under periodic ``birsp_ready`` (see the Warpath-WCB design
-review, Hit-slot reserve of release 1.1). Its ports, pins and timing budgets
-are those of the other two. The ECO revision stays valid where 1.0 is already
-integrated, with the pacing fault listed for it. Both 900 MHz revisions keep
-10 ps of hold margin at the fast corner for flat timing at the top level.
+We recommend the metal revision. It is the ECO2 revision with 28 clusters of
+spare cells and a metal-only patch on them that raises the drain pacing limit
+from 8 to 9, so a hit stream keeps 8 hits in 11 cycles while a closed line
+waits (8 in 12 in ECO2). Its masks below the signal wiring are those of the
+spare revision, and 296 of its 392 spare cells and 27 of its 28 spare flops
+are free for a later metal-only change. The ECO2 revision is the ECO revision
+with a functional patch of about 100 cells: the snoop port keeps three hit
+slots in reserve instead of four (up to 8 hits in 11 cycles instead of 7), and
+response pacing holds the port until a hit is loaded, which removes a case
+where a hit's BIRsp could wait for good under periodic ``birsp_ready`` (see the
+Warpath-WCB design review, Hit-slot reserve of release 1.1). It stays valid
+where 1.1 is already integrated, and the ECO revision where 1.0 is, with the
+pacing fault listed for it. All revisions have the same ports, pins and timing
+budgets, and the 900 MHz ones keep 10 ps of hold margin at the fast corner for
+flat timing at the top level.
+
+Drain pacing bounds the wait of a closed line behind hit lines only for snoops
+that each hit one line while ``rwd_ready`` stays high (at most 8 hit lines in
+a row from release 1.1). With block snoops, or with ``rwd_ready`` high one
+cycle in four or more, a closed line can wait until the hits stop, in every
+revision (see the Warpath-WCB design review, Spare cells and drain pacing of
+release 1.2).
 
 ``make handoff`` writes the views of each revision under
 ``build/handoff/<revision>/``:
@@ -54,7 +67,7 @@ file                      contents
 ``wcb_func.sdc``          functional-mode constraints, resolved to values
 ``wcb_shift.sdc``         scan-shift constraints, resolved to values
 ``wcb_scan_chains.txt``   the scan chains as routed (see Scan)
-``wcb_spare_list.csv``    the spare cells, in the spare revision only (see Spare cells)
+``wcb_spare_list.csv``    the spare cells, in the spare and metal revisions (see Spare cells)
 ``MANIFEST``              each view with its size and sha256
 ========================  ===========================================================
 
@@ -330,7 +343,7 @@ chain list that the layout wrote when it stitched them.
 Spare cells
 -----------
 
-The spare revision carries 392 spare cells in 28 clusters, with one scan flop
+The spare and metal revisions carry 392 spare cells in 28 clusters, with one scan flop
 and a tie-low and a tie-high cell in each cluster. Their names give the
 cluster and the function (``spare_c07_nand2_1``, ``spare_c07_flop``).
 ``wcb_spare_list.csv`` is the list that the layout wrote, one line per cell:
@@ -351,8 +364,9 @@ The tie cells drive their cluster's inputs, so they are listed as used.
 ``spare_*`` instance must be listed with its master and place, nothing listed
 may be missing, and the state must follow from the connections.
 
-The metal revision writes no list of its own, so its views have none. Its
-patch uses 40 spare cells that the spare revision's list gives as free.
+The metal revision writes its list from its own database, so its 40 spare
+cells that the patch uses (38 gates, two buffers on the scan link, and the flop
+``spare_c16_flop``) are listed as used there, and 296 stay free.
 
 
 Estimates

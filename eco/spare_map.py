@@ -594,6 +594,16 @@ def main():
             if changed:
                 break
 
+    # DEAD GATES
+    # A merge can leave a gate that nothing reads any more, which would take a spare for nothing.
+    count_loads()
+    dead = [gate for gate in gates if not gate.get("gone") and not gate["loads"]]
+    while dead:
+        for gate in dead:
+            gate["gone"] = True
+        count_loads()
+        dead = [gate for gate in gates if not gate.get("gone") and not gate["loads"]]
+
     # SPARE CHOICE
     # Gates are placed from the registers back, each on the nearest free spare that can give its function, at the
     # mean of its loads and of the fixed drivers that it reads. An AND2 or OR2 whose nearest spare is far is split
