@@ -183,13 +183,14 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF |
+| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the synthesized netlist of every release against its recorded hash, and the 1.2 RTL's parameter checks |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the equivalence proofs, the sign-off run of each of the three revisions, and the project's own checks on the base and 1.1 layouts with their bad-input cases (`make check-cases`) |
-| `make release` | `make signoff` with all three sign-off runs under the release bars, at which nothing may be open |
+| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the equivalence proofs, the sign-off run of each of the five revisions, and the project's own checks on the base, 1.1, spare and metal layouts with their bad-input cases (`make check-cases`) |
+| `make release` | `make signoff` with all five sign-off runs under the release bars, at which nothing may be open |
 | `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, and the spare list against the DEF |
 | `make picture-<revision>` | a picture of the routed revision under `build/pictures/`, as in `runs/img/` |
-| `make sim`, `make model` | the testbench in Verilator at both parameter sets, and the three protocol models (outside CI) |
+| `make sources` | the patched copies of the 1.1 and 1.2 RTL and bench under `build/src/` |
+| `make sim`, `make model` | the testbench in Verilator on the RTL of each release (1.0, 1.1, 1.2, and 1.2 at the 1.1 pacing limit), and the protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
 content of its inputs changes.
@@ -198,14 +199,14 @@ content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with the macro's behavioural model in `rtl/models/` |
-| `tb/` | the self-checking testbench with its reference package, and the clock-gate and AND-OR cell models for the project's own simulations |
+| `rtl/` | SystemVerilog as frozen at release 1.0, one module per file, with the macro's behavioural model in `rtl/models/` |
+| `tb/` | the self-checking testbench of release 1.0 with its reference package, and the clock-gate and AND-OR cell models for the project's own simulations |
 | `model/` | the Murphi protocol and pipeline models and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, and `flow.mk` with the settings by stage |
 | `checks/` | the project's own checks for what sign-off does not measure, and the hand-off read-back check |
 | `tests/cases/` | bad inputs on which each project check must fail |
-| `eco/` | the 900 MHz timing ECO round, and the 1.1 functional ECO with its cone patch |
+| `eco/` | the 900 MHz timing ECO round, the 1.1 functional ECO with its cone patch, the spare cells, the 1.2 metal-only ECO with its spare map, the 1.1 and 1.2 patches to the RTL and bench, and the hashes of the released netlists |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
