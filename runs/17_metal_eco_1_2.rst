@@ -39,11 +39,11 @@ cofactors in the last two gates, and setup is unchanged.
 =================================  ===============================================
 item                               count
 =================================  ===============================================
-spare gates for the cones          38: 7 AND2, 5 OR2, 5 NAND2, 3 NOR2, 5 AOI22,
-                                   5 OAI22, 4 XOR2, 4 INV (some as inverters or
+spare gates for the cones          38: 7 AND2, 4 OR2, 5 NAND2, 3 NOR2, 5 AOI22,
+                                   5 OAI22, 4 XOR2, 5 INV (some as inverters or
                                    NAND2/NOR2 with tied inputs)
 spare flop                         1 (``spare_c16_flop`` for ``starve_count_q[3]``)
-spare buffers on the scan link     2
+spare buffers on the scan link     3
 clusters used                      c08, c12, c13, c16, c17, c20, c21
 gates of old cones disconnected    3 (outputs open, inputs on the nearest tie-low)
 nets routed again                  67
@@ -53,34 +53,46 @@ router DRC markers                 0
 The spare flop takes the leaf clock net of the other count bits
 (``clknet_leaf_252_clk``) and their scan enable, and is stitched between
 ``u_order.above_hit_q[54]`` and ``u_order.above_hit_q[52]``. The new link into
-its scan input missed hold by 12.3 ps at FF, and two spare buffers brought it to
-+10.1 ps (the margin is 10 ps).
+its scan input missed hold by 12.4 ps at FF, and three spare buffers, one a
+round, brought it to +11.7 ps (the margin is 10 ps).
 
 .. code-block:: text
 
-   patch  FF   setup   282.5 ps (total      0.0 ps)  hold   -12.3 ps (total    -12.3 ps)
-   metal scan link into spare_c16_flop/SI: hold -0.3 ps
-   metal scan link into spare_c16_flop/SI: hold 10.1 ps
-   metal scan link buffers: 2
+   metal scan link into spare_c16_flop/SI: hold -12.4 ps
+   link1  FF   setup   282.4 ps (total      0.0 ps)  hold    -0.3 ps (total     -0.3 ps)
+   link2  FF   setup   282.4 ps (total      0.0 ps)  hold    10.0 ps (total      0.0 ps)
+   link3  FF   setup   282.4 ps (total      0.0 ps)  hold    11.7 ps (total      0.0 ps)
+   metal scan link buffers: 3
+   metal spares used: AND2 7, XOR2 4, AOI22 5, INV 5, NAND2 5, OAI22 5, OR2 4, NOR2 3, SDFH 1, BUF 3
+   metal nets rerouted in all: 67
+
+The first mapping, at commit ``78628f6``, wired one spare NAND2 whose output
+no gate read, left over from a merge of two inverters, and used two buffers on
+the link. The mapper now sweeps such gates before it chooses spares, and the
+figures here are from ``make metal`` at commit ``6138681``.
 
 Timing
 ------
 
 The round's own session times the test ports free. The table gives the worst
 path of each mode and corner from ``eco/metal_timing.tcl`` on the start and
-final databases, with their own extraction.
+final databases, with their own extraction. That timer reads the worst setup
+path about 30 ps tighter than sign-off does (+21.1 ps against +50.9 ps on the
+same path of the spare layout, in the sign-off run of ``wcb_spare``). We did
+not find the cause. Only the before-and-after difference is taken from it, and
+the slack that counts is sign-off's.
 
 =====  ======  =====  =========  =========  =====================================================
 mode   corner  side   before     after      worst path after
 =====  ======  =====  =========  =========  =====================================================
-func   SS      setup  +21.1 ps   +21.1 ps   ``u_order.owed_q[464]`` to ``u_snoop.ready_q``
-func   SS      hold   +23.4 ps   +23.4 ps   ``mesh_wr_be[52]`` to ``u_mesh_in.g_slot[1].be[52]``
-func   FF      setup  +282.5 ps  +282.5 ps  ``mesh_wr_valid`` to ``u_mesh_in.head_line_q[9]``
-func   FF      hold   +11.6 ps   +10.1 ps   ``u_order.above_hit_q[54]`` QN to ``spare_c16_flop`` SI
+func   SS      setup  +21.1 ps   +21.0 ps   ``u_order.owed_q[464]`` to ``u_snoop.ready_q``
+func   SS      hold   +23.4 ps   +23.6 ps   ``mesh_wr_be[52]`` to ``u_mesh_in.g_slot[1].be[52]``
+func   FF      setup  +282.5 ps  +282.4 ps  ``mesh_wr_valid`` to ``u_mesh_in.head_line_q[9]``
+func   FF      hold   +11.6 ps   +11.7 ps   ``mesh_wr_data[284]`` to ``u_mesh_in.g_slot[1].data[284]``
 shift  SS      setup  +4.02 ns   +4.02 ns   ``apb_addr[7]`` to ``u_regs.info_line[14]``
-shift  SS      hold   +23.4 ps   +23.4 ps   ``mesh_wr_be[52]`` to ``u_mesh_in.g_slot[1].be[52]``
+shift  SS      hold   +23.4 ps   +23.6 ps   ``mesh_wr_be[52]`` to ``u_mesh_in.g_slot[1].be[52]``
 shift  FF      setup  +4.36 ns   +4.36 ns   ``apb_addr[7]`` to ``u_regs.info_line[14]``
-shift  FF      hold   +11.6 ps   +10.1 ps   ``u_order.above_hit_q[54]`` QN to ``spare_c16_flop`` SI
+shift  FF      hold   +11.6 ps   +11.7 ps   ``mesh_wr_data[284]`` to ``u_mesh_in.g_slot[1].data[284]``
 =====  ======  =====  =========  =========  =====================================================
 
 Proofs and scan

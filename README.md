@@ -7,7 +7,9 @@ back-invalidate snoops (BISnp) with BIRsp, a hitting line leaving first. It is
 one flat ASAP7 block with 96 entries in two banks of ten `fakeregfile_64x64`
 macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
 (release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
-lets the snoop port use all eight hit slots.
+lets the snoop port use all eight hit slots. Release 1.2 adds clusters of
+spare cells to that layout and then raises the drain pacing limit from 8 to 9
+in metal alone.
 
 ![Routed block, metal revision of release 1.2](runs/img/wcb_metal_routed.png)
 
@@ -55,13 +57,15 @@ figures to the last digit.
 
 ## Status
 
-Three revisions are signed off. Release 1.0 holds the base (870 MHz) and the
-900 MHz timing ECO, both from the RTL frozen at `f3890a1`. Release 1.1 adds
-`wcb_eco2`, a functional ECO on the routed 900 MHz database that lowers the
-hit-slot reserve from 4 to 3 and holds the snoop port after response pacing
-until a hit is loaded (see below). The RTL takes both as parameters, whose
-defaults keep the 1.0 netlist byte for byte. The changes after the freeze, each
-with its reason, are listed under RTL freeze in the specification.
+Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
+RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
+routed 900 MHz database that lowers the hit-slot reserve from 4 to 3 and holds
+the snoop port after response pacing until a hit is loaded. Release 1.2 adds
+`wcb_spare`, the 1.1 layout with 392 spare cells, and `wcb_metal`, a
+metal-only ECO on it that raises the drain pacing limit to 9 (see below).
+`rtl/` and `tb/` hold the 1.0 text, and the 1.1 and 1.2 changes are patches in
+`eco/` that make applies to copies. The changes after the freeze, each with
+its reason, are listed under RTL freeze in the specification.
 
 Open and known weaknesses:
 
@@ -76,17 +80,31 @@ Open and known weaknesses:
 - In 1.0 hit slot 7 is never used (the reserve of 4 stops the port at seven),
   so a fault on slot 7 alone would show at no port there. In 1.1 the bench
   fills it and catches a planted fault (`make check-bench-slot7`).
-- With a closed line waiting, a hit stream in 1.1 runs at 8 hits in 12 cycles,
-  not 8 in 11, because eight-hit bursts reach the drain pacing limit. Raising
-  the limit needs a new register, which the ECO keeps out.
-- `HIT_RESERVE` must be 3 to 8. Nothing checks the value at elaboration.
-- The layout has no spare cells, so a change after tapeout could not be made in
-  metal alone.
+- Drain pacing bounds how many hit lines a waiting closed line lets pass only
+  for snoops that each hit one line with `rwd_ready` high throughout (11 - R,
+  8 from release 1.1). With block snoops, or with `rwd_ready` high one cycle
+  in four or more, a closed line can wait until the hits stop, in every
+  revision: the drop lowers `bisnp_ready` but never gives D0 to the waiting
+  line. At a limit of 9 this also holds for line snoops under `rwd_ready` high
+  one cycle in four, where the drops of a limit of 8 happened to let closed
+  lines through. The fix acts on the drain select and reaches every register
+  behind it, beyond a metal-only change (design review 4.6 and 4.7).
+- With a closed line waiting, a hit stream in 1.1 (`wcb_eco2`, `wcb_spare`)
+  runs at 8 hits in 12 cycles. Release 1.2 (`wcb_metal`) runs at 8 in 11.
+- The parameter checks at elaboration are in the 1.2 RTL only. The 1.1 copy,
+  kept as released, has none.
+- The metal ECO's wrong-map case ends as no answer (eqcheck exit 2), not as a
+  difference, and the patch was not simulated at gate level apart from
+  sign-off's own gate-level run. The round's own timer reads setup about 30 ps
+  tighter than sign-off on the same path, for no cause that we found.
+- The spares are not marked dont_touch, so a later repair step could resize or
+  remove them. Two of the spare list's columns follow from the rule that wrote
+  them, so its read-back cannot catch a fault in that rule.
 - The macros' clock pins lead the register mean by 1 to 61 ps, short of the
   plan's 60 ps at most pins. Hold into the macros is met at every corner.
 - One mutant (the reset value of `w2_valid`) changes no port. The
   specification's verification section gives the argument, and it stays a
-  survivor in all three configurations.
+  survivor in every configuration.
 - Power and static drop rest on the macro's typical-only view and the 1.5 mW
   per macro of the specification, so they are estimates.
 - The protocol models run outside CI (`make model`). The deadlock checks do not
