@@ -64,3 +64,47 @@ wcb_eco2,setup_slack_ns,0.050918
 wcb_eco2,synth_cells,51547
 wcb_eco2,timed_endpoints,61685
 wcb_eco2,wire_length_um,717413
+wcb_metal,bench_closed_wait_hit_lines,48
+wcb_metal,bench_cycles,2048
+wcb_metal,bench_drain_bytes_per_cycle,64
+wcb_metal,bench_hit_lines_ahead_of_closed_max,8
+wcb_metal,bench_hit_snoops_mixed_per_cycle,0.727
+wcb_metal,bench_hit_snoops_per_cycle,0.727
+wcb_metal,bench_snoops_per_cycle,1
+wcb_metal,bench_steady_end_ns,2710.8
+wcb_metal,bench_steady_start_ns,435.5
+wcb_metal,bench_write_bytes_per_cycle,64
+wcb_metal,cell_area_um2,10301.6
+wcb_metal,core_area_um2,29087.1
+wcb_metal,die_area_um2,30619.7
+wcb_metal,excepted_endpoints,184
+wcb_metal,exceptions,18
+wcb_metal,hold_slack_ns,0.01144
+wcb_metal,max_delays_ns,11.111
+wcb_metal,period_ns,1.111
+wcb_metal,power_mw,155.424
+wcb_metal,setup_slack_ns,0.05079
+wcb_metal,synth_cells,51373
+wcb_metal,timed_endpoints,61689
+wcb_metal,wire_length_um,718497
+wcb_spare,bench_cycles,2048
+wcb_spare,bench_drain_bytes_per_cycle,64
+wcb_spare,bench_hit_snoops_mixed_per_cycle,0.667
+wcb_spare,bench_hit_snoops_per_cycle,0.727
+wcb_spare,bench_snoops_per_cycle,1
+wcb_spare,bench_steady_end_ns,2710.8
+wcb_spare,bench_steady_start_ns,435.5
+wcb_spare,bench_write_bytes_per_cycle,64
+wcb_spare,cell_area_um2,10301.6
+wcb_spare,core_area_um2,29087.1
+wcb_spare,die_area_um2,30619.7
+wcb_spare,excepted_endpoints,184
+wcb_spare,exceptions,18
+wcb_spare,hold_slack_ns,0.01144
+wcb_spare,max_delays_ns,11.111
+wcb_spare,period_ns,1.111
+wcb_spare,power_mw,155.421
+wcb_spare,setup_slack_ns,0.050917
+wcb_spare,synth_cells,51547
+wcb_spare,timed_endpoints,61685
+wcb_spare,wire_length_um,717661
