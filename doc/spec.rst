@@ -1462,7 +1462,8 @@ the design description, one test or a list of tests each:
        two-state start of every register
    * - ``timeout,pacing_hold``
      - timeout and chunk-full closing on every entry, and the pacing-hold
-       cases below
+       cases below. From release 1.2 the entry is
+       ``timeout,pacing_hold,drain_pacing``, with the drain pacing case below
    * - ``alloc,priority,hit_slots``
      - allocation order after wrap-round and reset, a snooped or promoted line
        drained ahead of the others, and the hit slots filled with RwD held in
@@ -1473,13 +1474,15 @@ domain has been seen, by a flag that only simulation sets. A two-state
 simulator starts every register at random, and before the synchronizer has
 filled a check could compare values that no reset has defined.
 
-Every run is made at both values of the hit-slot reserve. The bench takes the
-value from ``WCB_HIT_RESERVE``, as the RTL does, and ``make sim`` builds one
-binary for each. The binary at 4 runs at 1.149 and 1.111 ns, and the one at 3,
-with ``WCB_PACE_HOLD`` set as in release 1.1, runs at 1.111 ns. All 36 runs
-passed in ``make sim`` after the RTL change, in 19.7 s, or about 6.5 s for
-each configuration. ``make sim-four-state`` ran the same 36 in the four-state
-simulator, and all passed.
+Each release's bench runs on that release's RTL. ``make sim`` builds four
+binaries: release 1.0 from ``rtl/`` and ``tb/`` at 1.149 and 1.111 ns, release
+1.1 from its patched copy with ``WCB_HIT_RESERVE`` = 3 and ``WCB_PACE_HOLD`` =
+1, release 1.2 from its copy with ``WCB_PACE_LIMIT`` = 9 as well, and the 1.2
+copy again at a limit of 8 (the 1.1 values), each at 1.111 ns. The patched
+bench takes the reserve and the pacing limit from the same macros as the RTL.
+Each configuration runs the bench entries of its revision's design
+description. All 60 runs passed in ``make sim`` at commit ``6138681``, each in
+under 3 s.
 
 Hit stream
 ~~~~~~~~~~
@@ -1517,6 +1520,9 @@ misses, or when the port has no snoop waiting in some cycle.
    * - sign-off run ``bench-eco2``
      - 3
      - 0.727
+   * - sign-off runs of ``wcb_spare`` and ``wcb_metal`` (release 1.2)
+     - 3
+     - 0.727
 
 Pacing hold
 ~~~~~~~~~~~
@@ -1543,7 +1549,55 @@ Pacing hold
   RwD ran.
 
 Each check of ``pacing_hold`` was seen to fail on a copy of the bench that
-expects the other release's behaviour.
+expects the other release's behaviour. From release 1.2 the mixed rate is
+expected from the reserve and the pacing limit together: 8 in 12 where the
+eight-hit burst reaches the limit (1.1), 8 in 11 at a limit of 9. The same
+case counts the hit lines that leave in a row while a full line waits, in the
+window where ``rwd_ready`` stays high, and fails above 11 - R. It measured 8
+at both limits (``FIGURE hit_lines_ahead_of_closed_max``), and was seen to
+fail with a wrong bound of 9 - R (6).
+
+Drain pacing
+~~~~~~~~~~~~
+
+``drain_pacing`` (release 1.2 bench) runs four rounds. In each, RwD is held
+while 12 full lines are written (five fill the RwD queue, seven wait in the
+closed vector) and two block snoops hit eight open lines. RwD is then released
+and ten more block snoops of four lines each come, one every four cycles, so
+48 starve events follow in a row. Every snoop hits, so neither the miss queue
+nor response pacing lowers ``bisnp_ready``. The bench follows the hit slots
+from the ports (taken the edge after the handshake, freed at the edge that
+loads the BIRsp) and applies the reserve rule at every edge, so a low edge that
+the rule does not explain is a pacing drop. Starve events are counted on the
+RwD handshakes of hit lines while a full line waits, since RwD order is drain
+order, and a full line leaving restarts the count. After the first drop, which
+sets the offset from drop to handshake, ``bisnp_ready`` must match the
+prediction at every edge: a drop every ``PACE_LIMIT`` starve events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - configuration
+     - drops checked
+     - offset
+     - full line passed by
+   * - release 1.2 (limit 9)
+     - 20
+     - 3 edges
+     - 48 hit lines
+   * - release 1.2 RTL at 1.1 values (limit 8)
+     - 24
+     - 3 edges
+     - 48 hit lines
+
+The waiting full line is passed by all 48 hit lines of a round, as the case
+of finding 4.6 in the design review predicts, so the bound that the case
+asserts on that wait (``WCB_STARVE_BOUND``, 48 by default) is the round's own
+size and checks nothing. The case was seen to fail on an RTL copy whose
+counter does not restart at the drop (drops 16 events apart after the first),
+on a bench built for a limit of 9 run on the 1.1 RTL, and with the bound set to
+47.
 
 Hit slots
 ~~~~~~~~~
