@@ -1481,8 +1481,9 @@ binaries: release 1.0 from ``rtl/`` and ``tb/`` at 1.149 and 1.111 ns, release
 copy again at a limit of 8 (the 1.1 values), each at 1.111 ns. The patched
 bench takes the reserve and the pacing limit from the same macros as the RTL.
 Each configuration runs the bench entries of its revision's design
-description. All 60 runs passed in ``make sim`` at commit ``6138681``, each in
-under 3 s.
+description. All 60 runs passed, each in under 3 s: the 36 of releases 1.0
+and 1.1 once the sources had become patches, and the 24 of release 1.2 after
+its last bench change.
 
 Hit stream
 ~~~~~~~~~~
@@ -1597,7 +1598,8 @@ asserts on that wait (``WCB_STARVE_BOUND``, 48 by default) is the round's own
 size and checks nothing. The case was seen to fail on an RTL copy whose
 counter does not restart at the drop (drops 16 events apart after the first),
 on a bench built for a limit of 9 run on the 1.1 RTL, and with the bound set to
-47.
+47. Those runs used a copy of the bench that differed from the final one only
+in the text of three messages.
 
 Hit slots
 ~~~~~~~~~
