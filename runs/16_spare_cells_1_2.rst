@@ -166,8 +166,23 @@ Setup and hold equal those of the 1.1 sign-off (run 18) to the last digit.
    PASS  clocks       16 of 16 items passed, 1774 s
    figures: period_ns=1.111 setup_slack_ns=0.050917 hold_slack_ns=0.01144
 
-Not run: a whole sign-off, and with it drc, lvs, ir, power, the bench,
-gatesim and rtl on this layout. No change through the spares was timed, so
-the LVT choice rests on the margin above, not on a trial ECO. The spares are
+A whole ``signoff run signoff/wcb_spare.toml -j 8`` (run 22, at commit
+``3e30640``, the same layout) then passed every check but ``record``, which
+found no row for the new level. The figures were recorded by a run of the
+checks that give them (``--only bench,size,placement,routing,power,slack,
+constrained,exceptions,frozen --record``) and committed as ``acd9143``.
+
+.. code-block:: text
+
+   PASS  drc, lvs, ir, gatesim, mutants, coverage, equiv, rtl (among 29 passed)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wcb_spare: run once with --record, and commit it
+   figures: ... bench_hit_snoops_per_cycle=0.727 bench_hit_snoops_mixed_per_cycle=0.667 ...
+     cell_area_um2=10302 ... setup_slack_ns=0.050917 hold_slack_ns=0.01144 ... eco_changed_share=0.0058638
+
+Sign-off counts 392 cells added and 90 nets rerouted against the 1.1 layout
+(the script counted 87), and gives 2.26% of static drop on VDD, the figure of
+1.1. The change through the spares was timed afterwards in the metal-only
+round (run 23), where setup stayed at +50.8 ps. The spares are
 not marked dont_touch, because a later change must reconnect them; a repair
 step on this database could resize or remove them.

@@ -122,38 +122,50 @@ The chain list of this level is traced from its own database
 Sign-off
 --------
 
-``signoff run signoff/wcb_metal.toml --only
-frozen,structure,placement,routing,antenna,equiv,slack,electrical,clocks --out
-build/signoff/metal-only -j 4`` at commit ``78628f6`` passed every check that
-finished. The clocks check was still in its audit after 17 minutes when this
-record was written, so it has no verdict here.
+A whole ``signoff run signoff/wcb_metal.toml -j 8 --record`` (run 23, at
+commit ``f4ad7b5``, with the layout of ``6138681``) gave SIGNOFF PASS, with
+the figures written to ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 62 s
-   PASS  structure    7 of 7 items passed, 74 s
-   PASS  frozen       9 of 9 items passed, 190 s
-           note: clock_tree: frozen.except allows 1 changes
-   PASS  equiv        6 of 6 items passed, 502 s
-   PASS  electrical   13 of 13 items passed, 600 s
-   PASS  slack        36 of 36 items passed, 601 s
-   PASS  routing      5 of 5 items passed, 662 s
+   PASS  frozen       9 of 9 items passed, 227 s
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  coverage     3 of 3 items passed, 777 s
+   PASS  gatesim      24 of 24 items passed, 1205 s
+   PASS  ir           2 of 2 items passed, 1318 s
+   PASS  mutants      2 of 2 items passed, 1332 s
+           note: survivor 94 (control): .../src/1.2/rtl/wcb_write_path.sv:63: ... u_write_path.w2_valid
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... bench_hit_snoops_per_cycle=0.727 bench_hit_snoops_mixed_per_cycle=0.727
+     bench_hit_lines_ahead_of_closed_max=8 ... setup_slack_ns=0.05079 hold_slack_ns=0.01144
+   SIGNOFF PASS wcb_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ``frozen`` items keep the base layers (every cell and fill cell in its
-place), ports, pins, pin order, outline, clock tree, V7 and M8. The one change
-to the clock tree is ``spare_c16_flop`` as a new sink, which the configuration
-lists with its reason. Sign-off's own timing gives +10.7 ps of hold at FF on the
-new scan link, in both modes.
+=====  ======  ================  ================
+mode   corner  setup             hold
+=====  ======  ================  ================
+func   SS      +50.8 ps          +24.2 ps
+func   FF      +279.6 ps         +11.4 ps
+shift  SS      +4.03 ns          +24.2 ps
+shift  FF      +4.37 ns          +11.4 ps
+=====  ======  ================  ================
+
+Setup at SS moved from +50.9 ps (``wcb_spare``) to +50.8 ps, and hold stays at
++11.4 ps, so neither the new gates nor the scan link set the worst path.
+Sign-off counts 0 cells added, removed, resized or moved, 104 nets rerouted
+(the router also touched neighbours of the 67 that the script routed), and
+the one clock-tree change that the configuration allows, ``spare_c16_flop``.
+The gate-level run of the bench (``gatesim``) runs on this netlist, so the
+patch was simulated there. Coverage is 99.4% of lines and 99.1% of branches.
+
+An earlier ``--only`` run on the layout of ``78628f6`` (the first mapping)
+had passed frozen, structure, placement, routing, equiv, electrical and slack.
 
 Not checked
 -----------
 
-- The clocks check of sign-off gave no verdict (see above). The bench,
-  coverage, mutants, rtl, ir and drc checks were not run, so neither hit-stream
-  goal of 0.72 was measured at 1.2.
-- The patch was not simulated at gate level. The proofs hold ``scan_en`` and
-  ``test_mode`` at 0, and scan shift is covered only by the chain check.
+- The proofs hold ``scan_en`` and ``test_mode`` at 0, and scan shift through
+  the new link is covered only by the chain check.
 - The wrong map ends as no answer (exit 2), not as a difference. No bad input
   with a wrong gate in the patch was run.
-- The hand-off views and their chain view were not written for this level.
+- The hand-off views of this level come from ``make handoff`` in the release
+  run (see its record).

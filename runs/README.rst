@@ -31,7 +31,9 @@ run   commit     stage reached               setup            TNS       hold    
 18    7fadc84    ECO2 sign-off, PASS         +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `14_functional_eco_1_1.rst`_
 19    b0898d2    release 1.1, all PASS       +50.9 (ECO2)     0         +11.4 (ECO2)                       0     30,620 um2 die    `15_release_1_1.rst`_
 20    6db5a13    spare cells, sign-off part  +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `16_spare_cells_1_2.rst`_
-21    78628f6    metal ECO 1.2, sign-off     +21.1 ps         0         +10.7 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
+21    78628f6    metal ECO 1.2, sign-off     slack PASS       0         +10.7 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
+22    3e30640    spare sign-off, no record   +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `16_spare_cells_1_2.rst`_
+23    f4ad7b5    metal sign-off, PASS        +50.8 ps         0         +11.4 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
