@@ -29,7 +29,7 @@ We recommend the metal revision. It is the ECO2 revision with 28 clusters of
 spare cells and a metal-only patch on them that raises the drain pacing limit
 from 8 to 9, so a hit stream keeps 8 hits in 11 cycles while a closed line
 waits (8 in 12 in ECO2). Its masks below the signal wiring are those of the
-spare revision, and 296 of its 392 spare cells and 27 of its 28 spare flops
+spare revision, and 294 of its 392 spare cells and 27 of its 28 spare flops
 are free for a later metal-only change. The ECO2 revision is the ECO revision
 with a functional patch of about 100 cells: the snoop port keeps three hit
 slots in reserve instead of four (up to 8 hits in 11 cycles instead of 7), and
@@ -364,9 +364,9 @@ The tie cells drive their cluster's inputs, so they are listed as used.
 ``spare_*`` instance must be listed with its master and place, nothing listed
 may be missing, and the state must follow from the connections.
 
-The metal revision writes its list from its own database, so its 40 spare
-cells that the patch uses (38 gates, two buffers on the scan link, and the flop
-``spare_c16_flop``) are listed as used there, and 296 stay free.
+The metal revision writes its list from its own database, so the 42 spare
+cells that its patch uses (38 gates, three buffers on the scan link, and the
+flop ``spare_c16_flop``) are listed as used there, and 294 stay free.
 
 
 Estimates

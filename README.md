@@ -189,7 +189,61 @@ the slot-7 fault); the reserve model at eight slots, failing at a reserve of
 2; the functional ECO as a scripted stage with its proofs; and the hand-off
 findings (model correlation, one model per mode, the scan chain view, both
 clock figures). What stays open, with its reason, is the list under Status.
-[doc/integration.rst](doc/integration.rst) recommends the ECO2 revision.
+[doc/integration.rst](doc/integration.rst) recommended the ECO2 revision at 1.1.
+
+## Release 1.2
+
+Release 1.2 is commit `RELEASE_COMMIT`. It adds two revisions. `wcb_spare` is the
+routed 1.1 database with 28 clusters of spare cells (392 cells: per cluster two
+inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and
+OAI22, a scan flop and two tie cells), placed in free sites with every other
+cell locked, on a grid 1.5 times closer over the control logic. `wcb_metal` is
+a metal-only ECO on it that raises the drain pacing limit from 8 to 9, with
+an explicit restart of the now 4-bit counter: 38 spare gates, one spare flop
+(the counter's fourth bit, clocked from the leaf of the other bits and
+stitched into scan chain 5) and three spare buffers on the new scan link, 3
+old gates disconnected, and no cell added, removed, moved or resized. `rtl/`
+and `tb/` went back to their 1.0 text, and the 1.1 and 1.2 changes are patches
+in `eco/`. The plan's review (findings 4.1 to 4.5) and a review of the change
+(4.6 to 4.9) are in the design review; 4.6 is a fault of every release that
+stays open (see Status). RELEASE_RUN_SENTENCE
+
+| target | base (1.0) | ECO (1.0) | ECO2 (1.1) | spare (1.2) | metal (1.2) |
+|---|---|---|---|---|---|
+| sign-off | RELEASE_VERDICTS |
+| setup, hold | +82.2, +7.1 ps | +65.7, +11.4 ps | +50.9, +11.4 ps | +50.9, +11.4 ps | +50.8, +11.4 ps |
+| synthesized netlist (sha256) | `04be7918...` | `04be7918...` | `75c54b26...` | `75c54b26...` | `61d5a6d9...` |
+| changed instances against the base | | 2.19% | 2.34% | 2.94% (392 spares) | 2.94% (no cell changed) |
+| hits per cycle, hit stream (goal at 1.2: 0.72) | 0.636 | 0.636 | 0.727 | 0.727 | 0.727 |
+| with a closed line waiting (goal at 1.2: 0.72) | 0.636 | 0.636 | 0.667 | 0.667 | 0.727 |
+| hit lines in a row ahead of a waiting closed line, line snoops, RwD ready | 7, derived | 7, derived | 8, see below | 8, see below | 8 |
+| free spare cells, free spare flops | | | | 336, 28 | 294, 27 |
+| coverage, mutants | 99.4%, 99.1%, 30/30, 19/20 | same | same | same | 99.4%, 99.1%, 30/30, 19/20 |
+
+The hit-stream figures of base, ECO and ECO2 are those of release 1.1 (run
+19); the rest come from the sign-off runs 22 and 23 and from `make sim`. The
+run of hit lines ahead of a closed line is measured only by the 1.2 bench: 8
+at the 1.2 values (sign-off run 23) and 8 on the 1.2 RTL at the 1.1 values
+(`make sim`); the 1.0 and 1.1 benches do not measure it. Spare
+cells: no cell lies farther than 34.6 um from a cluster over the control logic
+or 39.0 um elsewhere (the derivation is under Spare cells in the
+specification). The records are
+[runs/16_spare_cells_1_2.rst](runs/16_spare_cells_1_2.rst),
+[runs/17_metal_eco_1_2.rst](runs/17_metal_eco_1_2.rst),
+[runs/18_handoff_views_1_2.rst](runs/18_handoff_views_1_2.rst) and
+[runs/19_release_1_2.rst](runs/19_release_1_2.rst).
+
+Closed in 1.2: the sources as patches with netlist hashes checked by make
+(CI too); the parameter checks at elaboration with their bad input (finding
+3.4); the drain pacing limit of 9 with its restart, its bench case (drops
+exactly nine starve events apart, eight at the 1.1 values) and both goals of
+0.72; the spare cells and the metal-only ECO with their proofs, scan checks
+and frozen items; the reserve model's bound on a ready hit response, which
+fails with a trace at the 1.0 values (`make model-pacing-bad`); a picture of
+each revision with macros, cells, spares, reserved stripes and routing in
+colours of their own; the clock-to-output gap of the hand-off models, which
+was the check's; and the hand-off of five revisions with the spare list as a
+view. [doc/integration.rst](doc/integration.rst) recommends the metal revision.
 
 ## Building
 
