@@ -286,9 +286,11 @@ each of the five findings below.
      - high
      - The counter restarts explicitly when the drop fires. The patch then
        changes the cones of all four counter bits and ``pace_drop``.
-     - the bench's starve case at the 1.2 values (drops nine events apart)
-       and at the 1.1 values (eight apart), and the proof of the ``wcb_metal``
-       netlist against the 1.2 RTL
+     - ``test=drain_pacing`` at the 1.2 values (drops nine events apart) and
+       on the 1.2 RTL at the 1.1 values (eight apart), which fails on a copy
+       without the restart; ``make equivalence-metal`` and
+       ``equivalence-synth-metal`` (the ``wcb_metal`` netlist against the 1.2
+       synthesis, and that against the 1.2 RTL)
    * - 4.2
      - The layout proof refuses registers whose outputs drive nothing, and
        the spare flops are such registers. In ``wcb_metal`` the new counter
@@ -300,8 +302,9 @@ each of the five findings below.
        reason, the ``wcb_metal`` proof pairs the used spare flop with the new
        register by a stated map, and the added register is named to the
        patch script.
-     - ``make equivalence-spare`` and ``make equivalence-metal``, each with
-       a bad input that the proof rejects
+     - ``make equivalence-spare`` and ``make equivalence-metal``, with the
+       bad inputs ``make check-case-equivalence-spare`` (a spare flop that
+       feeds a register) and ``make check-metal-map-case`` (a wrong map)
    * - 4.3
      - The scan check reads the base's chain list and derives each chain's
        inversion from its flop count. The chain that takes the spare flop
@@ -310,8 +313,9 @@ each of the five findings below.
      - medium
      - The level's chain list is written from its own database, and scan
        links take only buffers or inverter pairs.
-     - ``make check-scan`` on the ``wcb_metal`` layout, and the chain view
-       read back
+     - ``make check-scan`` on the ``wcb_metal`` layout with its own chain
+       list (16 of 16 chains shift, 13,607 flops), and the chain view read
+       back by ``make handoff``
    * - 4.4
      - The mixed hit-stream case expected 8 in 12 whenever the reserve is 3,
        while the 1.2 revision should measure 8 in 11, and the interface
