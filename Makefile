@@ -90,7 +90,9 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, the flow through detailed placement with its floorplan check,
-# equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF.
+# equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. The
+# synthesized netlists of every release are compared with the released ones, and the 1.2 RTL's
+# parameter checks are run on legal and illegal settings.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PLACED_NETLIST = $(FLOW_OUT)/6_detail_place.v
@@ -98,7 +100,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-early equivalence-placed
 
-ci: ci-bench check-xprop floorplan-check equivalence-placed ci-early
+ci: ci-bench check-xprop floorplan-check equivalence-placed ci-early check-netlists check-eco-parameters
 
 ci-bench:
 	$(SIGNOFF) run signoff/wcb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-bench -j $(SIGNOFF_CORES)
