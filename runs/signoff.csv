@@ -1,8 +1,6 @@
 name,figure,value
 wcb,bench_cycles,2048
 wcb,bench_drain_bytes_per_cycle,64
-wcb,bench_hit_snoops_mixed_per_cycle,0.636
-wcb,bench_hit_snoops_per_cycle,0.636
 wcb,bench_snoops_per_cycle,1
 wcb,bench_steady_end_ns,2800.1
 wcb,bench_steady_start_ns,447
@@ -22,8 +20,6 @@ wcb,timed_endpoints,61685
 wcb,wire_length_um,714520
 wcb_eco,bench_cycles,2048
 wcb_eco,bench_drain_bytes_per_cycle,64
-wcb_eco,bench_hit_snoops_mixed_per_cycle,0.636
-wcb_eco,bench_hit_snoops_per_cycle,0.636
 wcb_eco,bench_snoops_per_cycle,1
 wcb_eco,bench_steady_end_ns,2710.8
 wcb_eco,bench_steady_start_ns,435.5
