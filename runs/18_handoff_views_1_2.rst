@@ -31,7 +31,7 @@ base      54      0       13,606      0           flow           none
 ECO       54      0       13,606      0           flow           none
 ECO2      54      0       13,606      0           flow           none
 spare     56      0       13,606      28          flow           392 cells, 56 used
-metal     54      0       13,607      27          its own        none
+metal     56      0       13,607      27          its own        392 cells, 98 used
 ========  ======  ======  ==========  ==========  =============  =================
 
 "flow" is ``build/flow/5_scan_chains.txt`` and "its own" is
@@ -54,9 +54,28 @@ revision with 672 warnings, because the timer gives the net of an open pin as
 ``NULL``. Such an output now counts as an unloaded driver (722 in the spare
 revision, 685 in the metal one, against 386 in the others).
 
-The metal layout writes no spare list. Read against the metal DEF, the spare
-revision's list disagrees on 40 cells that the patch uses, so the metal
-revision hands off no list.
+The metal layout wrote no spare list at first. Read against the metal DEF,
+the spare revision's list disagreed on the cells that the patch uses, so the
+metal revision handed off none.
+
+Final layouts
+~~~~~~~~~~~~~
+
+The metal round now writes its spare list from its own database
+(``eco/spare_list.tcl``), and both spare revisions hand it off. ``make
+handoff`` on the main build with the final layouts (commit ``3985a0d``, metal
+layout of ``6138681``) exited 0 in 598 s:
+
+.. code-block:: text
+
+   handoff build/handoff/base: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco2: 54 checks, 0 failed: PASS
+   handoff build/handoff/spare: 56 checks, 0 failed: PASS
+   handoff build/handoff/metal: 56 checks, 0 failed: PASS
+   handoff spares: 98 used and 294 free by their connections, 0 disagree with the list: PASS
+   scan wcb_scan_chains.txt: 16 chains, 13607 flops, 93 to 902 flops a chain, 0 links through an inverter, 13 chains inverting at scan_out, 27 idle flops outside
+   handoff cases: 10 of 10 failed the read-back check
 
 
 Clock-to-output
