@@ -94,6 +94,7 @@ wcb_spare,bench_write_bytes_per_cycle,64
 wcb_spare,cell_area_um2,10301.6
 wcb_spare,core_area_um2,29087.1
 wcb_spare,die_area_um2,30619.7
+wcb_spare,eco_changed_share,0.00586379
 wcb_spare,excepted_endpoints,184
 wcb_spare,exceptions,18
 wcb_spare,hold_slack_ns,0.01144

@@ -193,7 +193,7 @@ clock figures). What stays open, with its reason, is the list under Status.
 
 ## Release 1.2
 
-Release 1.2 is commit `RELEASE_COMMIT`. It adds two revisions. `wcb_spare` is the
+Release 1.2 is commit `3985a0d`. It adds two revisions. `wcb_spare` is the
 routed 1.1 database with 28 clusters of spare cells (392 cells: per cluster two
 inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and
 OAI22, a scan flop and two tie cells), placed in free sites with every other
