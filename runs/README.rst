@@ -34,6 +34,7 @@ run   commit     stage reached               setup            TNS       hold    
 21    78628f6    metal ECO 1.2, sign-off     slack PASS       0         +10.7 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
 22    3e30640    spare sign-off, no record   +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `16_spare_cells_1_2.rst`_
 23    f4ad7b5    metal sign-off, PASS        +50.8 ps         0         +11.4 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
+24    3985a0d    release 1.2, all PASS*      +50.8 (metal)    0         +11.4 (metal)                      0     30,620 um2 die    `19_release_1_2.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -52,6 +53,10 @@ run   commit     stage reached               setup            TNS       hold    
 .. _15_release_1_1.rst: 15_release_1_1.rst
 .. _16_spare_cells_1_2.rst: 16_spare_cells_1_2.rst
 .. _17_metal_eco_1_2.rst: 17_metal_eco_1_2.rst
+.. _18_handoff_views_1_2.rst: 18_handoff_views_1_2.rst
+.. _19_release_1_2.rst: 19_release_1_2.rst
+
+\* ``wcb_spare`` passed on a rerun in the same clone at ``273fa3b``, after its first run failed only the record check.
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.
