@@ -89,20 +89,36 @@ def drop_spare_flops(golden, netlist, flops, constants):
         netlist = netlist[:start] + "\n" + netlist[end:]
     return netlist, sorted(name for name, span in dropped)
 def rename_registers(text, path):
-    """Give each mapped instance of the netlist the name of its golden register, so that paired runs match them."""
+    """Give each mapped instance of the netlist the name of its golden register, so that paired runs match them.
+
+    The map may permute registers of the netlist: every instance first takes a name of its own, and then its
+    golden register's, so that a pair of registers can trade names."""
+    pairs = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split(None, 2)
         if not words:
             continue
         if len(words) < 3:
             sys.exit(f"eqcheck.py: line {number} of {path} needs a golden register, an instance and a reason")
-        golden, instance, _ = words
-        if re.search(r"\\" + re.escape(golden) + r"\s", text):
+        pairs.append(tuple(words[:2]))
+    if not pairs:
+        sys.exit(f"eqcheck.py: {path} maps no register")
+    goldens, instances = [golden for golden, _ in pairs], [instance for _, instance in pairs]
+    for names in (goldens, instances):
+        repeated = sorted({name for name in names if names.count(name) > 1})
+        if repeated:
+            sys.exit(f"eqcheck.py: {path} names {repeated[0]} twice")
+    for golden in goldens:
+        if golden not in instances and re.search(r"\\" + re.escape(golden) + r"\s", text):
             sys.exit(f"eqcheck.py: the netlist already has {golden}")
+    for index, instance in enumerate(instances):
         text, count = re.subn(r"^(\s*\w+\s+)\\?" + re.escape(instance) + r"(\s*\()",
-                              lambda match: f"{match.group(1)}\\{golden} {match.group(2)}", text, flags=re.M)
+                              lambda match: f"{match.group(1)}\\register_map_{index} {match.group(2)}", text, flags=re.M)
         if count != 1:
             sys.exit(f"eqcheck.py: {instance} of {path} is {count} instances of the netlist, not one")
+    for index, golden in enumerate(goldens):
+        text = re.sub(r"^(\s*\w+\s+)\\register_map_" + str(index) + r" ",
+                      lambda match: f"{match.group(1)}\\{golden} ", text, flags=re.M)
     return text
 
 
@@ -158,6 +174,14 @@ def main():
     verdicts = [line for line in result.stdout.splitlines() if "Verdict" in line]
     print("\n".join(verdicts[-1:]) or result.stdout[-2000:])
     print(f"eqcheck exit {result.returncode} after {elapsed:.0f} s")
+    # The project's own verdict line, which the make files read: a difference is exit 1 with the checker's
+    # NOT-EQUIVALENT verdict, and anything else that is not exit 0 is no answer.
+    if result.returncode == 0:
+        print("equivalence: equal")
+    elif result.returncode == 1 and any("NOT-EQUIVALENT" in line for line in verdicts):
+        print("equivalence: different")
+    else:
+        print(f"equivalence: no answer (exit {result.returncode})")
     sys.exit(result.returncode)
 
 

@@ -71,6 +71,8 @@ SIM_LABEL := poppy
 
 # Files of the equivalence jobs, for the targets that depend on them.
 EQUIVALENCE_FILES := tools/eqcheck_layout.yaml tools/eqcheck.py
+# Files of the search for changed registers (find_changed).
+CHANGED_FILES := $(EQUIVALENCE_FILES) tools/eqcheck_changed.py
 
 # SYNTHESIS OF THE LATER RELEASES
 # The same script on the patched copy of each later release, with that release's parameters: 1.1 (hit-slot
