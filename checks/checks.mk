@@ -45,7 +45,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan floorplan-spare layers layers-special scan scan-spare vt xprop clock eco-changes equivalence-spare
+CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -98,6 +98,34 @@ check-case-floorplan-spare: tests/cases/floorplan_spare_clock.sed $(BUILD)/spare
 	@$(call case_copy,$<,$(BUILD)/spare/final.def,$(CASES_OUT)/floorplan_spare.def)
 	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_spare.def --settings flow/flow.mk \
 	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-spare.log 2>&1; status=$$?; $(call case_verdict,floorplan-spare)
+
+# A core aspect ratio in the layout settings other than the specification's
+check-case-floorplan-settings: CASE_LINE = ^FAIL settings: CORE_ASPECT is .1\.7., the target is 1\.6$$
+check-case-floorplan-settings: CASE_FAILING = ^FAIL
+check-case-floorplan-settings: tests/cases/floorplan_settings_aspect.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,flow/flow.mk,$(CASES_OUT)/floorplan_settings.mk)
+	@$(call case_inputs,$(FLOW_OUT)/6_detail_place.def)
+	@$(PYTHON) checks/floorplan_check.py $(FLOW_OUT)/6_detail_place.def --settings $(CASES_OUT)/floorplan_settings.mk \
+	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-settings.log 2>&1; status=$$?; $(call case_verdict,floorplan-settings)
+
+# The second macro of the northern bank turned to the first one's orientation, so that the pair no longer mirrors
+check-case-floorplan-macro: CASE_LINE = ^FAIL orientation: .*g_data.*1.*u_macro is FN, expected N
+check-case-floorplan-macro: CASE_FAILING = ^FAIL
+check-case-floorplan-macro: tests/cases/floorplan_macro_orientation.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_macro.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_macro.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan-macro.log 2>&1; status=$$?; $(call case_verdict,floorplan-macro)
+
+# One reserved M7 stripe left out of the routing blockages, which breaks their period
+check-case-floorplan-m7: CASE_LINE = ^FAIL M7 stripes: reserved M7 stripes do not repeat every 120 tracks
+check-case-floorplan-m7: CASE_FAILING = ^FAIL
+check-case-floorplan-m7: tests/cases/floorplan_m7_stripe_gap.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_m7.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_m7.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan-m7.log 2>&1; status=$$?; $(call case_verdict,floorplan-m7)
 
 # RESERVED M7 STRIPES
 # A signal net with M7 wiring in the first reserved stripe, beside one in a free column
@@ -171,6 +199,16 @@ check-case-clock: tests/cases/clock_lead_range.txt
 	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
 	    CLOCK_REPORT_LEAD_RANGE="$$(cat $<)" $(PNR) checks/clock_report.tcl > $(CASES_OUT)/clock.log 2>&1; \
 	status=$$?; $(call case_verdict,clock)
+
+# The clock reaching one port register of pclk 100 ps late on the routed database, against the limit of 5% of the period
+check-case-clock-port: CASE_LINE = ^  port register u_regs\.rdata_q.*30.* is [0-9.]+ ps from the mean of pclk at .*, over [0-9.]+ ps$$
+check-case-clock-port: CASE_FAILING = ^  |^\[ERROR
+check-case-clock-port: tests/cases/clock_port_register_late.tcl
+	@mkdir -p $(CASES_OUT)
+	@$(call case_inputs,$(FLOW_OUT)/9_drt.odb $(FLOW_OUT)/9_drt.spef)
+	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
+	    CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' CLOCK_REPORT_CASE=$< $(PNR) checks/clock_report.tcl \
+	    > $(CASES_OUT)/clock-port.log 2>&1; status=$$?; $(call case_verdict,clock-port)
 
 # ECO CHANGES
 # Every INVx1 of the 1.1 layout resized, against the base

@@ -15,6 +15,11 @@ switch -glob $::env(CLOCK_REPORT_PARASITICS) {
     default { error "CLOCK_REPORT_PARASITICS is placement, global_routing or a SPEF file" }
 }
 
+# A bad input of the check's cases may name a Tcl file that changes the timing before any arrival is read.
+if {[info exists ::env(CLOCK_REPORT_CASE)]} {
+    source $::env(CLOCK_REPORT_CASE)
+}
+
 set block [ord::get_db_block]
 set failures {}
 

@@ -14,7 +14,7 @@ METAL_REGISTER_MAP := eco/metal_register_map.txt
 METAL_CELL_LIBS = $(LAYOUT_LIBS) $(MACRO_LIBS)
 
 # CHANGED REGISTERS
-$(METAL_CHANGED): $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST) tools/eqcheck_layout.yaml tools/eqcheck.py tools/eqcheck_changed.py
+$(METAL_CHANGED): $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST) $(CHANGED_FILES)
 	@mkdir -p $(@D)
 	$(call find_changed,$(SYNTH_ECO2_NETLIST),$(SYNTH_METAL_NETLIST),$(@D)/changed,$(METAL_ADDED),$@)
 
@@ -81,14 +81,14 @@ $(METAL_OUT)/equivalence/passed: $(METAL_OUT)/final.odb $(METAL_REGISTER_MAP) $(
 	$(call prove_paired,$(SYNTH_METAL_NETLIST),$(METAL_OUT)/final.v,$(METAL_OUT)/equivalence,$(METAL_REGISTER_MAP))
 	touch $@
 
-# A map that pairs the new register with an unused spare flop must fail the proof. The spare flop that the
-# patch reads is then a register without a partner, which the checker reports as unmatched (exit 2).
+# A map that pairs the new register with the counter's third bit, and that bit with the spare flop, must make the
+# proof find a difference: a stop without an answer does not count.
 $(METAL_OUT)/equivalence_bad_map/failed: $(METAL_OUT)/final.odb tests/cases/metal_register_map_wrong.txt $(EQUIVALENCE_FILES)
 	@rm -f $@
 	@$(call prove_paired,$(SYNTH_METAL_NETLIST),$(METAL_OUT)/final.v,$(@D),tests/cases/metal_register_map_wrong.txt) \
 	    > $(@D).log 2>&1; status=$$?; tail -2 $(@D).log; \
-	if [ $$status -ne 0 ] && grep -q "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE (exit 2): unmatched-registers\)" $(@D).log; then \
-	    echo "case metal-register-map caught: the wrong map is not proved (exit $$status)"; touch $@; \
+	if [ $$status -ne 0 ] && grep -q "^equivalence: different$$" $(@D).log; then \
+	    echo "case metal-register-map caught: the proof finds a difference under the wrong map (exit $$status)"; touch $@; \
 	else \
 	    echo "case metal-register-map missed (exit $$status), see $(@D).log: FAIL"; exit 1; \
 	fi

@@ -15,7 +15,7 @@ Patch
 
 The 1.2 RTL was synthesized with the project's script and settings
 (51,393 cells, 13,611 registers) and proved equal to the 1.2 RTL by hand
-(``Verdict: EQUIVALENT``, 16 s). Paired rounds against the 1.1 synthesis, with
+(equal, 16 s). Paired rounds against the 1.1 synthesis, with
 the new fourth bit named as an added register, found one round of changes:
 
 .. code-block:: text
@@ -102,15 +102,25 @@ The routed netlist was proved equal to the 1.2 synthesis register by register,
 with ``spare_c16_flop`` paired with ``u_order.starve_count_q[3]`` by
 ``eco/metal_register_map.txt``. The unused spare flops drive nothing and were
 dropped by the checker. With the bit mapped to an unused spare flop instead
-(``tests/cases/metal_register_map_wrong.txt``), the proof does not pass:
+(the first version of ``tests/cases/metal_register_map_wrong.txt``), the proof
+did not pass, but it ended as no answer: the read spare flop had no partner
+(exit 2 of the equivalence checker, whose messages are in ``tools/README.rst``).
 
 .. code-block:: text
 
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at
-     constants: scan_en=0, test_mode=0 ...
-   Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
-     that has no partner ...
    case metal-register-map caught: the wrong map is not proved (exit 2)
+
+After this run the bad input became a map that pairs the new bit with the
+layout's bit 2 and bit 2 with the spare flop. On the same layout (the build
+folder of the working copy, after the commit that lets a map permute
+registers) the proof then finds a difference, and the stated map still proves
+equal:
+
+.. code-block:: text
+
+   equivalence: different
+   case metal-register-map caught: the proof finds a difference under the wrong map (exit 1)
+   equivalence: equal
 
 The chain list of this level is traced from its own database
 (``build/metal/scan_chains.txt``), and ``make check-scan-metal`` shifts it:
@@ -165,7 +175,8 @@ Not checked
 
 - The proofs hold ``scan_en`` and ``test_mode`` at 0, and scan shift through
   the new link is covered only by the chain check.
-- The wrong map ends as no answer (exit 2), not as a difference. No bad input
-  with a wrong gate in the patch was run.
+- In this run the wrong map ended as no answer (exit 2), not as a
+  difference; the later bad input ends as a difference (see above). No bad
+  input with a wrong gate in the patch was run.
 - The hand-off views of this level come from ``make handoff`` in the release
   run (see its record).

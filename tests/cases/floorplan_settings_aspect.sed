@@ -1,0 +1,1 @@
+s/^CORE_ASPECT = 1\.6$/CORE_ASPECT = 1.7/

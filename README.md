@@ -93,9 +93,10 @@ Open and known weaknesses:
   runs at 8 hits in 12 cycles. Release 1.2 (`wcb_metal`) runs at 8 in 11.
 - The parameter checks at elaboration are in the 1.2 RTL only. The 1.1 copy,
   kept as released, has none.
-- The metal ECO's wrong-map case ends as no answer (eqcheck exit 2), not as a
-  difference, and the patch was not simulated at gate level apart from
-  sign-off's own gate-level run. The round's own timer reads setup about 30 ps
+- The patch of the metal ECO was not simulated at gate level apart from
+  sign-off's own gate-level run. Its wrong-map case ended as no answer in
+  release 1.2; since then the bad input pairs the new bit with bit 2 of the
+  count, and the proof finds a difference (see tools/). The round's own timer reads setup about 30 ps
   tighter than sign-off on the same path, for no cause that we found.
 - The spares are not marked dont_touch, so a later repair step could resize or
   remove them. Two of the spare list's columns follow from the rule that wrote
@@ -120,10 +121,12 @@ Open and known weaknesses:
   optimistic was the check's: it left out the output pin's capacitance, which
   the models' load axis includes. A top-level timer that leaves it out reads
   the arcs up to 2.3 ps short (see the integration notes).
-- Each project check has been seen to fail on one bad input (`make
-  check-cases`), but only for one of its rules. The clock report's
-  port-register limit and the floorplan check's outline, macro, strap and scan
-  rules have no bad input yet. The four-state check judges the outputs only.
+- Each project check has been seen to fail on a bad input (`make
+  check-cases`), but not for each of its rules. Since release 1.2 the clock
+  report's port-register limit and the floorplan check's settings, macro
+  orientation and reserved M7 stripes have bad inputs too (15 cases); the
+  floorplan check's aspect, utilization, halo, channel and pin-layer rules
+  still have none. The four-state check judges the outputs only.
 
 ## Release 1.0
 
