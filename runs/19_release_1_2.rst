@@ -1,6 +1,68 @@
 Release 1.2
 ===========
 
+Run 25 is the release run of 1.2: ``make release`` from a fresh clone of
+commit ``8d83a89`` with an empty build folder and an empty home, then ``make
+handoff`` in the same clone. ``make release`` exited 0 after 9,572 s (160
+minutes). It compared the three synthesized netlists with their releases,
+rebuilt the base layout, the 900 MHz timing ECO, the 1.1 functional ECO, the
+spare cells and the 1.2 metal-only ECO with their proofs from the patched
+copies of the RTL, ran the five sign-offs under the release bars, and ran the
+project's checks on the base, 1.1, spare and metal layouts with their bad
+inputs. ``make handoff`` then exited 0 after 552 s.
+
+.. code-block:: text
+
+   build/synth/wcb.v: OK
+   build/synth_eco2/wcb.v: OK
+   build/synth_metal/wcb.v: OK
+   check-netlists: 3 netlists equal to their releases: PASS
+   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check cases: 11 of 11 checks failed on their bad inputs: PASS
+   check-eco-parameters: 3 legal settings elaborate, 4 illegal ones stop: PASS
+   PASS changes: 1921 of 65285 cells (2.94%), limit under 3%    (spare and metal)
+   case metal-register-map caught: the wrong map is not proved (exit 2)
+   real    159m32.256s
+   handoff build/handoff/base: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco2: 54 checks, 0 failed: PASS
+   handoff build/handoff/spare: 56 checks, 0 failed: PASS
+   handoff build/handoff/metal: 56 checks, 0 failed: PASS
+   handoff spares: 98 used and 294 free by their connections, 0 disagree with the list: PASS    (metal)
+   handoff cases: 10 of 10 failed the read-back check
+   make handoff exit 0    (real 9m11.725s)
+
+=============================  ==========  ==========  ==========  ==========  ==========
+figure (run 25)                base (1.0)  ECO (1.0)   ECO2 (1.1)  spare       metal
+=============================  ==========  ==========  ==========  ==========  ==========
+period                         1.149 ns    1.111 ns    1.111 ns    1.111 ns    1.111 ns
+setup slack                    +82.2 ps    +65.7 ps    +50.9 ps    +50.9 ps    +50.8 ps
+hold slack                     +7.1 ps     +11.4 ps    +11.4 ps    +11.4 ps    +11.4 ps
+hits per cycle, stream         none        none        0.727       0.727       0.727
+hits per cycle, line waiting   none        none        0.667       0.667       0.727
+netlist sha256                 04be7918    04be7918    75c54b26    75c54b26    61d5a6d9
+=============================  ==========  ==========  ==========  ==========  ==========
+
+Every figure equals that of run 24 and of the development sign-off runs. The
+metal round's own timer read the same slack as in run 23 (setup 21.0 ps, hold
+at the new scan link -12.4 ps after the patch and +11.7 ps after three spare
+buffers); sign-off reads setup +50.8 ps on that layout.
+
+After the commits that followed (``9c33aff``: the equivalence wrapper prints
+the project's verdict line and lets a map permute registers; ``5fc2bc6``: four
+more check cases and a wrong map that the proof must find different), the
+same clone was brought to ``5fc2bc6`` and the changed checks were run on its
+release layouts (``make check-cases check-metal-map-case
+equivalence-metal``); see the end of this record. No sign-off was run again
+for them: they change no layout, netlist or sign-off configuration.
+
+Run 24, the first release run of 1.2
+------------------------------------
+
 Run 24 is the release run of 1.2: ``make release`` from a fresh clone of
 commit ``3985a0d`` with an empty build folder and an empty home, then ``make
 handoff`` in the same clone. ``make release`` took 8,229 s (137 minutes) and exited
@@ -74,3 +136,26 @@ removed (``3985a0d``), and nothing else changed before this run.
 
 Not run in this release run: ``make sim`` and ``make model`` (they ran in the
 development runs named in the specification), and flat timing at a top level.
+
+Checks after the release run (run 25's clone at ``5fc2bc6``)
+-------------------------------------------------------------
+
+``make check-cases check-metal-map-case equivalence-metal`` in the clone of
+run 25, brought to ``5fc2bc6``, exited 0 after 471 s. Make reran the searches
+for changed registers and the spare map, whose inputs had changed, found the
+same registers and the same 38 spare gates, and rebuilt no layout:
+
+.. code-block:: text
+
+   case floorplan-settings caught: FAIL settings: CORE_ASPECT is '1.7', the target is 1.6
+   case floorplan-macro caught: FAIL orientation: u_store.g_bank\[0\].g_data\[1\].u_data.u_macro is FN, expected N (pair member 1)
+   case floorplan-m7 caught: FAIL M7 stripes: reserved M7 stripes do not repeat every 120 tracks across the die
+   case clock-port caught:   port register u_regs.rdata_q[30]$_SDFFE_PP0P_/CLK is 97.9 ps from the mean of pclk at SS, over 55.6 ps
+   check cases: 15 of 15 checks failed on their bad inputs: PASS
+   equivalence: different
+   case metal-register-map caught: the proof finds a difference under the wrong map (exit 1)
+   equivalence: equal
+   after-release checks exit 0
+
+CI (``.ci/run`` on a clean clone of ``5fc2bc6`` with an empty home) passed in
+564 s.

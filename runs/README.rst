@@ -35,6 +35,7 @@ run   commit     stage reached               setup            TNS       hold    
 22    3e30640    spare sign-off, no record   +50.9 ps         0         +11.4 ps                           0     30,620 um2 die    `16_spare_cells_1_2.rst`_
 23    f4ad7b5    metal sign-off, PASS        +50.8 ps         0         +11.4 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
 24    3985a0d    release 1.2, all PASS*      +50.8 (metal)    0         +11.4 (metal)                      0     30,620 um2 die    `19_release_1_2.rst`_
+25    8d83a89    release 1.2, all PASS       +50.8 (metal)    0         +11.4 (metal)                      0     30,620 um2 die    `19_release_1_2.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst

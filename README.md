@@ -26,7 +26,7 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 The table below gives release 1.0's figures; those of releases 1.1 and 1.2
-are under their own sections. Runs 19 and 24 repeated every figure of this
+are under their own sections. Runs 19, 24 and 25 repeated every figure of this
 table. Figures come from run 15 of [runs/](runs/README.rst), the release run: one
 `make release` from a clean checkout of commit `efe6336`, which rebuilt both
 revisions and gave SIGNOFF PASS at both under the release bars. "Sign-off" is
@@ -196,7 +196,7 @@ clock figures). What stays open, with its reason, is the list under Status.
 
 ## Release 1.2
 
-Release 1.2 is commit `273fa3b` (run 24 at `3985a0d`, whose only later change before it is one record row). It adds two revisions. `wcb_spare` is the
+Release 1.2 is commit `8d83a89` (run 25). It adds two revisions. `wcb_spare` is the
 routed 1.1 database with 28 clusters of spare cells (392 cells: per cluster two
 inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and
 OAI22, a scan flop and two tie cells), placed in free sites with every other
@@ -209,18 +209,22 @@ old gates disconnected, and no cell added, removed, moved or resized. `rtl/`
 and `tb/` went back to their 1.0 text, and the 1.1 and 1.2 changes are patches
 in `eco/`. The plan's review (findings 4.1 to 4.5) and a review of the change
 (4.6 to 4.9) are in the design review; 4.6 is a fault of every release that
-stays open (see Status). In run 24, `make release` from a clean checkout of
-`3985a0d` gave SIGNOFF PASS under the release bars for `wcb`, `wcb_eco`,
-`wcb_eco2` and `wcb_metal`; `wcb_spare` failed only its record check (one
-figure row missing), which `273fa3b` added, and then passed under the release
-bars in the same clone, where the project's checks on all four layouts passed
-too (11 of 11 bad inputs caught). `make handoff` there passed 54 or 56 of its
-checks for each of the five revisions, 10 of 10 bad inputs caught. CI passed at
-`997f081` in 481 s.
+stays open (see Status). In run 25, `make release` from a clean checkout of
+`8d83a89` with an empty build folder and home exited 0 after 9,572 s: the
+three synthesized netlists equal to their releases, SIGNOFF PASS under the
+release bars for all five revisions, and the project's checks on the base,
+1.1, spare and metal layouts with 11 of 11 bad inputs caught. `make handoff`
+there exited 0 after 552 s, 54 or 56 checks passed for each of the five
+revisions and 10 of 10 bad inputs caught. Every figure equals run 24's. The
+later commits `9c33aff` and `5fc2bc6` add four check cases and a wrong register
+map that the proof finds different; they change no layout, netlist or sign-off
+configuration, and were run on the layouts of run 25 in the same clone, not in
+a release run of their own (see the release record). CI passed at `5fc2bc6` in
+564 s.
 
 | target | base (1.0) | ECO (1.0) | ECO2 (1.1) | spare (1.2) | metal (1.2) |
 |---|---|---|---|---|---|
-| sign-off, release bars (run 24) | PASS | PASS | PASS | PASS (rerun at `273fa3b`) | PASS |
+| sign-off, release bars (run 25) | PASS | PASS | PASS | PASS | PASS |
 | setup, hold | +82.2, +7.1 ps | +65.7, +11.4 ps | +50.9, +11.4 ps | +50.9, +11.4 ps | +50.8, +11.4 ps |
 | synthesized netlist (sha256) | `04be7918...` | `04be7918...` | `75c54b26...` | `75c54b26...` | `61d5a6d9...` |
 | changed instances against the base | | 2.19% | 2.34% | 2.94% (392 spares) | 2.94% (no cell changed) |
