@@ -45,7 +45,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare
+CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -117,6 +117,34 @@ check-case-floorplan-macro: tests/cases/floorplan_macro_orientation.sed
 	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_macro.def)
 	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_macro.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
 	    > $(CASES_OUT)/floorplan-macro.log 2>&1; status=$$?; $(call case_verdict,floorplan-macro)
+
+# The second macro of the northern bank moved 3.5 um west, so that its pair's channel narrows to 7.3 um. The
+# moved macro also covers placed cells, so the halo rule fails too and is left out of the other failures.
+check-case-floorplan-channel: CASE_LINE = ^FAIL channel: channel left of .*g_data.*1.*u_macro is 7\.32 um
+check-case-floorplan-channel: CASE_FAILING = ^FAIL (aspect|utilization|settings|cells|macros|macro rows|slice order|orientation|grid|channel|pins|layers|M7 stripes|scan)
+check-case-floorplan-channel: tests/cases/floorplan_macro_channel.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_channel.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_channel.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan-channel.log 2>&1; status=$$?; $(call case_verdict,floorplan-channel)
+
+# A register placed inside the first macro's halo
+check-case-floorplan-halo: CASE_LINE = ^FAIL halo: 1 cells inside the macro halos, such as .*rdata_q
+check-case-floorplan-halo: CASE_FAILING = ^FAIL
+check-case-floorplan-halo: tests/cases/floorplan_cell_in_halo.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_halo.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_halo.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan-halo.log 2>&1; status=$$?; $(call case_verdict,floorplan-halo)
+
+# An east port's pin moved from M4 to M8, above the routing layers
+check-case-floorplan-pin-layer: CASE_LINE = ^FAIL layers: port rwd_valid is on M8, outside M2 to M7$$
+check-case-floorplan-pin-layer: CASE_FAILING = ^FAIL
+check-case-floorplan-pin-layer: tests/cases/floorplan_pin_layer.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_pin_layer.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_pin_layer.def --settings flow/flow.mk \
+	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-pin-layer.log 2>&1; status=$$?; $(call case_verdict,floorplan-pin-layer)
 
 # One reserved M7 stripe left out of the routing blockages, which breaks their period
 check-case-floorplan-m7: CASE_LINE = ^FAIL M7 stripes: reserved M7 stripes do not repeat every 120 tracks

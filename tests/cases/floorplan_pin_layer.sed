@@ -1,0 +1,1 @@
+/^    - rwd_valid + NET rwd_valid /,/;/s/+ LAYER M4 /+ LAYER M8 /

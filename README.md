@@ -124,9 +124,10 @@ Open and known weaknesses:
 - Each project check has been seen to fail on a bad input (`make
   check-cases`), but not for each of its rules. Since release 1.2 the clock
   report's port-register limit and the floorplan check's settings, macro
-  orientation and reserved M7 stripes have bad inputs too (15 cases); the
-  floorplan check's aspect, utilization, halo, channel and pin-layer rules
-  still have none. The four-state check judges the outputs only.
+  orientation, channel, halo, pin-layer and reserved M7 stripe rules have bad
+  inputs too (18 cases); the floorplan check's aspect and utilization rules,
+  which read the rows and the cell area, still have none. The four-state
+  check judges the outputs only.
 
 ## Release 1.0
 
