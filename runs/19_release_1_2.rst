@@ -159,3 +159,17 @@ same registers and the same 38 spare gates, and rebuilt no layout:
 
 CI (``.ci/run`` on a clean clone of ``5fc2bc6`` with an empty home) passed in
 564 s.
+
+``b8b9774`` adds three more floorplan cases (channel, halo, pin layer). Each
+was run on its own in the same clone, and ``make check-cases`` with all 18
+ran in the build folder of the working copy (5 min 44 s):
+
+.. code-block:: text
+
+   case floorplan-channel caught: FAIL channel: channel left of u_store.g_bank\[0\].g_data\[1\].u_data.u_macro is 7.32 um, expected 8.0 to 12.0
+   case floorplan-halo caught: FAIL halo: 1 cells inside the macro halos, such as ['u_regs.rdata_q\[30\]$_SDFFE_PP0P_']
+   case floorplan-pin-layer caught: FAIL layers: port rwd_valid is on M8, outside M2 to M7
+   check cases: 18 of 18 checks failed on their bad inputs: PASS    (working build)
+
+CI (``.ci/run`` on a clean clone of ``b8b9774`` with an empty home) passed in
+541 s.

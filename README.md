@@ -217,11 +217,11 @@ release bars for all five revisions, and the project's checks on the base,
 1.1, spare and metal layouts with 11 of 11 bad inputs caught. `make handoff`
 there exited 0 after 552 s, 54 or 56 checks passed for each of the five
 revisions and 10 of 10 bad inputs caught. Every figure equals run 24's. The
-later commits `9c33aff` and `5fc2bc6` add four check cases and a wrong register
-map that the proof finds different; they change no layout, netlist or sign-off
-configuration, and were run on the layouts of run 25 in the same clone, not in
-a release run of their own (see the release record). CI passed at `5fc2bc6` in
-564 s.
+later commits `9c33aff`, `5fc2bc6` and `b8b9774` add seven check cases and a
+wrong register map that the proof finds different; they change no layout,
+netlist or sign-off configuration, and were run on the layouts of run 25 in
+the same clone, not in a release run of their own (see the release record).
+CI passed at `b8b9774` in 541 s.
 
 | target | base (1.0) | ECO (1.0) | ECO2 (1.1) | spare (1.2) | metal (1.2) |
 |---|---|---|---|---|---|
