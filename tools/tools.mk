@@ -15,8 +15,9 @@ SYNTH_SETTINGS := $(SYNTH_VERSION) ENTRIES=$(ENTRIES) PERIOD=$(PERIOD) $(SLOW_LI
 $(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 SYNTH_SOURCES = $(RTL_LIST)
-SYNTH_RUN = SYNTH_ROOT=$(CURDIR) SYNTH_FILE_LIST=$(SYNTH_SOURCES) SYNTH_ENTRIES=$(ENTRIES) SYNTH_PERIOD=$(PERIOD) \
-    SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+SYNTH_RUN = SYNTH_ROOT=$(CURDIR) SYNTH_FILE_LIST=$(SYNTH_SOURCES) SYNTH_ENTRIES=$(ENTRIES) \
+    SYNTH_PERIOD=$(or $(SYNTH_RUN_PERIOD),$(PERIOD)) SYNTH_THREADS=$(TOOL_THREADS) \
+    SYNTH_LIBS="$(or $(SYNTH_RUN_LIBS),$(SLOW_LIBS))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH) tools/synth.tcl
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
@@ -86,14 +87,17 @@ SYNTH_METAL_DIR := $(BUILD)/synth_metal
 SYNTH_METAL_NETLIST := $(SYNTH_METAL_DIR)/wcb.v
 METAL_PARAMETERS := HIT_RESERVE=3 PACE_HOLD=1 PACE_LIMIT=9
 
-# $(call synth_release,NAME,RELEASE,PARAMETERS) adds the synthesis of a patched copy in $(BUILD)/synth_NAME,
-# its reference for equivalence, the proof of one against the other, and the targets synth-NAME and
-# equivalence-synth-NAME.
+# $(call synth_release,NAME,RELEASE,PARAMETERS[,PERIOD,LIBS]) adds the synthesis of a patched copy in
+# $(BUILD)/synth_NAME, its reference for equivalence, the proof of one against the other, and the targets
+# synth-NAME and equivalence-synth-NAME. PERIOD and LIBS default to the base's.
 define synth_release
 $$(eval $$(call content_stamp,synth_$(1),$$(call src_list,$(2)) $$(call src_files,$(2)) $$(SDC_FILES) tools/synth.tcl,\
-    $$(SYNTH_SETTINGS) $(3)))
+    $$(if $(4)$(5),$$(SYNTH_VERSION) ENTRIES=$$(ENTRIES) PERIOD=$$(or $(4),$$(PERIOD)) $$(or $(5),$$(SLOW_LIBS)) $$(MACRO_LIBS) \
+    $$(SYNTH_DONT_USE),$$(SYNTH_SETTINGS)) $(3)))
 
 $(BUILD)/synth_$(1)/wcb.v: SYNTH_SOURCES = $$(call src_list,$(2))
+$(BUILD)/synth_$(1)/wcb.v: SYNTH_RUN_PERIOD = $(4)
+$(BUILD)/synth_$(1)/wcb.v: SYNTH_RUN_LIBS = $(5)
 $(BUILD)/synth_$(1)/wcb.v: $$(STAMPS)/synth_$(1).sha256
 	rm -rf $(BUILD)/synth_$(1)/stages $(BUILD)/synth_$(1)/reports
 	mkdir -p $(BUILD)/synth_$(1)
@@ -114,7 +118,7 @@ $(BUILD)/synth_$(1)/equivalence/passed: $(BUILD)/synth_$(1)/wcb.v $(BUILD)/synth
 	$$(PYTHON) tools/eqcheck.py --command "$$(EQCHECK)" --threads $$(TOOL_THREADS) --job tools/eqcheck.yaml \
 	    --work $(BUILD)/synth_$(1)/equivalence --reference $(BUILD)/synth_$(1)/reference/wcb_ref.v \
 	    --netlist $(BUILD)/synth_$(1)/wcb.v --hints $(BUILD)/synth_$(1)/stages --remove-port scan_out \
-	    $$(addprefix --lib ,$$(EQCHECK_LIBS) $$(MACRO_LIBS))
+	    $$(addprefix --lib ,$$(or $(5),$$(EQCHECK_LIBS)) $$(MACRO_LIBS))
 	touch $$@
 
 .PHONY: synth-$(1) equivalence-synth-$(1)
