@@ -64,6 +64,7 @@ all: synth
 -include eco/eco2.mk
 -include eco/spare.mk
 -include eco/metal.mk
+-include flow/fast.mk
 -include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)

@@ -106,51 +106,55 @@ FLOW_ENV = $(foreach name,$(FLOW_VARIABLES),$(name)='$($(name))')
 LATE_ENV = CORNERS='$(LATE_CORNERS)'
 REPAIR_ENV = $(LATE_ENV) TEST_FREE=1
 
-# Each stage is redone when its script, its input database or one of its settings changes.
+# Each stage is redone when its script, its input database or one of its settings changes. A level with a flow of
+# its own names its stamps by FLOW_STAMP, and may give the floorplan and scan stages scripts of its own
+# (FLOORPLAN_SCRIPT, STITCH_SCRIPT) with more input files, settings and environment (FLOORPLAN_FILES, FLOORPLAN_ENV,
+# STITCH_FILES, STITCH_WORDS, STITCH_ENV).
+FLOW_STAMP ?= flow
 FLOW_COMMON = $(PERIOD) $(THREADS) $(PLATFORM_DIR) $(DONT_USE_CELLS) $(MACRO_MASTER) $(RESET_SYNC_REGEXP)
 FLOW_SCRIPTS = flow/setup.tcl
 
-$(eval $(call content_stamp,flow_floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(SDC_FILES),\
+$(eval $(call content_stamp,$(FLOW_STAMP)_floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(SDC_FILES)$(if $(FLOORPLAN_FILES), $(FLOORPLAN_FILES)),\
     $(FLOW_COMMON) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) \
     $(MACRO_BANK_REGEXP) $(MACRO_DATA_REGEXP) $(MACRO_MASK_REGEXP) $(MACRO_PARITY_REGEXP) \
     $(PINS_WEST) $(PINS_EAST) $(PINS_SOUTH) $(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL) $(PIN_MARGIN) \
     $(M7_RESERVED_PERIOD) $(M7_RESERVED_FIRST) $(M7_RESERVED_TRACKS) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_CHAINS)))
-$(eval $(call content_stamp,flow_scan_swap,flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_scan_swap,flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb,\
     $(FLOW_COMMON) $(SCAN_ENABLE)))
-$(eval $(call content_stamp,flow_power_grid,flow/power_grid.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan_swap.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_power_grid,flow/power_grid.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan_swap.odb,\
     $(FLOW_COMMON) $(PDN_M7_WIDTH) $(PDN_M8_WIDTH) $(PDN_M8_PITCH)))
-$(eval $(call content_stamp,flow_global_place,flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_power_grid.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_global_place,flow/global_place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_power_grid.odb,\
     $(FLOW_COMMON) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(PLACE_DENSITY) $(PLACE_SEED) $(CHANNEL_MOUTH_DEPTH)))
-$(eval $(call content_stamp,flow_scan_stitch,flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_global_place.odb,\
-    $(FLOW_COMMON) $(SCAN_CHAINS) $(SCAN_CLOCK) $(SCAN_APB_CLOCK) $(SCAN_SYNC_FIRST_REGEXP)))
-$(eval $(call content_stamp,flow_detail_place,flow/detail_place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_scan_stitch.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_scan_stitch,flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_global_place.odb$(if $(STITCH_FILES), $(STITCH_FILES)),\
+    $(FLOW_COMMON) $(SCAN_CHAINS) $(SCAN_CLOCK) $(SCAN_APB_CLOCK) $(SCAN_SYNC_FIRST_REGEXP)$(if $(STITCH_WORDS), $(STITCH_WORDS))))
+$(eval $(call content_stamp,$(FLOW_STAMP)_detail_place,flow/detail_place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_scan_stitch.odb,\
     $(FLOW_COMMON) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN)))
-$(eval $(call content_stamp,flow_cts,flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/6_detail_place.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_cts,flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/6_detail_place.odb,\
     $(FLOW_COMMON) $(REPAIR_ENV) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) \
     $(CLOCK_ROUTING_LAYERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) \
     $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_REACH) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_TRIES) \
     $(MACRO_CLOCK_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_CLOCK)))
-$(eval $(call content_stamp,flow_global_route,flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/7_cts.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_global_route,flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/7_cts.odb,\
     $(FLOW_COMMON) $(REPAIR_ENV) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) \
     $(SLEW_MARGIN) $(CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN)))
-$(eval $(call content_stamp,flow_detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/8_grt.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/8_grt.odb,\
     $(FLOW_COMMON) $(LATE_ENV) $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
     $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) $(FINAL_DIR)))
 
 # A stage writes its database, its DEF and its log, and shows the log's end when it fails.
 define flow_stage
-$(FLOW_OUT)/$(1).odb: $(STAMPS)/flow_$(2).sha256
+$(FLOW_OUT)/$(1).odb: $(STAMPS)/$(FLOW_STAMP)_$(2).sha256
 	$$(if $$(PNR),,$$(error PNR names no place-and-route command))
 	@mkdir -p $(FLOW_OUT)
-	@echo "$$(PNR) flow/$(2).tcl > $(FLOW_OUT)/$(1).log"
-	@$$(FLOW_ENV) $(3) $$(PNR) flow/$(2).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
+	@echo "$$(PNR) $(or $(4),flow/$(2).tcl) > $(FLOW_OUT)/$(1).log"
+	@$$(FLOW_ENV) $(3) $$(PNR) $(or $(4),flow/$(2).tcl) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
 	@grep -h "^stage " $(FLOW_OUT)/$(1).log
 endef
-$(eval $(call flow_stage,1_floorplan,floorplan))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOORPLAN_ENV),$(FLOORPLAN_SCRIPT)))
 $(eval $(call flow_stage,2_scan_swap,scan_swap))
 $(eval $(call flow_stage,3_power_grid,power_grid))
 $(eval $(call flow_stage,4_global_place,global_place))
-$(eval $(call flow_stage,5_scan_stitch,scan_stitch))
+$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(STITCH_ENV),$(STITCH_SCRIPT)))
 $(eval $(call flow_stage,6_detail_place,detail_place))
 $(eval $(call flow_stage,7_cts,cts,$(REPAIR_ENV)))
 $(eval $(call flow_stage,8_grt,global_route,$(REPAIR_ENV)))
