@@ -56,9 +56,14 @@ while {[gets $reference line] >= 0} {
 }
 close $reference
 close $floorplan
-if {$macros != [llength [lsearch -all -inline -exact [lmap inst [$block getInsts] {[[$inst getMaster] getName]}] \
-                              $::env(MACRO_MASTER)]]} {
-    error "the reference floorplan places $macros macros, and the netlist has a different count"
+set netlist_macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+        incr netlist_macros
+    }
+}
+if {$macros != $netlist_macros} {
+    error "the reference floorplan places $macros macros, and the netlist has $netlist_macros"
 }
 read_def -floorplan_initialize $out/reference_floorplan.def
 

@@ -10,8 +10,9 @@ SYNTH_FAST_NETLIST := $(SYNTH_FAST_DIR)/wcb.v
 $(eval $(call synth_release,fast,$(FAST_RELEASE),$(METAL_PARAMETERS),$(FAST_PERIOD)))
 
 # DROP-IN
-# Outline, rows, tracks, pins, macro places and the reserved M7 stripes come from the metal revision's layout.
-FAST_REFERENCE := $(BUILD)/metal/final.def
+# Outline, rows, tracks, pins, macro places and the reserved M7 stripes come from the metal revision's layout. The
+# stages' own make reads a copy, because its settings would give the released levels' rules other inputs.
+FAST_REFERENCE := $(FAST_OUT)/reference.def
 
 # FLOW SETTINGS
 FAST_SETUP_MARGIN := 10
@@ -25,12 +26,68 @@ FAST_FLOW = FLOW_STAMP=fast FLOW_OUT='$(FAST_OUT)/flow' FINAL_DIR='$(FAST_OUT)/r
     SETUP_MARGIN='$(FAST_SETUP_MARGIN)' HOLD_MARGIN='$(FAST_HOLD_MARGIN)' ROUTE_SETUP_MARGIN='$(FAST_ROUTE_SETUP_MARGIN)'
 
 # The stages' own make knows the stamps of this level alone.
+ifneq ($(FLOW_STAMP),fast)
+$(FAST_REFERENCE): $(BUILD)/metal/final.def
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
 .PHONY: fast-place fast-route
 fast-place: $(SYNTH_FAST_NETLIST) $(FAST_REFERENCE)
 	$(MAKE) $(FAST_FLOW) detail_place
 
 fast-route: $(SYNTH_FAST_NETLIST) $(FAST_REFERENCE)
 	$(MAKE) $(FAST_FLOW) detail_route
+endif
 
 clean::
 	rm -rf $(FAST_OUT) $(SYNTH_FAST_DIR)
+
+# TIMING ECO
+# The last misses are mended on the routed database by the 900 MHz round's script, at this level's period.
+FAST_ECO_SETUP_MARGIN := 10
+FAST_ECO_HOLD_MARGIN := 10
+FAST_ROUTED := $(FAST_OUT)/flow/9_drt.odb
+FAST_ECO_ENV = $(foreach name,$(filter-out FLOW_OUT PERIOD,$(FLOW_VARIABLES)),$(name)='$($(name))') $(LATE_ENV) \
+    FLOW_OUT='$(FAST_OUT)' PERIOD='$(FAST_PERIOD)' ECO_BASE='$(FAST_ROUTED)' ROUTE_THREADS='$(ROUTE_THREADS)' \
+    ECO_SETUP_MARGIN='$(FAST_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(FAST_ECO_HOLD_MARGIN)' \
+    ECO_CHANGE_LIMIT_PCT='$(ECO_CHANGE_LIMIT_PCT)' SLVT_LIMIT_PCT='$(SLVT_LIMIT_PCT)'
+
+$(eval $(call content_stamp,fast_eco,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_FILES) $(FAST_ROUTED),\
+    $(FAST_PERIOD) $(THREADS) $(ROUTE_THREADS) $(PLATFORM_DIR) $(DONT_USE_CELLS) $(MACRO_MASTER) $(LATE_CORNERS) \
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+    $(FAST_ECO_SETUP_MARGIN) $(FAST_ECO_HOLD_MARGIN) $(ECO_CHANGE_LIMIT_PCT) $(SLVT_LIMIT_PCT)))
+
+ifneq ($(FLOW_STAMP),fast)
+$(STAMPS)/fast_eco.sha256: fast-route
+
+$(FAST_OUT)/final.odb: $(STAMPS)/fast_eco.sha256
+	$(if $(PNR),,$(error PNR names no place-and-route command))
+	@mkdir -p $(FAST_OUT)
+	@echo "$(PNR) $(ECO_SCRIPT) > $(FAST_OUT)/eco.log"
+	@$(FAST_ECO_ENV) $(PNR) $(ECO_SCRIPT) > $(FAST_OUT)/eco.log 2>&1 || { tail -20 $(FAST_OUT)/eco.log; exit 1; }
+	@grep -h "^before \|^after \|^eco \|^stage " $(FAST_OUT)/eco.log
+
+$(FAST_OUT)/final.def $(FAST_OUT)/final.v $(FAST_OUT)/final.spef: $(FAST_OUT)/final.odb ;
+
+# LAYOUT
+$(FAST_OUT)/final.gds: flow/gds_merge.py $(FAST_OUT)/final.def
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FAST_OUT)/final.def -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(FINAL_LEFS)" -rd gds_files="$(FINAL_CELL_GDS)" -rd abstracts="$(MACRO_MASTER)" -rd out_file=$@ \
+	    > $(FAST_OUT)/gds_merge.log 2>&1 || { tail -20 $(FAST_OUT)/gds_merge.log; rm -f $@; exit 1; }
+	tail -2 $(FAST_OUT)/gds_merge.log
+
+$(FAST_OUT)/final.png: flow/route_picture.tcl $(FAST_OUT)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTER=$(MACRO_MASTER) PICTURE_DEF=$(FAST_OUT)/final.def PICTURE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_picture.tcl > $(FAST_OUT)/picture.log 2>&1 \
+	    || { tail -20 $(FAST_OUT)/picture.log; exit 1; }
+
+# EQUIVALENCE
+# The routed netlist is proved equal to the level's synthesis, which is proved equal to its RTL.
+$(FAST_OUT)/equivalence/passed: $(FAST_OUT)/final.odb $(SYNTH_FAST_DIR)/equivalence/passed $(EQUIVALENCE_FILES)
+	$(call prove_paired,$(SYNTH_FAST_NETLIST),$(FAST_OUT)/final.v,$(FAST_OUT)/equivalence)
+	touch $@
+
+.PHONY: fast equivalence-fast
+fast: $(FAST_OUT)/final.gds $(FAST_OUT)/final.png
+equivalence-fast: $(FAST_OUT)/equivalence/passed
+endif
