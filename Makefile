@@ -125,10 +125,11 @@ ci-early: $(FLOW_OUT)/6_detail_place.odb
 # under the release bars, at which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-checks release check-netlists
+.PHONY: signoff signoff-checks release check-netlists check-defs
 SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal
 
-signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources
+signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources \
+        check-defs
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	    echo "$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
@@ -146,6 +147,25 @@ NETLIST_HASHES := eco/released_netlists.sha256
 check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST)
 	@sha256sum --strict -c $(NETLIST_HASHES) || { echo "check-netlists: a synthesized netlist differs from its release: FAIL"; exit 1; }
 	@echo "check-netlists: $$(wc -l < $(NETLIST_HASHES)) netlists equal to their releases: PASS"
+
+# RELEASED LAYOUTS
+# Each released level's routed DEF must equal, byte for byte, the one that its release signed off, so that a setting
+# changed for a later level cannot rebuild a released layout unseen. The hashes come from a clean build.
+DEF_HASHES := eco/released_defs.sha256
+RELEASED_DEFS = $(FINAL_DIR)/final.def $(ECO_OUT)/final.def $(ECO2_OUT)/final.def $(SPARE_OUT)/final.def $(METAL_OUT)/final.def
+
+check-defs: $(RELEASED_DEFS)
+	@sha256sum --strict -c $(DEF_HASHES) || { echo "check-defs: a routed DEF differs from its release: FAIL"; exit 1; }
+	@echo "check-defs: $$(wc -l < $(DEF_HASHES)) routed DEFs equal to their releases: PASS"
+
+# A copy of the metal revision's DEF with the snoop port's ready register moved by one site
+check-case-released-def: CASE_LINE = released_def.def: FAILED$$
+check-case-released-def: CASE_FAILING = FAILED
+check-case-released-def: tests/cases/released_def_moved_cell.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(METAL_OUT)/final.def,$(CASES_OUT)/released_def.def)
+	@grep ' $(METAL_OUT)/final.def$$' $(DEF_HASHES) | sed 's| $(METAL_OUT)/final.def$$| $(CASES_OUT)/released_def.def|' \
+	    | sha256sum --strict -c > $(CASES_OUT)/released-def.log 2>&1; status=$$?; $(call case_verdict,released-def)
 
 signoff-checks: route
 	$(MAKE) check-xprop check-vt check-scan check-layers clock-report check-cases check-eco-parameters
