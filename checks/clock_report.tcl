@@ -79,7 +79,10 @@ foreach inst [$block getInsts] {
 set period_ps [get_property [get_clocks $::env(SCAN_CLOCK)] period]
 set port_limit [expr {max(0.05 * $period_ps, 30.0)}]
 lassign $::env(CLOCK_REPORT_LEAD_RANGE) lead_low lead_high
-puts [format "%-5s %-6s %9s %9s %9s %9s %7s %9s %9s %9s" clock corner registers mean min max skew "port regs" "port off" "macro lead"]
+# A drop-in level keeps the port registers' mean arrival of the layout that it replaces, given as corner and mean pairs.
+set port_reference [expr {[info exists ::env(CLOCK_REPORT_PORT_MEANS)] ? $::env(CLOCK_REPORT_PORT_MEANS) : {}}]
+puts [format "%-5s %-6s %9s %9s %9s %9s %7s %9s %9s %9s %9s" clock corner registers mean min max skew "port regs" "port mean" \
+          "port off" "macro lead"]
 foreach clock [list $::env(SCAN_CLOCK) $::env(SCAN_APB_CLOCK)] {
     set registers {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -125,6 +128,15 @@ foreach clock [list $::env(SCAN_CLOCK) $::env(SCAN_APB_CLOCK)] {
                 set port_pin $pin
             }
         }
+        set port_mean [expr {[llength $ports] ? [tcl::mathop::+ {*}[lmap entry $ports {lindex $entry 0}]] / [llength $ports] : 0.0}]
+        if {$clock eq $::env(SCAN_CLOCK) && [dict exists $port_reference $corner]} {
+            set shift [expr {$port_mean - [dict get $port_reference $corner]}]
+            if {abs($shift) > $::env(CLOCK_REPORT_PORT_MEAN_LIMIT)} {
+                lappend failures [format "port registers' mean of %s at %s is %.1f ps, %+.1f ps from the reference, over %s ps" \
+                                      $clock $corner $port_mean $shift $::env(CLOCK_REPORT_PORT_MEAN_LIMIT)]
+            }
+            dict unset port_reference $corner
+        }
         if {$port_off > $port_limit} {
             lappend failures [format "port register %s is %.1f ps from the mean of %s at %s, over %.1f ps" \
                                   $port_pin $port_off $clock $corner $port_limit]
@@ -147,9 +159,12 @@ foreach clock [list $::env(SCAN_CLOCK) $::env(SCAN_APB_CLOCK)] {
             }
         }
         set lead_text [expr {[llength $leads] ? [format "%.1f..%.1f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] : "-"}]
-        puts [format "%-5s %-6s %9d %9.1f %9.1f %9.1f %7.1f %9d %9.1f %9s" $clock $corner [llength $times] $mean $low $high \
-                  [expr {$high - $low}] [llength $ports] $port_off $lead_text]
+        puts [format "%-5s %-6s %9d %9.1f %9.1f %9.1f %7.1f %9d %9.1f %9.1f %9s" $clock $corner [llength $times] $mean $low \
+                  $high [expr {$high - $low}] [llength $ports] $port_mean $port_off $lead_text]
     }
+}
+dict for {corner value} $port_reference {
+    lappend failures "the reference port mean names corner $corner, which this layout has not"
 }
 
 if {[llength $failures]} {
@@ -160,3 +175,6 @@ if {[llength $failures]} {
     exit 1
 }
 puts "clock report passed: port registers within [format %.1f $port_limit] ps of the mean, macros $lead_low to $lead_high ps ahead"
+if {[info exists ::env(CLOCK_REPORT_PORT_MEANS)]} {
+    puts "port registers' mean of $::env(SCAN_CLOCK) within $::env(CLOCK_REPORT_PORT_MEAN_LIMIT) ps of $::env(CLOCK_REPORT_PORT_MEANS)"
+}
