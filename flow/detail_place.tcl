@@ -35,10 +35,63 @@ foreach net {VDD VSS} {
 }
 
 # CONSTRAINT GAPS
-# With the chains stitched, every endpoint must be timed and every register clocked.
+# With the chains stitched, every endpoint must be timed and every register clocked. A spare flop stays unclocked
+# on purpose, so a clock pin is let through when a tie cell drives it and every output of its flop is open.
+proc tied_off_clock {name} {
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set tied 0
+    foreach other [[$pin getNet] getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+            set tied 1
+        }
+    }
+    foreach output [$inst getITerms] {
+        set net [$output getNet]
+        if {![$output isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return $tied
+}
+
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
     > $out/6_detail_place_setup.rpt
-if {[file size $out/6_detail_place_setup.rpt] > 0} {
+set report [open $out/6_detail_place_setup.rpt]
+set gaps 0
+set tied_flops 0
+set heading ""
+while {[gets $report line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match "  *" $line]} {
+        set heading $line
+        incr gaps [expr {![string match "*unclocked register/latch pins*" $line]}]
+    } elseif {[string match "*unclocked register/latch pins*" $heading] && [tied_off_clock [string trim $line]]} {
+        incr tied_flops
+    } else {
+        incr gaps
+    }
+}
+close $report
+puts "constraint gaps: $gaps, tied-off flops left unclocked: $tied_flops"
+if {$gaps} {
     error "constraint gaps, listed in $out/6_detail_place_setup.rpt"
 }
 
