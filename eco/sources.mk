@@ -4,9 +4,14 @@
 # as parameters, and 1.2 adds the drain pacing limit. Each copy also gets a file list with paths from the
 # project's root.
 SRC_DIR := $(BUILD)/src
-SRC_RELEASES := 1.1 1.2
 SRC_PATCH_1.1 := eco/release_1_1.patch
 SRC_PATCH_1.2 := $(SRC_PATCH_1.1) eco/release_1_2.patch
+
+# Release 2.0 is the 1.2 function at 1 GHz. An RTL change for its timing is one more patch on 1.2, and the 2.0
+# copy is built only once that patch exists. Until then the 2.0 RTL is the 1.2 RTL.
+RELEASE_2_0_PATCH := eco/release_2_0.patch
+SRC_PATCH_2.0 := $(SRC_PATCH_1.2) $(RELEASE_2_0_PATCH)
+SRC_RELEASES := 1.1 1.2 $(if $(wildcard $(RELEASE_2_0_PATCH)),2.0)
 SRC_FROZEN := $(RTL_LIST) $(RTL_FILES) tb/wcb_tb.sv tb/wcb_model_pkg.sv
 
 # $(call src_files,RELEASE) names the patched RTL files of a release, in the order of rtl/files.f.
