@@ -247,3 +247,53 @@ check-case-eco-changes: tests/cases/eco_changes_resized.sed
 	@$(call case_copy,$<,$(ECO2_OUT)/final.def,$(CASES_OUT)/eco_changes.def)
 	@$(PYTHON) checks/eco_changes.py --start $(FINAL_DIR)/final.def --final $(CASES_OUT)/eco_changes.def \
 	    --limit-pct $(ECO_CHANGE_LIMIT_PCT) > $(CASES_OUT)/eco-changes.log 2>&1; status=$$?; $(call case_verdict,eco-changes)
+
+# RELEASE 2.0 RTL
+# A timing patch for 2.0 may restructure logic between registers, but the function must stay that of 1.2. The
+# specification leaves the drain order among closed lines free, so the bench would pass an arbiter that drains
+# another closed line first, although RwD order then differs from 1.2. Each patched copy is therefore proved equal
+# to the 1.2 RTL register by register, in three proofs:
+#   1. the copy is synthesized at the 1.2 parameters, and that netlist is proved to act as the copy's RTL
+#   2. the 1.2 synthesis is proved to act as the 1.2 RTL
+#   3. the two netlists are proved equal with their registers paired by name
+# Synthesis keeps every RTL register under its own name and polarity. Proof 3 thus gives each register of the 2.0
+# RTL the same next state as its 1.2 namesake, as a function of the same registers and inputs, and each output the
+# same value, while proofs 1 and 2 tie each netlist to its RTL. The chain is needed because the proof of a netlist
+# against its RTL leaves registers free, so only the paired proof holds each register to its 1.2 namesake.
+#
+# A patch that leaves a register unread, such as a fixed-priority closed search that no longer reads its pointer,
+# loses that register in synthesis. Proof 3 then ends with no answer, which fails the check as well.
+.PHONY: check-rtl-2-0 check-rtl-2-0-control
+
+# $(call rtl_2_0_proof,NAME,RELEASE) adds the synthesis of the copy RELEASE in build/synth_NAME with its proof
+# against that RTL, and build/synth_NAME/paired/passed, its paired proof against the 1.2 synthesis.
+define rtl_2_0_proof
+$$(eval $$(call synth_release,$(1),$(2),$$(METAL_PARAMETERS)))
+
+$$(BUILD)/synth_$(1)/paired/passed: $$(BUILD)/synth_$(1)/equivalence/passed $$(SYNTH_METAL_DIR)/equivalence/passed \
+        $$(EQUIVALENCE_FILES)
+	$$(call prove_paired,$$(SYNTH_METAL_NETLIST),$$(BUILD)/synth_$(1)/wcb.v,$$(@D))
+	touch $$@
+
+clean::
+	rm -rf $$(BUILD)/synth_$(1)
+endef
+
+ifneq ($(filter 2.0,$(SRC_RELEASES)),)
+$(eval $(call rtl_2_0_proof,rtl_2_0,2.0))
+
+check-rtl-2-0: $(BUILD)/synth_rtl_2_0/paired/passed
+	@echo "check-rtl-2-0: the 2.0 RTL equals the 1.2 RTL register by register: PASS"
+else
+check-rtl-2-0:
+	@echo "check-rtl-2-0: $(RELEASE_2_0_PATCH) does not exist, so the 2.0 RTL is the 1.2 RTL: PASS"
+endif
+
+# A pure restructuring must pass. The control patch takes sel_room in place of sel_fire for the starve event,
+# since a hit request is always eligible.
+SRC_PATCH_2.0-control := $(SRC_PATCH_1.2) tests/cases/rtl_2_0_restructure.patch
+$(eval $(call src_copy,2.0-control))
+$(eval $(call rtl_2_0_proof,rtl_2_0_control,2.0-control))
+
+check-rtl-2-0-control: $(BUILD)/synth_rtl_2_0_control/paired/passed
+	@echo "check-rtl-2-0-control: the restructured copy equals the 1.2 RTL register by register: PASS"
