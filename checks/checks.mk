@@ -45,7 +45,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def
+CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def rtl-2-0-drain-order
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -297,3 +297,21 @@ $(eval $(call rtl_2_0_proof,rtl_2_0_control,2.0-control))
 
 check-rtl-2-0-control: $(BUILD)/synth_rtl_2_0_control/paired/passed
 	@echo "check-rtl-2-0-control: the restructured copy equals the 1.2 RTL register by register: PASS"
+
+# The closed search starts at the entry it last selected instead of the one after it, so a line that closed again
+# in that entry drains ahead of the others. The 1.2 bench passes this copy. It must still be proved equal to its own
+# RTL, and the paired step must then find a difference. No answer is a miss.
+SRC_PATCH_2.0-drain-order := $(SRC_PATCH_1.2) tests/cases/rtl_2_0_closed_search_start.patch
+$(eval $(call src_copy,2.0-drain-order))
+$(eval $(call synth_release,rtl_2_0_drain_order,2.0-drain-order,$(METAL_PARAMETERS)))
+
+check-case-rtl-2-0-drain-order: CASE_LINE = ^equivalence: different$$
+check-case-rtl-2-0-drain-order: CASE_FAILING = ^equivalence: 
+check-case-rtl-2-0-drain-order: $(BUILD)/synth_rtl_2_0_drain_order/equivalence/passed \
+        $(SYNTH_METAL_DIR)/equivalence/passed $(EQUIVALENCE_FILES)
+	@mkdir -p $(CASES_OUT)
+	@$(call prove_paired,$(SYNTH_METAL_NETLIST),$(BUILD)/synth_rtl_2_0_drain_order/wcb.v,$(CASES_OUT)/rtl_2_0_drain_order) \
+	    > $(CASES_OUT)/rtl-2-0-drain-order.log 2>&1; status=$$?; $(call case_verdict,rtl-2-0-drain-order)
+
+clean::
+	rm -rf $(BUILD)/synth_rtl_2_0_drain_order
