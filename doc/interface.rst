@@ -16,13 +16,13 @@ Ports
 
 Budgets are external delays, as shares of the period of the port's clock,
 counted from the mean clock arrival at the port registers, with a minimum of
-0. The ps figures are at 900 MHz (1.1111 ns) and 870 MHz (1.1494 ns) for
-``clk`` ports and at 100 MHz for ``pclk`` ports. In ``shift`` mode every port
-has 50% of the 10 ns shift period (5,000 ps).
+0. The ps figures are at 1 GHz (1.000 ns), 900 MHz (1.1111 ns) and 870 MHz
+(1.1494 ns) for ``clk`` ports and at 100 MHz for ``pclk`` ports. In ``shift``
+mode every port has 50% of the 10 ns shift period (5,000 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 7 7 8 10 9 9
+   :widths: 12 18 7 7 8 10 9 9 9
 
    * - interface
      - signal
@@ -30,6 +30,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - width
      - edge
      - budget
+     - ps 1000
      - ps 900
      - ps 870
    * - mesh write
@@ -38,6 +39,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - west
      - 49.95%
+     - 499.5
      - 555.0
      - 574.1
    * - mesh write
@@ -46,6 +48,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - west
      - 49.95%
+     - 499.5
      - 555.0
      - 574.1
    * - mesh write
@@ -54,6 +57,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 46
      - west
      - 49.95%
+     - 499.5
      - 555.0
      - 574.1
    * - mesh write
@@ -62,6 +66,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 512
      - west
      - 49.95%
+     - 499.5
      - 555.0
      - 574.1
    * - mesh write
@@ -70,6 +75,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 64
      - west
      - 49.95%
+     - 499.5
      - 555.0
      - 574.1
    * - BISnp
@@ -78,6 +84,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - BISnp
@@ -86,6 +93,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - BISnp
@@ -94,6 +102,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 46
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - BISnp
@@ -102,6 +111,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 4
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - BISnp
@@ -110,6 +120,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 12
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - BIRsp
@@ -118,6 +129,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 45.0%
+     - 450.0
      - 500.0
      - 517.2
    * - BIRsp
@@ -126,6 +138,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 45.0%
+     - 450.0
      - 500.0
      - 517.2
    * - BIRsp
@@ -134,6 +147,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 4
      - east
      - 45.0%
+     - 450.0
      - 500.0
      - 517.2
    * - BIRsp
@@ -142,6 +156,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 12
      - east
      - 45.0%
+     - 450.0
      - 500.0
      - 517.2
    * - RwD
@@ -150,6 +165,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -158,6 +174,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -166,6 +183,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 46
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -174,6 +192,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 4
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -182,6 +201,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 512
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -190,6 +210,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 64
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - RwD
@@ -198,6 +219,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - east
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - APB
@@ -208,12 +230,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - clock
      -
      -
+     -
    * - APB
      - ``presetn``
      - in
      - 1
      - south
      - 40.05% of ``pclk``
+     - 4,005
      - 4,005
      - 4,005
    * - APB
@@ -224,12 +248,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 50% of ``pclk``
      - 5,000
      - 5,000
+     - 5,000
    * - APB
      - ``apb_enable``
      - in
      - 1
      - south
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
    * - APB
@@ -240,12 +266,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 50% of ``pclk``
      - 5,000
      - 5,000
+     - 5,000
    * - APB
      - ``apb_addr``
      - in
      - 12
      - south
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
    * - APB
@@ -256,12 +284,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 50% of ``pclk``
      - 5,000
      - 5,000
+     - 5,000
    * - APB
      - ``apb_strb``
      - in
      - 4
      - south
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
    * - APB
@@ -272,12 +302,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 50% of ``pclk``
      - 5,000
      - 5,000
+     - 5,000
    * - APB
      - ``apb_rdata``
      - out
      - 32
      - south
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
    * - APB
@@ -288,12 +320,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 50% of ``pclk``
      - 5,000
      - 5,000
+     - 5,000
    * - APB
      - ``apb_slverr``
      - out
      - 1
      - south
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
    * - clock, reset, test
@@ -304,12 +338,14 @@ has 50% of the 10 ns shift period (5,000 ps).
      - clock
      -
      -
+     -
    * - clock, reset, test
      - ``rst_n``
      - in
      - 1
      - south
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - clock, reset, test
@@ -318,6 +354,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - south
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - clock, reset, test
@@ -326,6 +363,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 1
      - south
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - clock, reset, test
@@ -334,6 +372,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 16
      - south
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
    * - clock, reset, test
@@ -342,6 +381,7 @@ has 50% of the 10 ns shift period (5,000 ps).
      - 16
      - south
      - 40.05%
+     - 400.5
      - 445.0
      - 460.3
 
@@ -401,14 +441,15 @@ the eight hit slots are free, fewer than three of the four miss queue places
 are free, the drain pacing limit was reached, or the response pacing counter
 reached 8. It is 1 in every other cycle outside a core reset. The hit-slot
 reserve is 4 in the revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in
-those of releases 1.1 (``wcb_eco2``, ``wcb_spare``) and 1.2 (``wcb_metal``).
-The drain pacing limit is the number of hit lines that leave on RwD ahead of a
-waiting closed or promoted line before ``bisnp_ready`` drops for one cycle:
-8 in releases 1.0 and 1.1, 9 in release 1.2. Drops come exactly that many such
-drains apart. From release 1.1, once seven misses have been loaded into the BIRsp register while
-a hit response was ready, ``bisnp_ready`` stays 0 until a hit response is
-loaded. A hit holds its slot until its BIRsp is loaded, so with ``rwd_ready``
-low the port stops once 9 - R slots are in use for a reserve R. From an empty
+those of releases 1.1 (``wcb_eco2``, ``wcb_spare``), 1.2 (``wcb_metal``) and
+2.0 (``wcb_fast``). The drain pacing limit is the number of hit lines that
+leave on RwD ahead of a waiting closed or promoted line before ``bisnp_ready``
+drops for one cycle. It is 8 in releases 1.0 and 1.1 and 9 in releases 1.2 and
+2.0. Drops come exactly that many such drains apart. From release 1.1, once
+seven misses have been loaded into the BIRsp register while a hit response
+was ready, ``bisnp_ready`` stays 0 until a hit response is loaded. A hit
+holds its slot until its BIRsp is loaded, so with ``rwd_ready`` low the port
+stops once 9 - R slots are in use for a reserve R. From an empty
 tracker, hits every cycle stop after seven with a reserve of 4 and after eight
 with 3.
 
@@ -858,15 +899,15 @@ Other numbers for verification
    * - snoops that hit open entries every cycle, ``rwd_ready`` and
        ``birsp_ready`` high, no other line queued
      - 7 taken in 11 cycles (0.636) with a hit-slot reserve of 4 (release
-       1.0), 8 in 11 (0.727) with 3 (releases 1.1 and 1.2)
+       1.0), 8 in 11 (0.727) with 3 (releases 1.1, 1.2 and 2.0)
    * - the same with a closed line waiting throughout
      - 7 in 11 (release 1.0), 8 in 12 (0.667, release 1.1), 8 in 11 (0.727,
-       release 1.2)
+       releases 1.2 and 2.0)
    * - hit lines leaving on RwD in a row while a closed or promoted line
        waits, with no such line leaving between them
      - ``bisnp_ready`` drops for one cycle after every 8th (releases 1.0 and
-       1.1) or 9th (release 1.2)
+       1.1) or 9th (releases 1.2 and 2.0)
    * - hit lines leaving on RwD in a row ahead of a waiting closed line,
        with ``rwd_ready`` high throughout and snoops that each hit one line
-     - at most 7 (release 1.0) or 8 (releases 1.1 and 1.2). With block
+     - at most 7 (release 1.0) or 8 (releases 1.1, 1.2 and 2.0). With block
        snoops, or with ``rwd_ready`` high only at times, no bound holds.

@@ -10,11 +10,12 @@ answered with a BIRsp once the line has left on RwD. A snoop that finds nothing
 is answered at once.
 
 The block is one flat level in ASAP7 with the top module ``wcb``. The base
-revision runs at 870 MHz and the ECO revision at 900 MHz. Because the ECO may
-only resize, swap, add or move cells, the RTL is pipelined for 900 MHz from the
-first synthesis. The ports, transfers, register map and the rules that can be
-seen at the ports are given in the Warpath-WCB interface specification. This
-document describes the design behind them.
+revision runs at 870 MHz and the ECO revision at 900 MHz, and release 2.0 adds
+a speed grade at 1 GHz (see `Release 2.0`_). Because the ECO may only resize,
+swap, add or move cells, the RTL is pipelined for 900 MHz from the first
+synthesis. The ports, transfers, register map and the rules that can be seen at
+the ports are given in the Warpath-WCB interface specification. This document
+describes the design behind them.
 
 
 Normal operation
@@ -532,6 +533,12 @@ outside its range. The revisions differ only in these values.
      - 1
      - 9
      - metal-only ECO on the routed ``wcb_spare``
+   * - ``wcb_fast``
+     - 2.0, 1 GHz
+     - 3
+     - 1
+     - 9
+     - new layout of the 1.2 RTL at 1.000 ns (see `Release 2.0`_)
 
 The RTL in ``rtl/`` is the frozen text of release 1.0, which has none of the
 parameters. Release 1.1 is a patch on it and release 1.2 a second patch on
@@ -881,6 +888,288 @@ utilization at floorplan   46.9% of the core, aspect 1.596
 =========================  ===============================
 
 
+Release 2.0
+-----------
+
+Release 2.0 adds a speed grade, the revision ``wcb_fast``, which runs the
+function of release 1.2 at 1 GHz (1.000 ns). Like ``wcb_metal`` it has a
+hit-slot reserve of 3, the pacing hold and a drain pacing limit of 9
+(``HIT_RESERVE`` = 3, ``PACE_HOLD`` = 1, ``PACE_LIMIT`` = 9). Unlike the ECO
+levels it is a new all-layer layout. The flow builds it under ``build/fast/``
+from a synthesis of the 1.2 RTL copy at 1.000 ns, and it is signed off with
+``signoff/wcb_fast.toml``, which includes the locked limits of
+``signoff/wcb_fast.limits.toml``. Its hand-off revision is ``fast``. The
+released levels stay as they are and keep building byte for byte.
+
+Drop-in for the 900 MHz block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level must be able to put the fast block where the 900 MHz block
+stands, with the same floorplan and the same wiring over it. The items below
+are therefore kept as in ``wcb_metal``, and the top level's abstract of the
+block does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - item
+     - how it is held
+   * - outline, ports, pin places and pin order
+     - The floorplan stage reads the die, rows, tracks, pins and macro places
+       from the routed ``wcb_metal`` layout, and sign-off's frozen items
+       compare the result with that layout.
+   * - reserved M7 stripes
+     - Same track offset and pitch as in ``wcb_metal``, tracks 40 to 79 of
+       every 120 counted from the first M7 track (see `Floorplan`_). They are
+       read with the floorplan, and the comparison of the hand-off LEF
+       abstracts holds them.
+   * - M8 supply straps
+     - sign-off's frozen items (layer M8)
+   * - mean clock insertion delay at the port registers
+     - within 10 ps of ``wcb_metal``'s at SS and at FF, printed for both
+       levels by the clock report
+
+The layer check tests a layout against the stripes in its own floorplan, so
+it cannot see stripes that have moved as a whole, for example under a denser
+M7 strap pattern laid from a new offset. The mesh links that the top level
+routes on the old stripes would then short. For that reason the hand-off LEF
+of ``fast`` must equal that of ``metal`` in SIZE, in the geometry of every PIN
+and in every OBS. Only the antenna figures may differ. They change with any new
+routing, so they are exempt by rule and not by a recorded reason, which would
+be given on every run.
+
+The top level times its side of every port budget from the mean clock arrival
+at the port registers. A new tree that moved that mean by 25 ps would take
+25 ps from the device's 400.5 ps on RwD and 25 ps of hold from every input
+with a minimum delay of 0, and the block's own sign-off would pass either way.
+The new tree's mean is therefore held to ``wcb_metal``'s. The macros' clock
+lead may change only by moving the macro taps.
+
+Cells, the clock tree and the signal routing are new. Macro places and the M1
+to M7 grid outside the reserved stripes may change where a report calls for
+it.
+
+Timing at 1.000 ns
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - ``clk`` period
+     - 1.000 ns (1 GHz)
+   * - ``pclk`` period, shift clock
+     - 10 ns, as in the other revisions
+   * - setup uncertainty
+     - 34.5 ps on ``clk``, 0.3 ns on ``pclk`` and in shift
+   * - hold uncertainty
+     - 8 ps
+   * - derates
+     - 5% on cells and nets, 10% on the macros
+   * - SLVT
+     - at most 25% of cells
+
+The setup uncertainty stays at the 34.5 ps of the 900 MHz revisions. That is
+3.45% of the period, above the 3% (30 ps) that the requirements ask for, and we
+keep it because the clock's jitter and the margin that it covers do not shrink
+with the bin.
+
+The port budgets keep their shares. The SDC computes each budget from the
+period (``PERIOD`` = 1000 in the sign-off configuration), so no figure is
+rounded. A budget of 400 ps in place of 400.5 ps would give the block half a
+picosecond of the device's share. What is left inside the block after the
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - interface
+     - budget
+     - inside
+     - inside at 900 MHz
+   * - mesh write (49.95%)
+     - 499.5 ps
+     - 466.0 ps
+     - 522 ps
+   * - BISnp (40.05%)
+     - 400.5 ps
+     - 565.0 ps
+     - 632 ps
+   * - RwD (40.05%)
+     - 400.5 ps
+     - 565.0 ps
+     - 632 ps
+   * - BIRsp (45%)
+     - 450.0 ps
+     - 515.5 ps
+     - 577 ps
+   * - APB (50% of ``pclk``)
+     - 5,000 ps
+     - 4.7 ns
+     - 4.7 ns
+
+Scan shift keeps 50% of its 10 ns period on every port.
+
+At 1.111 ns the worst setup paths in sign-off were ``birsp_ready`` into the
+BIRsp register (+65.7 ps in ``wcb_eco``, 511 ps inside the block) and, from
+release 1.1, ``u_order.owed_q`` to ``u_snoop.ready_q`` (+50.9 ps, about
+1.026 ns from register to register). With the same netlist at 1.000 ns the
+first would keep +4.5 ps and the second would miss by about 60 ps. The match
+loop must still finish in one cycle (see `Timing budgets`_). Its worst
+estimate of 945 ps derated now stands against 965.5 ps less the flop setup.
+
+We close 1 GHz in four steps:
+
+- synthesis at 1.000 ns
+- threshold voltages chosen by the layout's repair, on the paths that need them
+- placement that keeps the cells of the snoop loop close together (match
+  compare, hit qualification, order and snoop control)
+- timing ECO rounds on the routed database for the last misses
+
+Because no register may be added (see `Sources and settings`_), the match
+loop can be shortened only by logic structure, placement and cell choice.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the 1.2 RTL to RVT cells alone at 1.000 ns, as it did for the
+released levels at 1.111 ns. The layout's repair then swaps cells to LVT or
+SLVT only on paths that miss without them. ``make check-vt`` counts the SLVT
+share of the fast layout against the cap of 25%, over every cell but taps,
+fill and decaps. The released layouts hold 2.1%.
+
+Dynamic power rises with the clock and leakage with the SLVT share. The static
+drop must stay within 3% of the supply on each rail, as in `Power grid and IR
+drop`_ (VDD 2.26% at 900 MHz). The 1.5 mW of each macro is a fixed figure and
+is not scaled with the clock.
+
+Spare cells designed in
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast layout carries spare cells from the start, in clusters made to the
+recipe of `Spare cells`_. They are inserted after global placement, because
+the denser part of the grid follows the control logic, which is found by a
+query of placed instances. Before global placement those instances have no
+places, and the coordinates of release 1.2 mark where ``wcb_eco2`` had its
+control logic, not where the fast layout keeps the snoop loop.
+
+The spares go in as FIXED cells marked dont_touch. Every other cell is then
+legalized around them before the clock tree, so that repair cannot resize or
+remove a spare and the router works around them. They are counted in the cell
+total of the layout, and so in the cell count of the SLVT share.
+
+The count of release 1.2 came from the ECO budget, 3% of the base's cells for
+every change. That budget does not bind a designed-in set, because no cell of
+the fast layout is a change against a signed-off database. We keep instead
+the reach of release 1.2, so that a later change through a spare adds about
+as much wire to its path as it would in ``wcb_metal``. Control clusters stand
+at the pitch p = 21.9 um and data-path clusters 1.5 times wider. With the row
+areas of the two classes taken after global placement, by the rule of release
+1.2, the count is N = A_control/p2 + A_data/(1.5p)2. With the areas of
+release 1.2 (5,351 and 18,162 um2) this gives 28 clusters, or 392 cells.
+Repair and detailed placement move cells after the spares are fixed, and grid
+points move to the nearest row, so the pitch, the count and the farthest
+distance are measured on the routed fast layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (``wcb_spare``)
+     - release 2.0 (``wcb_fast``)
+   * - row area, control logic and data path
+     - 5,351 and 18,162 um2
+     - not yet measured
+   * - clusters, control logic and data path
+     - 12 and 16
+     - not yet measured
+   * - spare cells
+     - 392
+     - not yet measured
+   * - pitch on the rows, control logic
+     - 23.9 x 22.5 um
+     - not yet measured
+   * - pitch on the rows, data path
+     - 35.9 x 33.8 um
+     - not yet measured
+   * - farthest cell from a cluster, control logic
+     - 34.6 um
+     - not yet measured
+   * - farthest cell from a cluster, data path
+     - 39.0 um
+     - not yet measured
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+The fast level builds the 1.2 RTL and bench as released, that is ``rtl/`` and
+``tb/`` with the 1.1 and 1.2 patches of ``eco/`` applied to a copy. The bench
+sources and both patches are not changed for this level, so a push for speed
+cannot weaken the bench. New bench files may be added beside them. The bench
+runs ``clk`` at 1.000 ns against ``pclk`` at 10 ns.
+
+An RTL change for timing is a further patch in ``eco/`` on top of 1.2, with a
+reason from a timing report. It may restructure logic between registers, but
+it must add, remove or retime no register. Each patched copy is proven equal to
+the 1.2 RTL register by register before the patch lands, so every port
+behaves as in 1.2 cycle for cycle, drain and response order included. The
+bench cannot show this. Drain order between lines is free in this
+specification, so a faster arbiter that grants another closed line passes
+every bench check and may even raise the hit-stream figures, while RwD order
+differs from 1.2. Sign-off proves the netlist only against the patched RTL.
+The proof's bad input is therefore a patch that changes a drain grant, which
+the proof must reject.
+
+Settings that the fast level needs, such as its repair margins and whatever
+the timer correlation below changes, are its own (``flow/fast.mk``) and reach
+no released level. A shared setting changed for the speed grade would rebuild
+the base layout with other cells, and the ECO scripts would then run on
+databases that were never signed off, while the netlist hashes still matched
+because synthesis is untouched. Make therefore checks each released level's
+routed DEF against the hash recorded at its release, beside the synthesized
+netlists of ``make check-netlists``.
+
+Flow timer against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own timer has read setup tighter than sign-off on the same layout,
+by about 9 ps in the 900 MHz ECO round (+56.8 against +65.7 ps) and by about
+30 ps in the metal round (+21.1 against +50.9 ps on the worst path of the
+spare layout). At 1.000 ns a 30 ps gap is 3% of the period, too much to close
+against. The cause is therefore found first, on the worst paths of the fast
+layout, and the flow's timer must come within 5 ps of sign-off's there. The
+repair margins of the fast level are then set from the gap that remains. If
+the gap cannot be brought within 5 ps, it is stated here with what was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - ``wcb_fast``
+   * - flow timer against sign-off, worst setup paths
+     - not yet measured
+   * - setup and hold margins of the fast level's repair
+     - not yet set from the gap
+
+Acceptance
+~~~~~~~~~~
+
+The fast level is accepted with SIGNOFF PASS at 1.000 ns and every project
+check passing on its layout: scan shift through every chain, the four-state
+reset check, the floorplan, the reserved M7 stripes, the SLVT share and the
+clock report. The bench must show the throughput of `Normal operation`_
+(64 bytes a cycle, 64 GB/s at 1 GHz) and both hit-stream figures at 0.72 or
+more. The 1.2 function gives 8 hits in 11 cycles (0.727) in both cases (see
+`Eight hit slots`_). A target that three different, well-founded attempts
+miss stays listed with its best figure and its cause.
+
+
 Timing budgets
 --------------
 
@@ -891,13 +1180,14 @@ Timing budgets
    * - item
      - figure
    * - ``clk`` period
-     - 1.149 ns base (870 MHz), 1.111 ns ECO (900 MHz)
+     - 1.149 ns base (870 MHz), 1.111 ns ECO (900 MHz), 1.000 ns speed grade
+       (1 GHz, see `Release 2.0`_)
    * - ``pclk`` period
      - 10 ns, asynchronous to ``clk``
    * - shift clock
      - 10 ns on both clock ports
    * - setup uncertainty
-     - 34.5 ps on ``clk`` in both revisions (3% of the base period), 0.3 ns on
+     - 34.5 ps on ``clk`` in every revision (3% of the base period), 0.3 ns on
        ``pclk`` and in shift
    * - hold uncertainty
      - 8 ps
@@ -908,7 +1198,7 @@ Timing budgets
    * - SLVT
      - at most 25% of cells
 
-Port budgets are shares of the period, so one SDC serves both revisions. Each
+Port budgets are shares of the period, so one SDC serves every revision. Each
 budget is the external delay, counted from the mean clock arrival at the port
 registers, with a minimum delay of 0. All handshake signals of an interface,
 in either direction, take that interface's share. The shares, and the
@@ -1067,7 +1357,7 @@ The stream settles into a cycle of 11 edges.
      - 8/11 = 0.727
      - 8/12 = 0.667
      - ready high for 8 cycles and low for 3, slots in use between 3 and 6
-   * - 1.2 (``wcb_metal``)
+   * - 1.2 (``wcb_metal``) and 2.0 (``wcb_fast``)
      - 3
      - 8/11 = 0.727
      - 8/11 = 0.727
@@ -1083,7 +1373,7 @@ never reach either limit.
 
 With ``rwd_ready`` high throughout and snoops that each hit one line, a
 closed line waits behind at most the rest of one burst, 11 - R hit drains in a
-row (8 in releases 1.1 and 1.2, 7 in 1.0), because D0 takes the first cycle of
+row (8 from release 1.1, 7 in 1.0), because D0 takes the first cycle of
 the gap that the ready leaves between bursts. No bound holds otherwise. A
 block snoop owes up to four lines, so eight slots can keep more than a dozen
 hit lines queued, and an RwD that is ready one cycle in five or more lets each
