@@ -400,3 +400,105 @@ the parameter ranges were found sound. It reported four findings.
      - Each sentence was corrected.
      - not applicable
 
+
+
+Speed grade of release 2.0
+--------------------------
+
+The plan for release 2.0 (the 1.2 function at 1 GHz as a new all-layer layout
+that drops in for the 900 MHz block) was reviewed once against the
+requirements and the whole plan, before any layout work. The plan was
+corrected for each of the six findings below. Each row names the check that
+covers it. None of these checks has run on a fast layout yet, so no run is
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 5.1
+     - The frozen items named ports, pins, outline and the M8 straps, and let
+       the M1 to M7 grid change. A denser M7 strap pattern for a higher drop,
+       laid from a new offset, moves every reserved stripe. The block's layer
+       check tests against the moved stripes and passes, and the mesh links
+       that the top level routes on the old stripes short. A LEF comparison
+       that accepts a difference with a recorded reason would be waived on
+       every run, since antenna figures always change.
+     - high
+     - The stripes keep their track offset and pitch. The hand-off LEF of
+       ``fast`` must equal that of ``metal`` in SIZE, PIN geometry and OBS,
+       and only antenna figures may differ.
+     - ``make handoff``, comparing the ``fast`` and ``metal`` LEF abstracts,
+       with a bad input (one reserved stripe moved) that the comparison must
+       reject
+   * - 5.2
+     - Nothing held the clock insertion delay. Port budgets count from the
+       mean clock arrival at the port registers, so a new tree that moves it
+       by +25 ps takes 25 ps from the device's 400.5 ps on RwD and 25 ps of
+       hold from every input with a minimum delay of 0. The block's own
+       sign-off passes either way.
+     - medium
+     - The mean insertion delay at the port registers stays within 10 ps of
+       ``wcb_metal``'s at SS and FF, printed by the clock report. The macros'
+       clock lead changes only by moving the macro taps.
+     - ``make clock-report`` on the ``wcb_fast`` and ``wcb_metal`` layouts,
+       with both means in the integration notes
+   * - 5.3
+     - Timing patches had to keep the 1.2 behaviour cycle for cycle, but
+       nothing proved it. Drain order between lines is free, so a faster
+       arbiter that grants another closed line passes the locked bench and
+       clears the hit-stream goal while RwD order differs from 1.2. Sign-off
+       compares the netlist only with the patched RTL.
+     - medium
+     - A timing patch adds, removes or retimes no register, and each patched
+       copy is proven equal to the 1.2 RTL register by register before it
+       lands. New bench files may sit beside the locked ones.
+     - the register-by-register proof of each patched copy against the 1.2
+       RTL, with a bad input (a patch that changes a drain grant) that the
+       proof must reject
+   * - 5.4
+     - A fix for the flow timer's 30 ps gap (layer RC, derates, repair
+       margins) in settings that every level shares rebuilds the base layout
+       with other cells, and the ECO scripts then run on databases that were
+       never signed off. The netlist hashes still match, since synthesis is
+       untouched.
+     - medium
+     - Settings changed for the speed grade are the fast level's own. Make
+       checks each released level's routed DEF against its release, beside
+       the netlist hashes.
+     - a ``make release`` from a clean checkout in which ``make
+       check-netlists`` and the DEF check beside it find every released
+       level's netlist and routed DEF equal to its release
+   * - 5.5
+     - The 1.2 recipe packs the grid closer over the control logic, found by
+       a query of placed instances. At floorplan time those have no places,
+       and the 1.2 coordinates put the dense clusters where ``wcb_eco2`` had
+       that logic, not where the fast layout keeps the snoop loop.
+     - low
+     - Spares are inserted after global placement as FIXED dont_touch cells,
+       and every other cell is legalized around them before the clock tree.
+     - the farthest distance from a cell to a spare cluster over control
+       logic and over the data path, measured on the ``wcb_fast`` layout
+       (specification, Release 2.0)
+   * - 5.6
+     - 40.05% of 1.000 ns is 400.5 ps, not 400 ps, and 49.95% is 499.5 ps,
+       not 500 ps. Budgets rounded from the shares give the block the
+       neighbour's half picosecond.
+     - low
+     - The budgets are 499.5, 400.5, 400.5 and 450.0 ps, computed by the SDC
+       from the period.
+     - the ``sdc`` item of the ``wcb_fast`` sign-off
+
+The review found the plan right on the following: the 34.5 ps setup
+uncertainty against the 30 ps that the requirements ask for, the BIRsp input
+path (+4.5 ps at 1.000 ns with the 1.111 ns netlist) and the ``owed_q`` to
+``ready_q`` path (-60 ps), the macro read path (at least 69 ps left), APB and
+scan shift at 5 ns, the throughput (64 GB/s) and the hit stream (8 in 11,
+0.727), the functional cycles, modes and resets, and the area in the fixed
+outline. IR drop could not be shown to exceed 3%, although the first estimate
+scaled the macros' fixed 30 mW with the clock and left out the SLVT leakage.

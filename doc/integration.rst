@@ -94,6 +94,39 @@ block's constraints set. With those derates the models agree with flat timing
 of the block, as below.
 
 
+Speed grades
+------------
+
+The clock of the part decides the revision.
+
+=========  ========  =======  ==============  ===================
+clock      revision  release  signed off at   view folder
+=========  ========  =======  ==============  ===================
+870 MHz    base      1.0      1.149 ns        ``handoff/base``
+900 MHz    metal     1.2      1.111 ns        ``handoff/metal``
+1 GHz      fast      2.0      1.000 ns        ``handoff/fast``
+=========  ========  =======  ==============  ===================
+
+The fast revision is a new layout of the 1.2 function, with the metal
+revision's hit-slot reserve, pacing hold and drain pacing limit. Its LEF
+abstract equals the metal revision's in SIZE, in the geometry of every PIN and
+in every OBS, and only the antenna figures differ. It therefore takes the
+metal revision's place with no change to the top level's floorplan, supply
+connection or routing over the block, the reserved M7 stripes included. Its
+netlists, timing models, parasitics, scan chains and spare list are its own.
+
+The fast revision has its own clock tree. Its mean insertion delay at the port
+registers is held within 10 ps of the metal revision's at SS and at FF,
+because the port budgets count from it.
+
+==============================================  ================  ================
+figure                                          metal             fast
+==============================================  ================  ================
+``clk`` mean at the port registers, SS          not yet measured  not yet measured
+``clk`` mean at the port registers, FF          not yet measured  not yet measured
+==============================================  ================  ================
+
+
 Model correlation
 -----------------
 
@@ -263,18 +296,18 @@ Port budgets
 
 Each interface assumes that the outside uses the share of the core period
 below, from the mean clock arrival at the block's port registers, with a
-minimum external delay of 0. The same shares hold at 870 MHz.
+minimum external delay of 0. The same shares hold at 870 MHz and at 1 GHz.
 
-=============  ==============  ========  ========
-interface      share           ps 900    ps 870
-=============  ==============  ========  ========
-mesh write     49.95%          555       574
-BISnp          40.05%          445       460
-RwD            40.05%          445       460
-BIRsp          45%             500       517
-APB            50% of pclk     5,000     5,000
-scan ports     40.05%          445       460
-=============  ==============  ========  ========
+=============  ==============  ========  ========  ========
+interface      share           ps 1000   ps 900    ps 870
+=============  ==============  ========  ========  ========
+mesh write     49.95%          499.5     555       574
+BISnp          40.05%          400.5     445       460
+RwD            40.05%          400.5     445       460
+BIRsp          45%             450.0     500       517
+APB            50% of pclk     5,000     5,000     5,000
+scan ports     40.05%          400.5     445       460
+=============  ==============  ========  ========  ========
 
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
 load. All handshake signals of an interface take its share in both
