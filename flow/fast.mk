@@ -29,16 +29,33 @@ SPARE_FAST_ENV = SPARE_CLUSTERS='$(SPARE_CLUSTERS)' SPARE_GATES='$(SPARE_GATES)'
     SPARE_TIE_CELLS='$(SPARE_TIE_CELLS)' SPARE_CONTROL_REGEXP='$(SPARE_CONTROL_REGEXP)' \
     SPARE_DATA_REGEXP='$(SPARE_DATA_REGEXP)' SPARE_TILE='$(SPARE_TILE)' SPARE_PITCH_RATIO='$(SPARE_PITCH_RATIO)'
 
-FAST_FLOW = FLOW_STAMP=fast FLOW_OUT='$(FAST_OUT)/flow' FINAL_DIR='$(FAST_OUT)/route' \
+# CLOCK TREE
+# The macro taps get more candidates than in the base, because the new tree left some macro pins behind the
+# register mean at FF. The port registers' mean arrival of the metal revision at SS and FF (its clock report) is
+# the aim of the tree's root, and the clock report holds the result within FAST_CLOCK_PORT_LIMIT.
+FAST_MACRO_CLOCK_TRIES := 16
+FAST_MACRO_CLOCK_WINDOW := 200 30
+FAST_CLOCK_PORT_MEANS := SS 375.3 FF 197.4
+FAST_CLOCK_PORT_TOLERANCE := 6
+FAST_CLOCK_PORT_LIMIT := 10
+FAST_CLOCK_ROOT_BUFFERS := $(foreach size,2 3 4 6f 8 12,BUFx$(size)_ASAP7_75t_R)
+FAST_CTS_WORDS = $(FAST_CLOCK_PORT_MEANS) $(FAST_CLOCK_PORT_TOLERANCE) $(FAST_CLOCK_ROOT_BUFFERS) $(SCAN_ENABLE) test_mode
+FAST_CTS_ENV = CLOCK_PORT_MEANS='$(FAST_CLOCK_PORT_MEANS)' CLOCK_PORT_TOLERANCE='$(FAST_CLOCK_PORT_TOLERANCE)' \
+    CLOCK_ROOT_BUFFERS='$(FAST_CLOCK_ROOT_BUFFERS)' CLOCK_PORT_HELD='$(SCAN_ENABLE) test_mode'
+
+FAST_FLOW = FAST_STAGES=1 FLOW_STAMP=fast FLOW_OUT='$(FAST_OUT)/flow' FINAL_DIR='$(FAST_OUT)/route' \
     FLOW_NETLIST='$(SYNTH_FAST_NETLIST)' PERIOD='$(FAST_PERIOD)' \
     FLOORPLAN_SCRIPT='flow/drop_in.tcl' FLOORPLAN_FILES='flow/drop_in.tcl $(FAST_REFERENCE)' \
     FLOORPLAN_ENV="FLOORPLAN_DEF='$(FAST_REFERENCE)'" \
     STITCH_SCRIPT='flow/spare_cells.tcl' STITCH_FILES='flow/spare_cells.tcl' STITCH_WORDS='$(SPARE_FAST_WORDS)' \
     STITCH_ENV="$(SPARE_FAST_ENV)" \
+    MACRO_CLOCK_TRIES='$(FAST_MACRO_CLOCK_TRIES)' MACRO_CLOCK_WINDOW='$(FAST_MACRO_CLOCK_WINDOW)' \
+    CTS_SCRIPT='flow/clock_insertion.tcl' CTS_FILES='flow/clock_insertion.tcl' CTS_WORDS='$(FAST_CTS_WORDS)' \
+    CTS_ENV="$(FAST_CTS_ENV)" \
     SETUP_MARGIN='$(FAST_SETUP_MARGIN)' HOLD_MARGIN='$(FAST_HOLD_MARGIN)' ROUTE_SETUP_MARGIN='$(FAST_ROUTE_SETUP_MARGIN)'
 
 # The stages' own make knows the stamps of this level alone.
-ifneq ($(FLOW_STAMP),fast)
+ifndef FAST_STAGES
 $(FAST_REFERENCE): $(BUILD)/metal/final.def
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
@@ -69,7 +86,7 @@ $(eval $(call content_stamp,fast_eco,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_FILES) 
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
     $(FAST_ECO_SETUP_MARGIN) $(FAST_ECO_HOLD_MARGIN) $(ECO_CHANGE_LIMIT_PCT) $(SLVT_LIMIT_PCT)))
 
-ifneq ($(FLOW_STAMP),fast)
+ifndef FAST_STAGES
 $(STAMPS)/fast_eco.sha256: fast-route
 
 $(FAST_OUT)/final.odb: $(STAMPS)/fast_eco.sha256
@@ -102,4 +119,40 @@ $(FAST_OUT)/equivalence/passed: $(FAST_OUT)/final.odb $(SYNTH_FAST_DIR)/equivale
 .PHONY: fast equivalence-fast
 fast: $(FAST_OUT)/final.gds $(FAST_OUT)/final.png
 equivalence-fast: $(FAST_OUT)/equivalence/passed
+
+# CLOCK REPORT
+# The metal revision's report comes first, and its port registers' means at SS and FF bound this level's.
+FAST_CLOCK_PORT_CASE ?=
+fast-clock-report: $(FAST_OUT)/final.odb $(METAL_OUT)/final.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(METAL_OUT)/final.odb CLOCK_REPORT_SPEF=$(METAL_OUT)/final.spef
+	@means=$$(awk '$$1 == "clk" && ($$2 == "SS" || $$2 == "FF") { printf "%s %s ", $$2, $$9 }' $(METAL_OUT)/clock_report.log); \
+	if [ $$(echo $$means | wc -w) -ne 4 ]; then echo "the metal clock report gives no port means at SS and FF: FAIL"; exit 1; fi; \
+	if [ -n "$(FAST_CLOCK_PORT_CASE)" ]; then means=$$(cat $(FAST_CLOCK_PORT_CASE)); fi; \
+	echo "port registers' mean of the metal revision: $$means"; \
+	$(FLOW_ENV) $(LATE_ENV) PERIOD='$(FAST_PERIOD)' CLOCK_REPORT_DB=$(FAST_OUT)/final.odb \
+	    CLOCK_REPORT_PARASITICS=$(FAST_OUT)/final.spef CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' \
+	    CLOCK_REPORT_PORT_MEANS="$$means" CLOCK_REPORT_PORT_MEAN_LIMIT='$(FAST_CLOCK_PORT_LIMIT)' \
+	    $(PNR) checks/clock_report.tcl > $(FAST_OUT)/clock_report$(if $(FAST_CLOCK_PORT_CASE),_case).log 2>&1 \
+	    || { grep -v "^read " $(FAST_OUT)/clock_report$(if $(FAST_CLOCK_PORT_CASE),_case).log | tail -25; exit 1; }
+	@sed -n '/^clock /,$$p' $(FAST_OUT)/clock_report.log
+
+# A reference 25 ps later than the metal revision's port registers at both corners
+check-case-clock-drop-in: CASE_LINE = ^  port registers' mean of clk at SS is .* over 10 ps$$
+check-case-clock-drop-in: CASE_FAILING = ^  
+check-case-clock-drop-in: tests/cases/clock_port_means_late.txt $(FAST_OUT)/final.odb
+	@mkdir -p $(CASES_OUT)
+	@$(MAKE) --no-print-directory fast-clock-report FAST_CLOCK_PORT_CASE=$< > $(CASES_OUT)/clock-drop-in.log 2>&1; status=$$?; \
+	cat $(FAST_OUT)/clock_report_case.log >> $(CASES_OUT)/clock-drop-in.log; $(call case_verdict,clock-drop-in)
+
+# PROJECT CHECKS
+# The checks of every level, on this level's layout, its own chain list and its release's RTL.
+signoff-checks-fast: fast
+	$(MAKE) check-xprop XPROP_OUT=$(CHECKS_OUT)/xprop_fast XPROP_RTL="$(call src_files,$(FAST_RELEASE))" \
+	    XPROP_DEFINES="$(TB_DEFINES_1.2)"
+	$(MAKE) check-vt check-scan check-layers CHECK_DEF=$(FAST_OUT)/final.def CHECK_NETLIST=$(FAST_OUT)/final.v \
+	    CHECK_CHAINS=$(FAST_OUT)/flow/5_scan_chains.txt
+	$(MAKE) fast-clock-report check-rtl-2-0
+	$(PYTHON) checks/floorplan_check.py $(FAST_OUT)/final.def --settings flow/flow.mk --platform $(PLATFORM_DIR)
+
+.PHONY: fast-clock-report check-case-clock-drop-in signoff-checks-fast
 endif

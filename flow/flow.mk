@@ -107,9 +107,9 @@ LATE_ENV = CORNERS='$(LATE_CORNERS)'
 REPAIR_ENV = $(LATE_ENV) TEST_FREE=1
 
 # Each stage is redone when its script, its input database or one of its settings changes. A level with a flow of
-# its own names its stamps by FLOW_STAMP, and may give the floorplan and scan stages scripts of its own
-# (FLOORPLAN_SCRIPT, STITCH_SCRIPT) with more input files, settings and environment (FLOORPLAN_FILES, FLOORPLAN_ENV,
-# STITCH_FILES, STITCH_WORDS, STITCH_ENV).
+# its own names its stamps by FLOW_STAMP, and may give the floorplan, scan and clock tree stages scripts of its own
+# (FLOORPLAN_SCRIPT, STITCH_SCRIPT, CTS_SCRIPT) with more input files, settings and environment (FLOORPLAN_FILES,
+# FLOORPLAN_ENV, STITCH_FILES, STITCH_WORDS, STITCH_ENV, CTS_FILES, CTS_WORDS, CTS_ENV).
 FLOW_STAMP ?= flow
 FLOW_COMMON = $(PERIOD) $(THREADS) $(PLATFORM_DIR) $(DONT_USE_CELLS) $(MACRO_MASTER) $(RESET_SYNC_REGEXP)
 FLOW_SCRIPTS = flow/setup.tcl
@@ -129,11 +129,11 @@ $(eval $(call content_stamp,$(FLOW_STAMP)_scan_stitch,flow/scan_stitch.tcl $(FLO
     $(FLOW_COMMON) $(SCAN_CHAINS) $(SCAN_CLOCK) $(SCAN_APB_CLOCK) $(SCAN_SYNC_FIRST_REGEXP)$(if $(STITCH_WORDS), $(STITCH_WORDS))))
 $(eval $(call content_stamp,$(FLOW_STAMP)_detail_place,flow/detail_place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_scan_stitch.odb,\
     $(FLOW_COMMON) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN)))
-$(eval $(call content_stamp,$(FLOW_STAMP)_cts,flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/6_detail_place.odb,\
+$(eval $(call content_stamp,$(FLOW_STAMP)_cts,flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/6_detail_place.odb$(if $(CTS_FILES), $(CTS_FILES)),\
     $(FLOW_COMMON) $(REPAIR_ENV) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) \
     $(CLOCK_ROUTING_LAYERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) \
     $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_REACH) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_TRIES) \
-    $(MACRO_CLOCK_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_CLOCK)))
+    $(MACRO_CLOCK_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_CLOCK)$(if $(CTS_WORDS), $(CTS_WORDS))))
 $(eval $(call content_stamp,$(FLOW_STAMP)_global_route,flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(FLOW_OUT)/7_cts.odb,\
     $(FLOW_COMMON) $(REPAIR_ENV) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) \
     $(SLEW_MARGIN) $(CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN)))
@@ -156,7 +156,7 @@ $(eval $(call flow_stage,3_power_grid,power_grid))
 $(eval $(call flow_stage,4_global_place,global_place))
 $(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(STITCH_ENV),$(STITCH_SCRIPT)))
 $(eval $(call flow_stage,6_detail_place,detail_place))
-$(eval $(call flow_stage,7_cts,cts,$(REPAIR_ENV)))
+$(eval $(call flow_stage,7_cts,cts,$(REPAIR_ENV) $(CTS_ENV),$(CTS_SCRIPT)))
 $(eval $(call flow_stage,8_grt,global_route,$(REPAIR_ENV)))
 $(eval $(call flow_stage,9_drt,detail_route,$(LATE_ENV) THREADS=$(ROUTE_THREADS)))
 
