@@ -94,11 +94,12 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, the flow through detailed placement with its floorplan check,
-# equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. The
+# equivalence of the placed netlist with the RTL, and the early sign-off of every level. The
 # synthesized netlists of every release are compared with the released ones, and the 1.2 RTL's
 # parameter checks are run on legal and illegal settings.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+CI_CORES := 4
 PLACED_NETLIST = $(FLOW_OUT)/6_detail_place.v
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -107,7 +108,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-bench check-xprop floorplan-check equivalence-placed ci-early check-netlists check-eco-parameters
 
 ci-bench:
-	$(SIGNOFF) run signoff/wcb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/wcb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-bench -j $(CI_CORES)
 
 $(FLOW_OUT)/equivalence/passed: $(FLOW_OUT)/6_detail_place.odb $(SYNTH_DIR)/equivalence/passed $(EQUIVALENCE_FILES)
 	$(call prove_paired,$(SYNTH_NETLIST),$(PLACED_NETLIST),$(FLOW_OUT)/equivalence)
@@ -116,8 +117,34 @@ $(FLOW_OUT)/equivalence/passed: $(FLOW_OUT)/6_detail_place.odb $(SYNTH_DIR)/equi
 # The placed netlist is proved equal to the synthesized one, which is proved equal to the RTL.
 equivalence-placed: $(FLOW_OUT)/equivalence/passed
 
-ci-early: $(FLOW_OUT)/6_detail_place.odb
-	$(SIGNOFF) run signoff/wcb.toml --early $(FLOW_OUT)/6_detail_place.def --out $(BUILD)/signoff/ci-early -j $(SIGNOFF_CORES)
+# EARLY SIGN-OFF
+# The base is judged on the DEF that CI places and every other level on the synthesized netlist that its
+# configuration names, which make builds first. Three runs of four threads go side by side, and each must
+# end in SIGNOFF PARTIAL, because signoff exits 0 on OPEN as well.
+CI_EARLY_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast
+CI_EARLY_JOBS := 3
+CI_EARLY_OUT := $(BUILD)/signoff/ci-early
+CI_EARLY_RUNS := $(addprefix ci-early-,$(CI_EARLY_LEVELS))
+config_synth = $(shell sed -n 's/^synth *= *"\(.*\)"$$/\1/p' signoff/$(1).toml)
+
+CI_EARLY_INPUT_wcb := $(FLOW_OUT)/6_detail_place.def
+ci-early-wcb: $(FLOW_OUT)/6_detail_place.odb
+$(foreach level,$(filter-out wcb,$(CI_EARLY_LEVELS)),$(eval CI_EARLY_INPUT_$(level) := $(call config_synth,$(level))))
+$(foreach level,$(filter-out wcb,$(CI_EARLY_LEVELS)),$(eval ci-early-$(level): $(CI_EARLY_INPUT_$(level))))
+
+.PHONY: $(CI_EARLY_RUNS)
+ci-early:
+	$(MAKE) --jobs=$(CI_EARLY_JOBS) --keep-going --output-sync=target $(CI_EARLY_RUNS)
+
+$(CI_EARLY_RUNS): ci-early-%:
+	@mkdir -p $(CI_EARLY_OUT)
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$*.toml --early $(CI_EARLY_INPUT_$*) --out $(CI_EARLY_OUT)/$* -j $(CI_CORES) \
+	    > $(CI_EARLY_OUT)/$*.log 2>&1; status=$$?; \
+	cat $(CI_EARLY_OUT)/$*.log; \
+	verdict=$$(sed -n '$$s/^\(SIGNOFF [A-Z]*\).*/\1/p' $(CI_EARLY_OUT)/$*.log); \
+	echo "ci-early $*: $${verdict:-no verdict} (exit $$status) on $(or $(CI_EARLY_INPUT_$*),no input) in $$(($$(date +%s) - start)) s"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PARTIAL" ]
 
 # SIGN-OFF
 # The whole flow to GDS, the 900 MHz ECO round on the routed base, one sign-off run for each
