@@ -132,9 +132,11 @@ ci-early-wcb: $(FLOW_OUT)/6_detail_place.odb
 $(foreach level,$(filter-out wcb,$(CI_EARLY_LEVELS)),$(eval CI_EARLY_INPUT_$(level) := $(call config_synth,$(level))))
 $(foreach level,$(filter-out wcb,$(CI_EARLY_LEVELS)),$(eval ci-early-$(level): $(CI_EARLY_INPUT_$(level))))
 
+# The placed DEF is brought up to date here and taken as it is by the sub-make, which would otherwise check
+# each stage of the flow again one job slot at a time and start the base's run, the longest, last.
 .PHONY: $(CI_EARLY_RUNS)
-ci-early:
-	$(MAKE) --jobs=$(CI_EARLY_JOBS) --keep-going --output-sync=target $(CI_EARLY_RUNS)
+ci-early: $(FLOW_OUT)/6_detail_place.odb
+	$(MAKE) --jobs=$(CI_EARLY_JOBS) --keep-going --output-sync=target --assume-old=$< $(CI_EARLY_RUNS)
 
 $(CI_EARLY_RUNS): ci-early-%:
 	@mkdir -p $(CI_EARLY_OUT)
