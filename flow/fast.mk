@@ -30,11 +30,11 @@ SPARE_FAST_ENV = SPARE_CLUSTERS='$(SPARE_CLUSTERS)' SPARE_GATES='$(SPARE_GATES)'
     SPARE_DATA_REGEXP='$(SPARE_DATA_REGEXP)' SPARE_TILE='$(SPARE_TILE)' SPARE_PITCH_RATIO='$(SPARE_PITCH_RATIO)'
 
 # CLOCK TREE
-# The macro taps get more candidates than in the base, because the new tree left some macro pins behind the
-# register mean at FF. The port registers' mean arrival of the metal revision at SS and FF (its clock report) is
-# the aim of the tree's root, and the clock report holds the result within FAST_CLOCK_PORT_LIMIT.
-FAST_MACRO_CLOCK_TRIES := 16
-FAST_MACRO_CLOCK_WINDOW := 200 30
+# The tree takes no BUFx4. With it, a BUFx4 on the second level drove the macro buffers' taps (25.8 fF, 77 ps at SS),
+# so the drain's gated branch behind it came 53 ps after the register mean and the macro pins behind the mean at FF.
+# The port registers' mean arrival of the metal revision at SS and FF (its clock report) is the aim of the tree's
+# root, and the clock report holds the result within FAST_CLOCK_PORT_LIMIT.
+FAST_CTS_BUFFERS := BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 FAST_CLOCK_PORT_MEANS := SS 375.3 FF 197.4
 FAST_CLOCK_PORT_TOLERANCE := 6
 FAST_CLOCK_PORT_LIMIT := 10
@@ -49,7 +49,7 @@ FAST_FLOW = FAST_STAGES=1 FLOW_STAMP=fast FLOW_OUT='$(FAST_OUT)/flow' FINAL_DIR=
     FLOORPLAN_ENV="FLOORPLAN_DEF='$(FAST_REFERENCE)'" \
     STITCH_SCRIPT='flow/spare_cells.tcl' STITCH_FILES='flow/spare_cells.tcl' STITCH_WORDS='$(SPARE_FAST_WORDS)' \
     STITCH_ENV="$(SPARE_FAST_ENV)" \
-    MACRO_CLOCK_TRIES='$(FAST_MACRO_CLOCK_TRIES)' MACRO_CLOCK_WINDOW='$(FAST_MACRO_CLOCK_WINDOW)' \
+    CTS_BUFFERS='$(FAST_CTS_BUFFERS)' \
     CTS_SCRIPT='flow/clock_insertion.tcl' CTS_FILES='flow/clock_insertion.tcl' CTS_WORDS='$(FAST_CTS_WORDS)' \
     CTS_ENV="$(FAST_CTS_ENV)" \
     SETUP_MARGIN='$(FAST_SETUP_MARGIN)' HOLD_MARGIN='$(FAST_HOLD_MARGIN)' ROUTE_SETUP_MARGIN='$(FAST_ROUTE_SETUP_MARGIN)'
