@@ -9,12 +9,13 @@ STA ?= sta
 # REVISIONS
 # Each revision gives its folder, its routed netlist, its scan chain list and its synthesis. The folder holds
 # final.odb, final.def and final.gds, and the views are timed at the period of the revision's sign-off configuration.
-HANDOFF_LEVELS := base eco eco2 spare metal
+HANDOFF_LEVELS := base eco eco2 spare metal fast
 HANDOFF_base := $(FINAL_DIR) $(FINAL_DIR)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
 HANDOFF_eco := $(ECO_OUT) $(ECO_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
 HANDOFF_eco2 := $(ECO2_OUT) $(ECO2_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
 HANDOFF_spare := $(BUILD)/spare $(BUILD)/spare/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
 HANDOFF_metal := $(BUILD)/metal $(BUILD)/metal/final.v $(BUILD)/metal/scan_chains.txt $(SYNTH_METAL_NETLIST)
+HANDOFF_fast := $(FAST_OUT) $(FAST_OUT)/final.v $(FAST_OUT)/flow/5_scan_chains.txt $(SYNTH_FAST_NETLIST)
 
 # The base database stays with the router's stages.
 HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
@@ -24,10 +25,14 @@ HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
 HANDOFF_SPEF_base := $(FLOW_OUT)/9_drt.spef
 HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
 HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
+HANDOFF_SPEF_fast := $(FAST_OUT)/final.spef
 
-# Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder. The metal
-# revision's list is written from its own database, so it shows the spares that its patch uses.
-HANDOFF_SPARE_LEVELS := spare metal
+# Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder unless
+# HANDOFF_SPARE_LIST_<revision> names another. The metal revision's list is written from its own database, so it
+# shows the spares that its patch uses. The fast revision's spares are placed by its scan stage, and the list of that
+# stage is read back against the final DEF, which shows whether a later stage moved or used a spare.
+HANDOFF_SPARE_LEVELS := spare metal fast
+HANDOFF_SPARE_LIST_fast := $(FAST_OUT)/flow/spare_list.csv
 
 define handoff_revision
 ifneq ($$(words $$(HANDOFF_$(1))),4)
@@ -44,6 +49,7 @@ HANDOFF_SPEF_$(1) ?= $(HANDOFF_OUT)/$(1)/$$(DESIGN)_slow.spef
 HANDOFF_CONFIG_$(1) := signoff/$$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
 HANDOFF_PERIOD_$(1) := $$(shell sed -n 's/^vars = { PERIOD = "\([0-9]*\)" }$$$$/\1/p' $$(HANDOFF_CONFIG_$(1)) 2>/dev/null)
 HANDOFF_SPARES_$(1) := $(if $(filter $(1),$(HANDOFF_SPARE_LEVELS)),$$(DESIGN)_spare_list.csv)
+HANDOFF_SPARE_LIST_$(1) ?= $$(HANDOFF_DIR_$(1))/spare_list.csv
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_revision,$(level))))
 
@@ -110,7 +116,8 @@ $(HANDOFF_OUT)/$(1)/$$(DESIGN).gds: $$(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_OUT)/$(1)/$$(DESIGN)_spare_list.csv: $$(HANDOFF_DIR_$(1))/spare_list.csv
+# The database comes second, so that a list which its flow rewrites is copied after it.
+$(HANDOFF_OUT)/$(1)/$$(DESIGN)_spare_list.csv: $$(HANDOFF_SPARE_LIST_$(1)) $$(HANDOFF_DB_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
