@@ -34,6 +34,12 @@ HANDOFF_SPEF_fast := $(FAST_OUT)/final.spef
 HANDOFF_SPARE_LEVELS := spare metal fast
 HANDOFF_SPARE_LIST_fast := $(FAST_OUT)/flow/spare_list.csv
 
+# DROP-IN
+# A revision that the top level takes in place of another must have the other's abstract. Its LEF is compared with
+# the other revision's, and only antenna figures may differ.
+HANDOFF_DROP_IN_fast := metal
+HANDOFF_DROP_IN_LEVELS := $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_DROP_IN_$(level)),$(level)))
+
 define handoff_revision
 ifneq ($$(words $$(HANDOFF_$(1))),4)
 $$(error HANDOFF_$(1) names $$(words $$(HANDOFF_$(1))) of the folder, netlist, chain list and synthesis)
@@ -191,20 +197,28 @@ handoff_check_inputs = $(HANDOFF_OUT)/$(1)/MANIFEST $(HANDOFF_DEF_$(1)) $(HANDOF
 .PHONY: handoff check-handoff check-handoff-cases
 handoff: check-handoff check-handoff-cases
 
+# $(call handoff_drop_in,LEVEL) compares the level's LEF with that of the revision it replaces.
+handoff_drop_in = $(PYTHON) checks/lef_compare.py $(HANDOFF_OUT)/$(1)/$(DESIGN).lef \
+    $(HANDOFF_OUT)/$(HANDOFF_DROP_IN_$(1))/$(DESIGN).lef --design $(DESIGN)
+
 check-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check_inputs,$(level)))
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$(level) \
-	    $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
+	    $(HANDOFF_CHECK_ARGS) $(call handoff_check_level,$(level)) || failed=$$((failed + 1));) \
+	$(foreach level,$(HANDOFF_DROP_IN_LEVELS),echo "$(call handoff_drop_in,$(level))"; \
+	    $(call handoff_drop_in,$(level)) || failed=$$((failed + 1));) test $$failed -eq 0
 
 # BAD INPUTS
 # Each bad input in tests/cases/ stands in for a view or an input of the base level, or for the spare list or
 # netlist of the spare level, and the check must fail on it with the line that the case expects. A sed script
-# edits a copy of the file that ends its name, and its "# expect" line gives the failing line.
+# edits a copy of the file that ends its name, and its "# expect" line gives the failing line. A script ending in
+# drop_in_lef edits the metal revision's LEF, and the copy is compared with that LEF as the fast revision's would be.
 HANDOFF_CASES := $(wildcard tests/cases/handoff_*)
 HANDOFF_CASE_OUT := $(HANDOFF_OUT)/cases
 
-check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inputs,spare)
+check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inputs,spare) \
+        $(HANDOFF_OUT)/$(HANDOFF_DROP_IN_fast)/$(DESIGN).lef
 	@missed=0; for case in $(HANDOFF_CASES); do \
-	    work=$(HANDOFF_CASE_OUT)/$$(basename $$case); mkdir -p $$work; level=base; option=--view; \
+	    work=$(HANDOFF_CASE_OUT)/$$(basename $$case); mkdir -p $$work; level=base; option=--view; check=read-back; \
 	    case $$case in \
 	        *.lef) view=$(DESIGN).lef; parts=lef; expect='^handoff lef: [1-9][0-9]* M7 obstructions or pins over .*: FAIL$$'; input=$$case ;; \
 	        *.sdc) view=$(DESIGN)_func.sdc; parts=sdc,timing; expect='^handoff timing: .* [1-9][0-9]* warnings or errors'; input=$$case ;; \
@@ -215,6 +229,7 @@ check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inpu
 	        *_chain_list.sed) view=$(HANDOFF_CHAINS_base); parts=scan; option=--chains ;; \
 	        *_synthesis.sed) view=$(HANDOFF_SYNTH_base); parts=ports; option=--synthesis ;; \
 	        *_spare_netlist.sed) view=$(HANDOFF_NETLIST_spare); parts=scan; option=--netlist; level=spare ;; \
+	        *_drop_in_lef.sed) view=$(DESIGN).lef; level=$(HANDOFF_DROP_IN_fast); check=drop-in ;; \
 	        *) echo "$$case is no kind of bad input that the read-back check knows"; missed=$$((missed + 1)); continue ;; \
 	    esac; \
 	    if [ $$option = --view ]; then source=$(HANDOFF_OUT)/$$level/$$view; else source=$$view; fi; \
@@ -226,10 +241,15 @@ check-handoff-cases: $(call handoff_check_inputs,base) $(call handoff_check_inpu
 	            echo "$$case changes nothing in $$source"; missed=$$((missed + 1)); continue; \
 	        fi ;; \
 	    esac; \
-	    if [ $$level = spare ]; then arguments="$(call handoff_check_level,spare)"; else arguments="$(call handoff_check_level,base)"; fi; \
-	    if [ $$option = --view ]; then replaced="--view $$view=$$input"; else replaced="$$option $$input"; fi; \
-	    if $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$$level $(HANDOFF_CHECK_ARGS) $$arguments \
-	        $$replaced --only $$parts --work $$work > $$work/check.log 2>&1; then \
+	    if [ $$check = drop-in ]; then \
+	        $(PYTHON) checks/lef_compare.py $$input $$source --design $(DESIGN) > $$work/check.log 2>&1; \
+	    else \
+	        if [ $$level = spare ]; then arguments="$(call handoff_check_level,spare)"; else arguments="$(call handoff_check_level,base)"; fi; \
+	        if [ $$option = --view ]; then replaced="--view $$view=$$input"; else replaced="$$option $$input"; fi; \
+	        $(PYTHON) checks/handoff_check.py $(HANDOFF_OUT)/$$level $(HANDOFF_CHECK_ARGS) $$arguments \
+	            $$replaced --only $$parts --work $$work > $$work/check.log 2>&1; \
+	    fi; status=$$?; \
+	    if [ $$status -eq 0 ]; then \
 	        echo "$$case passed the read-back check"; missed=$$((missed + 1)); \
 	    elif line=$$(grep -E -m 1 "$$expect" $$work/check.log); then \
 	        echo "$$case caught: $$line"; \
