@@ -72,9 +72,11 @@ clean::
 	rm -rf $(FAST_OUT) $(SYNTH_FAST_DIR)
 
 # TIMING ECO
-# The last misses are mended on the routed database by the 900 MHz round's script, at this level's period.
+# The last misses are mended on the routed database by the 900 MHz round's script, at this level's period. The
+# round keeps 8 ps of hold at FF for the top, above the 4 to 6 ps that flat timing at a top was seen to lose. At
+# 10 ps it added 1,127 hold buffers for 1.9 ps, which took the cells past the floorplan check's 52% of the core.
 FAST_ECO_SETUP_MARGIN := 10
-FAST_ECO_HOLD_MARGIN := 10
+FAST_ECO_HOLD_MARGIN := 8
 FAST_ROUTED := $(FAST_OUT)/flow/9_drt.odb
 FAST_ECO_ENV = $(foreach name,$(filter-out FLOW_OUT PERIOD,$(FLOW_VARIABLES)),$(name)='$($(name))') $(LATE_ENV) \
     FLOW_OUT='$(FAST_OUT)' PERIOD='$(FAST_PERIOD)' ECO_BASE='$(FAST_ROUTED)' ROUTE_THREADS='$(ROUTE_THREADS)' \
