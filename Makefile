@@ -155,16 +155,16 @@ $(CI_EARLY_RUNS): ci-early-%:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks release check-netlists check-defs
-SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal
+SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast
 
 signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources \
-        check-defs
+        check-defs fast equivalence-fast
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	    echo "$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
-	$(MAKE) signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal
+	$(MAKE) signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal signoff-checks-fast
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

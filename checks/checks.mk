@@ -45,7 +45,7 @@ check-layers:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def rtl-2-0-drain-order
+CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def rtl-2-0-drain-order clock-drop-in
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 

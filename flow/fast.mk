@@ -139,7 +139,7 @@ fast-clock-report: $(FAST_OUT)/final.odb $(METAL_OUT)/final.odb
 	@sed -n '/^clock /,$$p' $(FAST_OUT)/clock_report.log
 
 # A reference 25 ps later than the metal revision's port registers at both corners
-check-case-clock-drop-in: CASE_LINE = ^  port registers' mean of clk at SS is .* over 10 ps$$
+check-case-clock-drop-in: CASE_LINE = ^  port registers. mean of clk at (SS|FF) is .* over 10 ps$$
 check-case-clock-drop-in: CASE_FAILING = ^  
 check-case-clock-drop-in: tests/cases/clock_port_means_late.txt $(FAST_OUT)/final.odb
 	@mkdir -p $(CASES_OUT)
