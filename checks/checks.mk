@@ -41,6 +41,35 @@ check-scan:
 check-layers:
 	@$(PYTHON) checks/layers_check.py $(CHECK_DEF) --settings flow/flow.mk --tech-lef $(CHECK_TECH_LEF)
 
+# TIMER CORRELATION
+# The flow's timer against sign-off's on one routed layout. For sign-off's worst setup endpoints at the slow corner
+# and hold endpoints at the fast one, it lists the flow's slack with its own parasitics, with sign-off's parasitics
+# in their place, and sign-off's own. TIMER_SIGNOFF is the output folder of a sign-off run of the same layout with
+# at least the slack check, and TIMER_PERIOD the period of its functional mode. TIMER_LIMIT, in ps, fails the check
+# when a path differs from sign-off by more.
+TIMER_DB ?= $(METAL_OUT)/final.odb
+TIMER_SPEF ?= $(METAL_OUT)/final.spef
+TIMER_SIGNOFF ?= $(BUILD)/signoff/wcb_metal
+TIMER_PERIOD ?= $(ECO_PERIOD)
+TIMER_MODES ?= func shift
+TIMER_SETUP_PATHS ?= 10
+TIMER_HOLD_PATHS ?= 5
+TIMER_LIMIT ?=
+TIMER_OUT ?= $(CHECKS_OUT)/timer_correlation
+TIMER_ENV = $(FLOW_ENV) $(LATE_ENV) PERIOD='$(TIMER_PERIOD)' TIMER_DB='$(TIMER_DB)' TIMER_SPEF='$(TIMER_SPEF)' \
+    TIMER_SIGNOFF='$(TIMER_SIGNOFF)' TIMER_SETUP_CORNER=SS TIMER_HOLD_CORNER=FF TIMER_SETUP_PATHS=$(TIMER_SETUP_PATHS) \
+    TIMER_HOLD_PATHS=$(TIMER_HOLD_PATHS) TIMER_LIMIT='$(TIMER_LIMIT)'
+
+.PHONY: timer-correlation
+timer-correlation:
+	@mkdir -p $(TIMER_OUT)
+	@for mode in $(TIMER_MODES); do \
+	    $(TIMER_ENV) SDC_FILE=constraints/wcb_$$mode.sdc TIMER_MODE=$$mode TIMER_REPORT=$(TIMER_OUT)/$$mode.txt \
+	        $(PNR) checks/timer_correlation.tcl > $(TIMER_OUT)/$$mode.log 2>&1 \
+	        || { grep -v "^read \|^\[INFO" $(TIMER_OUT)/$$mode.log | tail -20; exit 1; }; \
+	    cat $(TIMER_OUT)/$$mode.txt; grep -h "^timer " $(TIMER_OUT)/$$mode.log; \
+	done
+
 # CHECK CASES
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
@@ -237,6 +266,23 @@ check-case-clock-port: tests/cases/clock_port_register_late.tcl
 	@$(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_DB=$(FLOW_OUT)/9_drt.odb CLOCK_REPORT_PARASITICS=$(FLOW_OUT)/9_drt.spef \
 	    CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' CLOCK_REPORT_CASE=$< $(PNR) checks/clock_report.tcl \
 	    > $(CASES_OUT)/clock-port.log 2>&1; status=$$?; $(call case_verdict,clock-port)
+
+# TIMER CORRELATION
+# Sign-off's worst functional setup endpoint renamed to a pin that the layout lacks, in a copy of its facts
+TIMER_CASE_SIGNOFF = $(CASES_OUT)/timer_signoff
+check-case-timer-correlation: CASE_LINE = sign-off endpoint u_order\.gone_q/D is not in the layout
+check-case-timer-correlation: CASE_FAILING = ^Error|not in the layout|FAIL$$
+check-case-timer-correlation: tests/cases/timer_correlation_endpoint.sed
+	@$(call case_inputs,$(TIMER_DB) $(TIMER_SPEF) $(addprefix $(TIMER_SIGNOFF)/timing/func/,SS/sta.tcl FF/sta.tcl FF/sta.tsv))
+	@rm -rf $(TIMER_CASE_SIGNOFF)
+	@mkdir -p $(TIMER_CASE_SIGNOFF)/timing/func/SS $(TIMER_CASE_SIGNOFF)/timing/func/FF
+	@ln -s $(abspath $(TIMER_SIGNOFF))/parasitics $(TIMER_CASE_SIGNOFF)/parasitics
+	@cp $(TIMER_SIGNOFF)/timing/func/SS/sta.tcl $(TIMER_CASE_SIGNOFF)/timing/func/SS/
+	@cp $(TIMER_SIGNOFF)/timing/func/FF/sta.tcl $(TIMER_SIGNOFF)/timing/func/FF/sta.tsv $(TIMER_CASE_SIGNOFF)/timing/func/FF/
+	@$(call case_copy,$<,$(TIMER_SIGNOFF)/timing/func/SS/sta.tsv,$(TIMER_CASE_SIGNOFF)/timing/func/SS/sta.tsv)
+	@$(TIMER_ENV) TIMER_SIGNOFF=$(TIMER_CASE_SIGNOFF) SDC_FILE=constraints/wcb_func.sdc TIMER_MODE=func \
+	    TIMER_REPORT=$(CASES_OUT)/timer-correlation.txt $(PNR) checks/timer_correlation.tcl \
+	    > $(CASES_OUT)/timer-correlation.log 2>&1; status=$$?; $(call case_verdict,timer-correlation)
 
 # ECO CHANGES
 # Every INVx1 of the 1.1 layout resized, against the base
