@@ -44,21 +44,27 @@ check-layers:
 # TIMER CORRELATION
 # The flow's timer against sign-off's on one routed layout. For sign-off's worst setup endpoints at the slow corner
 # and hold endpoints at the fast one, it lists the flow's slack with its own parasitics, with sign-off's parasitics
-# in their place, and sign-off's own. TIMER_SIGNOFF is the output folder of a sign-off run of the same layout with
-# at least the slack check, and TIMER_PERIOD the period of its functional mode. TIMER_LIMIT, in ps, fails the check
-# when a path differs from sign-off by more.
+# in their place, and sign-off's own, followed by sign-off's worst output ports. The flow loads LATE_CORNERS, which
+# must hold both corners. TIMER_SIGNOFF is the output folder of a sign-off run of the same layout with
+# at least the slack check, and TIMER_PERIOD the period of its functional mode. TIMER_SPEF_FIRST = 1 also reads the
+# parasitics ahead of the constraints. TIMER_LIMIT, in ps, fails the check when a path differs from sign-off by more.
 TIMER_DB ?= $(METAL_OUT)/final.odb
 TIMER_SPEF ?= $(METAL_OUT)/final.spef
 TIMER_SIGNOFF ?= $(BUILD)/signoff/wcb_metal
 TIMER_PERIOD ?= $(ECO_PERIOD)
 TIMER_MODES ?= func shift
+TIMER_SETUP_CORNER ?= SS
+TIMER_HOLD_CORNER ?= FF
 TIMER_SETUP_PATHS ?= 10
 TIMER_HOLD_PATHS ?= 5
+TIMER_PORT_PATHS ?= 2
+TIMER_SPEF_FIRST ?=
 TIMER_LIMIT ?=
 TIMER_OUT ?= $(CHECKS_OUT)/timer_correlation
 TIMER_ENV = $(FLOW_ENV) $(LATE_ENV) PERIOD='$(TIMER_PERIOD)' TIMER_DB='$(TIMER_DB)' TIMER_SPEF='$(TIMER_SPEF)' \
-    TIMER_SIGNOFF='$(TIMER_SIGNOFF)' TIMER_SETUP_CORNER=SS TIMER_HOLD_CORNER=FF TIMER_SETUP_PATHS=$(TIMER_SETUP_PATHS) \
-    TIMER_HOLD_PATHS=$(TIMER_HOLD_PATHS) TIMER_LIMIT='$(TIMER_LIMIT)'
+    TIMER_SIGNOFF='$(TIMER_SIGNOFF)' TIMER_SETUP_CORNER=$(TIMER_SETUP_CORNER) TIMER_HOLD_CORNER=$(TIMER_HOLD_CORNER) \
+    TIMER_SETUP_PATHS=$(TIMER_SETUP_PATHS) TIMER_HOLD_PATHS=$(TIMER_HOLD_PATHS) TIMER_PORT_PATHS=$(TIMER_PORT_PATHS) \
+    TIMER_SPEF_FIRST='$(TIMER_SPEF_FIRST)' TIMER_LIMIT='$(TIMER_LIMIT)'
 
 .PHONY: timer-correlation
 timer-correlation:
@@ -67,7 +73,7 @@ timer-correlation:
 	    $(TIMER_ENV) SDC_FILE=constraints/wcb_$$mode.sdc TIMER_MODE=$$mode TIMER_REPORT=$(TIMER_OUT)/$$mode.txt \
 	        $(PNR) checks/timer_correlation.tcl > $(TIMER_OUT)/$$mode.log 2>&1 \
 	        || { grep -v "^read \|^\[INFO" $(TIMER_OUT)/$$mode.log | tail -20; exit 1; }; \
-	    cat $(TIMER_OUT)/$$mode.txt; grep -h "^timer " $(TIMER_OUT)/$$mode.log; \
+	    cat $(TIMER_OUT)/$$mode.txt; sed -n '/^timer /p' $(TIMER_OUT)/$$mode.log; \
 	done
 
 # CHECK CASES

@@ -7,6 +7,7 @@ set signoff_dir $::env(TIMER_SIGNOFF)
 set setup_corner $::env(TIMER_SETUP_CORNER)
 set hold_corner $::env(TIMER_HOLD_CORNER)
 set counts [dict create max $::env(TIMER_SETUP_PATHS) min $::env(TIMER_HOLD_PATHS)]
+set port_count $::env(TIMER_PORT_PATHS)
 set side_corner [dict create max $setup_corner min $hold_corner]
 set side_name [dict create max setup min hold]
 
@@ -98,8 +99,44 @@ foreach side {max min} {
     dict set signoff $side [signoff_slacks [dict get $side_corner $side] $side]
 }
 
+# Sign-off's worst endpoints of each side, then its worst output ports, whose external delays count from a register's
+# clock at the capture edge
+set chosen [dict create]
+foreach side {max min} {
+    lassign [dict get $signoff $side] slacks
+    set ranked [lsort -real -index 1 [lmap {endpoint item} $slacks {list $endpoint [lindex $item 0] [lindex $item 2]}]]
+    set names [lmap item [lrange $ranked 0 [dict get $counts $side]-1] {lindex $item 0}]
+    set ports [lmap item $ranked {expr {[lindex $item 2] ? [lindex $item 0] : [continue]}}]
+    foreach name [lrange $ports 0 $port_count-1] {
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    dict set chosen $side $names
+}
+
 # FLOW TIMING
-read_layout $::env(TIMER_DB)
+# With one corner loaded, the timer has no corner of that name.
+proc corner_option {corner} {
+    return [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+}
+
+proc read_parasitics {spef} {
+    foreach corner $::corners {
+        read_spef {*}[corner_option $corner] $spef
+    }
+}
+
+# With TIMER_SPEF_FIRST at 1 the parasitics are also read ahead of the constraints, so that the port delays count from
+# a reference register chosen on extracted clock latencies, as in sign-off.
+if {[info exists ::env(TIMER_SPEF_FIRST)] && $::env(TIMER_SPEF_FIRST) eq "1"} {
+    read_db $::env(TIMER_DB)
+    read_parasitics $::env(TIMER_SPEF)
+    read_constraints
+    set_dont_use $::env(DONT_USE_CELLS)
+} else {
+    read_layout $::env(TIMER_DB)
+}
 
 proc endpoint_object {name port} {
     set object [expr {$port ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
@@ -111,8 +148,8 @@ proc endpoint_object {name port} {
 
 # Worst path to an endpoint at one corner: {slack startpoint}
 proc flow_slack {object side corner} {
-    set paths [find_timing_paths -path_delay $side -corner $corner -to $object -sort_by_slack -group_path_count 1 \
-                   -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $side {*}[corner_option $corner] -to $object -sort_by_slack \
+                   -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
         error "no [dict get $::side_name $side] path to [get_full_name $object] at $corner"
     }
@@ -129,7 +166,8 @@ proc flow_slack {object side corner} {
 proc worst_and_count {side corner} {
     set worst ""
     set endpoints [dict create]
-    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $side {*}[corner_option $corner] -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -139,14 +177,12 @@ proc worst_and_count {side corner} {
     return [list $worst [dict size $endpoints]]
 }
 
-# Sign-off's worst endpoints of each side, timed by the flow with one set of parasitics
+# The chosen endpoints, timed by the flow with one set of parasitics
 proc measure {label} {
     foreach side {max min} {
         set corner [dict get $::side_corner $side]
         lassign [dict get $::signoff $side] slacks
-        set ranked [lsort -real -index 1 [lmap {endpoint item} $slacks {list $endpoint [lindex $item 0]}]]
-        foreach pair [lrange $ranked 0 [dict get $::counts $side]-1] {
-            set endpoint [lindex $pair 0]
+        foreach endpoint [dict get $::chosen $side] {
             set object [endpoint_object $endpoint [lindex [dict get $slacks $endpoint] 2]]
             dict set ::flow $label $side $endpoint [flow_slack $object $side $corner]
         }
@@ -155,9 +191,7 @@ proc measure {label} {
 }
 
 set flow [dict create]
-foreach corner $corners {
-    read_spef -corner $corner $::env(TIMER_SPEF)
-}
+read_parasitics $::env(TIMER_SPEF)
 measure own
 
 # Sign-off's parasitics replace the flow's in the same session, so the port delays keep the reference pins that the
@@ -167,7 +201,7 @@ foreach corner $corners {
     if {![file exists $spef]} {
         error "no sign-off parasitics $spef"
     }
-    read_spef -corner $corner $spef
+    read_spef {*}[corner_option $corner] $spef
 }
 measure signoff
 
