@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set ::clock_tree_built 1
+
+# A level may time the round on parasitics of its own extraction (ECO_TIMING), which then replaces the layout's
+# reading and extract_and_read below.
+if {[info exists ::env(ECO_TIMING)]} {
+    source $::env(ECO_TIMING)
+}
 read_layout $::env(ECO_BASE)
 
 set block [ord::get_db_block]
@@ -28,11 +34,13 @@ proc report_corner_slack {label} {
     }
 }
 
-proc extract_and_read {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::out/$name.spef
-    foreach corner $::corners {
-        read_spef -corner $corner $::out/$name.spef
+if {![llength [info procs extract_and_read]]} {
+    proc extract_and_read {name} {
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        write_spef $::out/$name.spef
+        foreach corner $::corners {
+            read_spef -corner $corner $::out/$name.spef
+        }
     }
 }
 

@@ -75,15 +75,21 @@ clean::
 # The last misses are mended on the routed database by the 900 MHz round's script, at this level's period. The
 # round keeps 8 ps of hold at FF for the top, above the 4 to 6 ps that flat timing at a top was seen to lose. At
 # 10 ps it added 1,127 hold buffers for 1.9 ps, which took the cells past the floorplan check's 52% of the core.
-FAST_ECO_SETUP_MARGIN := 10
+# The round times the layout on sign-off's extraction, read ahead of the constraints, which brought the flow's timer
+# within 1.4 ps of sign-off's on register and input paths (runs/20_timer_correlation.rst). Its setup margin covers
+# that gap.
+FAST_ECO_SETUP_MARGIN := 2
 FAST_ECO_HOLD_MARGIN := 8
+FAST_ECO_TIMING := flow/extracted_timing.tcl
+FAST_EXTRACT_FILES := $(FAST_ECO_TIMING) flow/extract.tcl
 FAST_ROUTED := $(FAST_OUT)/flow/9_drt.odb
 FAST_ECO_ENV = $(foreach name,$(filter-out FLOW_OUT PERIOD,$(FLOW_VARIABLES)),$(name)='$($(name))') $(LATE_ENV) \
     FLOW_OUT='$(FAST_OUT)' PERIOD='$(FAST_PERIOD)' ECO_BASE='$(FAST_ROUTED)' ROUTE_THREADS='$(ROUTE_THREADS)' \
     ECO_SETUP_MARGIN='$(FAST_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(FAST_ECO_HOLD_MARGIN)' \
-    ECO_CHANGE_LIMIT_PCT='$(ECO_CHANGE_LIMIT_PCT)' SLVT_LIMIT_PCT='$(SLVT_LIMIT_PCT)'
+    ECO_CHANGE_LIMIT_PCT='$(ECO_CHANGE_LIMIT_PCT)' SLVT_LIMIT_PCT='$(SLVT_LIMIT_PCT)' \
+    ECO_TIMING='$(FAST_ECO_TIMING)' EXTRACT_COMMAND='$(OPENROAD) -threads $(THREADS)'
 
-$(eval $(call content_stamp,fast_eco,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_FILES) $(FAST_ROUTED),\
+$(eval $(call content_stamp,fast_eco,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_FILES) $(FAST_ROUTED) $(FAST_EXTRACT_FILES),\
     $(FAST_PERIOD) $(THREADS) $(ROUTE_THREADS) $(PLATFORM_DIR) $(DONT_USE_CELLS) $(MACRO_MASTER) $(LATE_CORNERS) \
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
     $(FAST_ECO_SETUP_MARGIN) $(FAST_ECO_HOLD_MARGIN) $(ECO_CHANGE_LIMIT_PCT) $(SLVT_LIMIT_PCT)))
@@ -123,16 +129,30 @@ fast: $(FAST_OUT)/final.gds $(FAST_OUT)/final.png
 equivalence-fast: $(FAST_OUT)/equivalence/passed
 
 # CLOCK REPORT
-# The metal revision's report comes first, and its port registers' means at SS and FF bound this level's.
+# The metal revision's report comes first, and its port registers' means at SS and FF bound this level's. Both
+# layouts are extracted as sign-off extracts them, since the router's extractor reads the tree's wires heavier.
 FAST_CLOCK_PORT_CASE ?=
-fast-clock-report: $(FAST_OUT)/final.odb $(METAL_OUT)/final.odb
-	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(METAL_OUT)/final.odb CLOCK_REPORT_SPEF=$(METAL_OUT)/final.spef
-	@means=$$(awk '$$1 == "clk" && ($$2 == "SS" || $$2 == "FF") { printf "%s %s ", $$2, $$9 }' $(METAL_OUT)/clock_report.log); \
+FAST_METAL_SPEF := $(FAST_OUT)/metal_extracted.spef
+FAST_CLOCK_ENV = $(FLOW_ENV) $(LATE_ENV) CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)'
+
+$(FAST_METAL_SPEF): flow/extract.tcl $(METAL_OUT)/final.def
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTER=$(MACRO_MASTER) EXTRACT_DEF=$(METAL_OUT)/final.def EXTRACT_SPEF=$@.new \
+	    $(OPENROAD) -threads $(THREADS) flow/extract.tcl > $(FAST_OUT)/metal_extract.log 2>&1 \
+	    || { tail -20 $(FAST_OUT)/metal_extract.log; exit 1; }
+	mv $@.new $@
+
+fast-clock-report: $(FAST_OUT)/final.odb $(METAL_OUT)/final.odb $(FAST_METAL_SPEF)
+	@$(FAST_CLOCK_ENV) CLOCK_REPORT_DB=$(METAL_OUT)/final.odb CLOCK_REPORT_PARASITICS=$(FAST_METAL_SPEF) \
+	    $(PNR) checks/clock_report.tcl > $(FAST_OUT)/metal_clock_report.log 2>&1 \
+	    || { grep -v "^read " $(FAST_OUT)/metal_clock_report.log | tail -25; exit 1; }
+	@sed -n '/^clock /,$$p' $(FAST_OUT)/metal_clock_report.log
+	@means=$$(awk '$$1 == "clk" && ($$2 == "SS" || $$2 == "FF") { printf "%s %s ", $$2, $$9 }' $(FAST_OUT)/metal_clock_report.log); \
 	if [ $$(echo $$means | wc -w) -ne 4 ]; then echo "the metal clock report gives no port means at SS and FF: FAIL"; exit 1; fi; \
 	if [ -n "$(FAST_CLOCK_PORT_CASE)" ]; then means=$$(cat $(FAST_CLOCK_PORT_CASE)); fi; \
 	echo "port registers' mean of the metal revision: $$means"; \
-	$(FLOW_ENV) $(LATE_ENV) PERIOD='$(FAST_PERIOD)' CLOCK_REPORT_DB=$(FAST_OUT)/final.odb \
-	    CLOCK_REPORT_PARASITICS=$(FAST_OUT)/final.spef CLOCK_REPORT_LEAD_RANGE='$(CLOCK_REPORT_LEAD_RANGE)' \
+	$(FAST_CLOCK_ENV) PERIOD='$(FAST_PERIOD)' CLOCK_REPORT_DB=$(FAST_OUT)/final.odb \
+	    CLOCK_REPORT_PARASITICS=$(FAST_OUT)/final.spef \
 	    CLOCK_REPORT_PORT_MEANS="$$means" CLOCK_REPORT_PORT_MEAN_LIMIT='$(FAST_CLOCK_PORT_LIMIT)' \
 	    $(PNR) checks/clock_report.tcl > $(FAST_OUT)/clock_report$(if $(FAST_CLOCK_PORT_CASE),_case).log 2>&1 \
 	    || { grep -v "^read " $(FAST_OUT)/clock_report$(if $(FAST_CLOCK_PORT_CASE),_case).log | tail -25; exit 1; }
