@@ -32,8 +32,9 @@ SPARE_FAST_ENV = SPARE_CLUSTERS='$(SPARE_CLUSTERS)' SPARE_GATES='$(SPARE_GATES)'
 # CLOCK TREE
 # The tree takes no BUFx4. With it, a BUFx4 on the second level drove the macro buffers' taps (25.8 fF, 77 ps at SS),
 # so the drain's gated branch behind it came 53 ps after the register mean and the macro pins behind the mean at FF.
-# The port registers' mean arrival of the metal revision at SS and FF (its clock report) is the aim of the tree's
-# root, and the clock report holds the result within FAST_CLOCK_PORT_LIMIT.
+# The port registers' mean arrival of the metal revision at SS and FF, from its clock report on the router's
+# extraction, is the aim of the tree's root. The clock report holds the result within FAST_CLOCK_PORT_LIMIT of the
+# metal revision, both on sign-off's extraction.
 FAST_CTS_BUFFERS := BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 FAST_CLOCK_PORT_MEANS := SS 375.3 FF 197.4
 FAST_CLOCK_PORT_TOLERANCE := 6
