@@ -36,6 +36,10 @@ run   commit     stage reached               setup            TNS       hold    
 23    f4ad7b5    metal sign-off, PASS        +50.8 ps         0         +11.4 ps                           0     30,620 um2 die    `17_metal_eco_1_2.rst`_
 24    3985a0d    release 1.2, all PASS*      +50.8 (metal)    0         +11.4 (metal)                      0     30,620 um2 die    `19_release_1_2.rst`_
 25    8d83a89    release 1.2, all PASS       +50.8 (metal)    0         +11.4 (metal)                      0     30,620 um2 die    `19_release_1_2.rst`_
+26    0c76c9d    fast sign-off, void         (+53.3 ps)       0         (+11.0 ps)                         0     30,620 um2 die    `21_speed_grade_2_0.rst`_
+27    7136dac    fast sign-off, 1.000 ns     +38.9 ps         0         +11.3 ps                           0     30,620 um2 die    `21_speed_grade_2_0.rst`_
+28    4032129    fast sign-off, PASS         +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `21_speed_grade_2_0.rst`_
+29    d8c9cad    slack only, metal and ECO   +50.8 / +65.7    0         +11.4 / +11.4                            layouts of 1.2    `20_timer_correlation.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -56,6 +60,8 @@ run   commit     stage reached               setup            TNS       hold    
 .. _17_metal_eco_1_2.rst: 17_metal_eco_1_2.rst
 .. _18_handoff_views_1_2.rst: 18_handoff_views_1_2.rst
 .. _19_release_1_2.rst: 19_release_1_2.rst
+.. _20_timer_correlation.rst: 20_timer_correlation.rst
+.. _21_speed_grade_2_0.rst: 21_speed_grade_2_0.rst
 
 \* ``wcb_spare`` passed on a rerun in the same clone at ``273fa3b``, after its first run failed only the record check.
 

@@ -60,6 +60,29 @@ wcb_eco2,setup_slack_ns,0.050918
 wcb_eco2,synth_cells,51547
 wcb_eco2,timed_endpoints,61685
 wcb_eco2,wire_length_um,717413
+wcb_fast,bench_closed_wait_hit_lines,48
+wcb_fast,bench_cycles,2048
+wcb_fast,bench_drain_bytes_per_cycle,64
+wcb_fast,bench_hit_lines_ahead_of_closed_max,8
+wcb_fast,bench_hit_snoops_mixed_per_cycle,0.727
+wcb_fast,bench_hit_snoops_per_cycle,0.727
+wcb_fast,bench_snoops_per_cycle,1
+wcb_fast,bench_steady_end_ns,2450
+wcb_fast,bench_steady_start_ns,402
+wcb_fast,bench_write_bytes_per_cycle,64
+wcb_fast,cell_area_um2,10274.2
+wcb_fast,core_area_um2,29087.1
+wcb_fast,die_area_um2,30619.7
+wcb_fast,excepted_endpoints,184
+wcb_fast,exceptions,18
+wcb_fast,hold_slack_ns,0.00904
+wcb_fast,max_delays_ns,11
+wcb_fast,period_ns,1
+wcb_fast,power_mw,168.219
+wcb_fast,setup_slack_ns,0.038884
+wcb_fast,synth_cells,51299
+wcb_fast,timed_endpoints,61689
+wcb_fast,wire_length_um,692490
 wcb_metal,bench_closed_wait_hit_lines,48
 wcb_metal,bench_cycles,2048
 wcb_metal,bench_drain_bytes_per_cycle,64
