@@ -409,8 +409,8 @@ The plan for release 2.0 (the 1.2 function at 1 GHz as a new all-layer layout
 that drops in for the 900 MHz block) was reviewed once against the
 requirements and the whole plan, before any layout work. The plan was
 corrected for each of the six findings below. Each row names the check that
-covers it. None of these checks has run on a fast layout yet, so no run is
-given.
+covers it and the run in which it was seen to work. The clean-checkout release
+run that finding 5.4 asks for has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +433,10 @@ given.
      - The stripes keep their track offset and pitch. The hand-off LEF of
        ``fast`` must equal that of ``metal`` in SIZE, PIN geometry and OBS,
        and only antenna figures may differ.
-     - ``make handoff``, comparing the ``fast`` and ``metal`` LEF abstracts,
-       with a bad input (one reserved stripe moved) that the comparison must
-       reject
+     - ``make handoff``, comparing the ``fast`` and ``metal`` LEF abstracts
+       (equal on the layout of run 28), with a bad input (an M7 obstruction
+       between reserved stripes moved by one track) that the comparison
+       rejects
    * - 5.2
      - Nothing held the clock insertion delay. Port budgets count from the
        mean clock arrival at the port registers, so a new tree that moves it
@@ -446,8 +447,10 @@ given.
      - The mean insertion delay at the port registers stays within 10 ps of
        ``wcb_metal``'s at SS and FF, printed by the clock report. The macros'
        clock lead changes only by moving the macro taps.
-     - ``make clock-report`` on the ``wcb_fast`` and ``wcb_metal`` layouts,
-       with both means in the integration notes
+     - ``make fast-clock-report`` on the ``wcb_fast`` and ``wcb_metal``
+       layouts (run 28: +1.0 ps at SS, +0.6 ps at FF), with both means in the
+       integration notes and a bad input (a reference 25 ps later) that the
+       report rejects
    * - 5.3
      - Timing patches had to keep the 1.2 behaviour cycle for cycle, but
        nothing proved it. Drain order between lines is free, so a faster
@@ -458,9 +461,10 @@ given.
      - A timing patch adds, removes or retimes no register, and each patched
        copy is proven equal to the 1.2 RTL register by register before it
        lands. New bench files may sit beside the locked ones.
-     - the register-by-register proof of each patched copy against the 1.2
-       RTL, with a bad input (a patch that changes a drain grant) that the
-       proof must reject
+     - ``make check-rtl-2-0``, the register-by-register proof of each patched
+       copy against the 1.2 RTL (no timing patch was needed, so it proves
+       nothing yet), with a bad input (the closed-line search starting at its
+       last pick) that the proof finds different while it passes the bench
    * - 5.4
      - A fix for the flow timer's 30 ps gap (layer RC, derates, repair
        margins) in settings that every level shares rebuilds the base layout
@@ -471,9 +475,11 @@ given.
      - Settings changed for the speed grade are the fast level's own. Make
        checks each released level's routed DEF against its release, beside
        the netlist hashes.
-     - a ``make release`` from a clean checkout in which ``make
-       check-netlists`` and the DEF check beside it find every released
-       level's netlist and routed DEF equal to its release
+     - ``make check-defs`` beside ``make check-netlists`` in ``make
+       signoff``, with a bad input (one register moved by a site); the hashes
+       were taken from a build of the release 1.2 inputs and held through
+       every rebuild of this work. A clean-checkout release run is still to
+       come
    * - 5.5
      - The 1.2 recipe packs the grid closer over the control logic, found by
        a query of placed instances. At floorplan time those have no places,
@@ -483,8 +489,8 @@ given.
      - Spares are inserted after global placement as FIXED dont_touch cells,
        and every other cell is legalized around them before the clock tree.
      - the farthest distance from a cell to a spare cluster over control
-       logic and over the data path, measured on the ``wcb_fast`` layout
-       (specification, Release 2.0)
+       logic and over the data path on the ``wcb_fast`` layout (33.7 and
+       36.8 um, specification, Release 2.0)
    * - 5.6
      - 40.05% of 1.000 ns is 400.5 ps, not 400 ps, and 49.95% is 499.5 ps,
        not 500 ps. Budgets rounded from the shares give the block the
@@ -492,7 +498,7 @@ given.
      - low
      - The budgets are 499.5, 400.5, 400.5 and 450.0 ps, computed by the SDC
        from the period.
-     - the ``sdc`` item of the ``wcb_fast`` sign-off
+     - the ``sdc`` item of the ``wcb_fast`` sign-off (runs 27 and 28)
 
 The review found the plan right on the following: the 34.5 ps setup
 uncertainty against the 30 ps that the requirements ask for, the BIRsp input

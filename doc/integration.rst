@@ -122,9 +122,18 @@ because the port budgets count from it.
 ==============================================  ================  ================
 figure                                          metal             fast
 ==============================================  ================  ================
-``clk`` mean at the port registers, SS          not yet measured  not yet measured
-``clk`` mean at the port registers, FF          not yet measured  not yet measured
+``clk`` mean at the port registers, SS          372.8 ps          373.8 ps
+``clk`` mean at the port registers, FF          197.0 ps          197.6 ps
+``pclk`` mean at the port registers, SS         90.3 ps           154.3 ps
+``pclk`` mean at the port registers, FF         46.8 ps           80.6 ps
 ==============================================  ================  ================
+
+The figures come from ``make fast-clock-report`` on the layouts of sign-off
+run 28, both extracted as sign-off extracts them. The ``pclk`` tree of the
+fast revision, built from BUFx8 and BUFx12 alone, is 64 ps later at SS. We
+have not traced why. Only the ``clk`` mean is held for the drop-in. The APB budget is 5 ns at 10 ns, so the top keeps more than 4.9 ns,
+but a top that balanced its ``pclk`` to the metal revision's arrival should
+add that difference.
 
 
 Model correlation

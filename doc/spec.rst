@@ -1064,16 +1064,17 @@ total of the layout, and so in the cell count of the SLVT share.
 
 The count of release 1.2 came from the ECO budget, 3% of the base's cells for
 every change. That budget does not bind a designed-in set, because no cell of
-the fast layout is a change against a signed-off database. We keep instead
-the reach of release 1.2, so that a later change through a spare adds about
-as much wire to its path as it would in ``wcb_metal``. Control clusters stand
-at the pitch p = 21.9 um and data-path clusters 1.5 times wider. With the row
-areas of the two classes taken after global placement, by the rule of release
-1.2, the count is N = A_control/p2 + A_data/(1.5p)2. With the areas of
-release 1.2 (5,351 and 18,162 um2) this gives 28 clusters, or 392 cells.
-Repair and detailed placement move cells after the spares are fixed, and grid
-points move to the nearest row, so the pitch, the count and the farthest
-distance are measured on the routed fast layout.
+the fast layout is a change against a signed-off database. We keep the count of
+release 1.2 instead, 28 clusters or 392 cells, so that a later metal-only
+change finds about as many spares as in ``wcb_metal``. The pitch follows from
+that count by the rule of release 1.2. With the row areas of the two classes
+taken after global placement, the control pitch p solves
+28 = A_control/p2 + A_data/(1.5p)2. The grids are then laid from a fifth below
+that estimate, and the pitch grows until they hold no more than 28 clusters.
+On the fast layout no pitch gives exactly 28: 25.7 um gives 29 and 25.8 um
+gives 23. The script keeps the 29 points of 25.7 um and drops the fine point
+with the fewest control cells near it. A grid point on a macro row moves into
+the nearest free rows.
 
 .. list-table::
    :header-rows: 1
@@ -1084,25 +1085,33 @@ distance are measured on the routed fast layout.
      - release 2.0 (``wcb_fast``)
    * - row area, control logic and data path
      - 5,351 and 18,162 um2
-     - not yet measured
+     - 5,669 and 17,844 um2
+   * - pitch estimate from area and count, control
+     - 21.9 um
+     - 22.0 um
    * - clusters, control logic and data path
      - 12 and 16
-     - not yet measured
+     - 10 and 18
    * - spare cells
      - 392
-     - not yet measured
+     - 392
    * - pitch on the rows, control logic
      - 23.9 x 22.5 um
-     - not yet measured
+     - 26.9 x 27.0 um
    * - pitch on the rows, data path
      - 35.9 x 33.8 um
-     - not yet measured
+     - 35.9 x 33.8 um
    * - farthest cell from a cluster, control logic
      - 34.6 um
-     - not yet measured
+     - 33.7 um
    * - farthest cell from a cluster, data path
      - 39.0 um
-     - not yet measured
+     - 36.8 um
+
+The fast layout's distances are measured where the spares go in, on the
+globally placed cells. One dropped fine point leaves the control grid coarser
+than in release 1.2, but its farthest control cell is nearer, because the
+fast placement keeps the control logic more compact.
 
 Sources and settings
 ~~~~~~~~~~~~~~~~~~~~
@@ -1143,8 +1152,22 @@ by about 9 ps in the 900 MHz ECO round (+56.8 against +65.7 ps) and by about
 spare layout). At 1.000 ns a 30 ps gap is 3% of the period, too much to close
 against. The cause is therefore found first, on the worst paths of the fast
 layout, and the flow's timer must come within 5 ps of sign-off's there. The
-repair margins of the fast level are then set from the gap that remains. If
-the gap cannot be brought within 5 ps, it is stated here with what was tried.
+repair margins of the fast level are then set from the gap that remains.
+
+The cause is the extraction. The router's own extractor gives 8% more net
+capacitance than sign-off's on the same wires (17% at the median net), which
+made the 29.8 ps of the metal revision's worst path. A second, smaller cause
+is the order of reading: the flow read the SDC before any parasitics, so the
+input budgets counted from a register 3.5 ps before the extracted mean. The
+fast level's ECO round therefore extracts its routed DEF as sign-off does and
+reads the parasitics ahead of the constraints and again after them. The
+released levels keep their reading, so their layouts stay as released. Output
+ports stay about 40 ps pessimistic for setup in the flow's timer, because it
+takes the reference register's clock on the capture side of an output path,
+and no setting changes that. They err on the safe side and need no margin.
+The setup margin of 2 ps covers the largest remaining optimism (1.4 ps on APB
+paths in shift mode). The hold margin of 8 ps is kept for flat timing at the
+top, which was seen to read hold inside a block 4 to 6 ps worse.
 
 .. list-table::
    :header-rows: 1
@@ -1152,10 +1175,14 @@ the gap cannot be brought within 5 ps, it is stated here with what was tried.
 
    * - figure
      - ``wcb_fast``
-   * - flow timer against sign-off, worst setup paths
-     - not yet measured
-   * - setup and hold margins of the fast level's repair
-     - not yet set from the gap
+   * - flow timer against sign-off, ten worst setup and five worst hold paths of each mode, before the change
+     - 1.4 to 3.3 ps tighter (29.8 ps on the metal revision's worst path)
+   * - the same, on sign-off's extraction read ahead of the constraints
+     - -0.0 to +1.4 ps, every path within 5 ps
+   * - output ports, either reading
+     - about 40 ps tighter for setup, up to 5.4 ps for hold
+   * - setup and hold margins of the fast level's ECO round
+     - 2 ps and 8 ps
 
 Acceptance
 ~~~~~~~~~~

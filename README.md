@@ -9,7 +9,8 @@ macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
 (release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
 lets the snoop port use all eight hit slots. Release 1.2 adds clusters of
 spare cells to that layout and then raises the drain pacing limit from 8 to 9
-in metal alone.
+in metal alone. Release 2.0 (in progress) adds `wcb_fast`, the 1.2 function at
+1 GHz as a new layout that drops in for the 900 MHz block.
 
 ![Routed block, metal revision of release 1.2](runs/img/wcb_metal_routed.png)
 
@@ -57,6 +58,11 @@ figures to the last digit.
 
 ## Status
 
+Release 2.0 is not released yet. `wcb_fast` signs off at 1.000 ns in the
+working build (run 28, commit `4032129`, SIGNOFF PASS with every project check
+on its layout), but no `make release` of the six levels has run from a clean
+checkout. See the Release 2.0 section below.
+
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
 routed 900 MHz database that lowers the hit-slot reserve from 4 to 3 and holds
@@ -96,10 +102,14 @@ Open and known weaknesses:
 - The patch of the metal ECO was not simulated at gate level apart from
   sign-off's own gate-level run. Its wrong-map case ended as no answer in
   release 1.2; since then the bad input pairs the new bit with bit 2 of the
-  count, and the proof finds a difference (see tools/). The round's own timer reads setup about 30 ps
-  tighter than sign-off on the same path, for no cause that we found.
-- The spares are not marked dont_touch, so a later repair step could resize or
-  remove them. Two of the spare list's columns follow from the rule that wrote
+  count, and the proof finds a difference (see tools/). The round's own timer reads setup 29.8 ps
+  tighter than sign-off on the same path. The cause is the router's extractor,
+  which gives 8% more net capacitance than sign-off's
+  ([runs/20_timer_correlation.rst](runs/20_timer_correlation.rst)). The
+  released rounds keep it, so that their layouts stay as released; only the
+  fast level's round uses sign-off's extraction.
+- The spares of release 1.2 are not marked dont_touch, so a later repair step
+  could resize or remove them (those of `wcb_fast` are). Two of the spare list's columns follow from the rule that wrote
   them, so its read-back cannot catch a fault in that rule.
 - The macros' clock pins lead the register mean by 1 to 61 ps, short of the
   plan's 60 ps at most pins. Hold into the macros is met at every corner.
@@ -260,6 +270,61 @@ colours of their own; the clock-to-output gap of the hand-off models, which
 was the check's; and the hand-off of five revisions with the spare list as a
 view. [doc/integration.rst](doc/integration.rst) recommends the metal revision.
 
+## Release 2.0
+
+Release 2.0 adds `wcb_fast`, a new all-layer layout of the 1.2 function
+(hit-slot reserve 3, pacing hold, drain pacing limit 9) at 1 GHz. The floorplan
+is read from the metal revision's layout, so outline, ports, pin places and
+order, macro places, the reserved M7 stripes and the M8 straps are those of
+the 900 MHz block, and the hand-off LEF is equal to the metal revision's. The
+1.2 RTL is synthesized at 1.000 ns from RVT cells, and the layout's repair
+takes LVT and SLVT where paths need them. The 392 spare cells of the 1.2 recipe
+go in after global placement as fixed dont_touch cells. The clock tree is
+held to the metal revision's insertion delay at the port registers, and the
+level's timing ECO round times the layout on sign-off's extraction, which put
+the flow's timer within 1.4 ps of sign-off's. No RTL change for timing was
+needed. The figures come from sign-off run 28 at commit `4032129` in the
+working build; the record is
+[runs/21_speed_grade_2_0.rst](runs/21_speed_grade_2_0.rst), with the timer
+study in [runs/20_timer_correlation.rst](runs/20_timer_correlation.rst).
+
+| figure | metal (1.2, 900 MHz) | fast (2.0, 1 GHz) |
+|---|---|---|
+| sign-off | PASS under the release bars (run 25) | PASS (run 28, not a release run) |
+| setup, hold | +50.8, +11.4 ps | +38.9, +9.0 ps |
+| SLVT and LVT share of the cells | 2.0%, 7.3% | 4.5%, 10.2% |
+| power, sign-off estimate | | 168.2 mW (4.95 mW in the clock) |
+| static drop, VDD | 2.26% | 2.42% |
+| `clk` mean at the port registers, SS and FF (sign-off's extraction) | 372.8, 197.0 ps | 373.8, 197.6 ps |
+| hits per cycle, hit stream and with a closed line waiting (goals 0.72) | 0.727, 0.727 | 0.727, 0.727 |
+| throughput | 64 bytes a cycle | 64 bytes a cycle (64 GB/s) |
+| cells, taps and macros in the core | 51.98% | 51.88% |
+| spare cells, farthest cell from a cluster (control, data path) | 392, 34.6 and 39.0 um | 392, 33.7 and 36.8 um |
+
+Also landed for 2.0: the routed DEF of every released level checked against
+its release hash by `make signoff` (finding 19), CI's early sign-off of all six
+levels, the register-by-register proof for any RTL timing patch with a
+changed-grant bad input (`make check-rtl-2-0`), the clock report against the
+metal revision with a bad input, the hand-off of six revisions with the LEF
+comparison and its moved-stripe bad input, and the design review rows 5.1 to
+5.6 for the plan's findings 16 to 21.
+
+Open in 2.0:
+
+- No `make release` (six levels) or `make handoff` has run from a clean
+  checkout yet. The released levels were not signed off again in this work;
+  their netlists and routed DEFs equal their releases.
+- The fast revision's `pclk` tree reaches its port registers 64 ps later than
+  the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
+  the drop-in, and the cause was not traced.
+- The flow's timer reads output ports about 40 ps pessimistic for setup in
+  every revision, because it times the reference clock on the capture side.
+- The fast level keeps 8 ps of hold at FF for the top (sign-off +9.0 ps),
+  where the 900 MHz revisions keep 10 ps, because the hold buffers of a 10 ps
+  margin took the cells past the floorplan check's limit.
+- Design review 4.6 (a closed line's wait under drain pacing) stays open,
+  since 2.0 keeps the 1.2 function.
+
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off), the
@@ -270,13 +335,14 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the synthesized netlist of every release against its recorded hash, and the 1.2 RTL's parameter checks |
+| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of every level (the base on its placed DEF, the other five on their synthesized netlists), the synthesized netlist of every release against its recorded hash, and the 1.2 RTL's parameter checks |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the equivalence proofs, the sign-off run of each of the five revisions, and the project's own checks on the base, 1.1, spare and metal layouts with their bad-input cases (`make check-cases`) |
-| `make release` | `make signoff` with all five sign-off runs under the release bars, at which nothing may be open |
-| `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, and the spare list against the DEF |
+| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the routed DEF of every released level against its recorded hash, the 1 GHz level `wcb_fast` (`make fast`), the equivalence proofs, the sign-off run of each of the six revisions, and the project's own checks on the base, 1.1, spare, metal and fast layouts with their bad-input cases (`make check-cases`) |
+| `make release` | `make signoff` with all six sign-off runs under the release bars, at which nothing may be open |
+| `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, the spare list against the DEF, and the fast revision's LEF against the metal revision's |
 | `make picture-<revision>` | a picture of the routed revision under `build/pictures/`, as in `runs/img/` |
 | `make sources` | the patched copies of the 1.1 and 1.2 RTL and bench under `build/src/` |
+| `make fast`, `make signoff-checks-fast`, `make timer-correlation` | the 1 GHz level under `build/fast/`, its project checks with the clock report against the metal revision, and the flow's timer against a sign-off run's, path by path |
 | `make sim`, `make model` | the testbench in Verilator on the RTL of each release (1.0, 1.1, 1.2, and 1.2 at the 1.1 pacing limit), and the protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
@@ -290,11 +356,11 @@ content of its inputs changes.
 | `tb/` | the self-checking testbench of release 1.0 with its reference package, and the clock-gate and AND-OR cell models for the project's own simulations |
 | `model/` | the Murphi protocol and pipeline models and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, and `flow.mk` with the settings by stage |
+| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, `flow.mk` with the settings by stage, and `fast.mk` with the 1 GHz level's own settings and stages (floorplan read from the metal revision, spare cells at the scan stage, a clock tree aimed at the metal revision's insertion delay, and sign-off's extraction for its ECO round) |
 | `checks/` | the project's own checks for what sign-off does not measure, and the hand-off read-back check |
 | `tests/cases/` | bad inputs on which each project check must fail |
-| `eco/` | the 900 MHz timing ECO round, the 1.1 functional ECO with its cone patch, the spare cells, the 1.2 metal-only ECO with its spare map, the 1.1 and 1.2 patches to the RTL and bench, and the hashes of the released netlists |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | the 900 MHz timing ECO round, the 1.1 functional ECO with its cone patch, the spare cells, the 1.2 metal-only ECO with its spare map, the 1.1 and 1.2 patches to the RTL and bench, and the hashes of the released netlists and routed DEFs |
+| `signoff/` | sign-off configurations and the locked limits (a sign-off miss would be listed in `tb/pending`, which holds none) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface specification, integration notes, review table |
