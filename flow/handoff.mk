@@ -21,11 +21,11 @@ HANDOFF_fast := $(FAST_OUT) $(FAST_OUT)/final.v $(FAST_OUT)/flow/5_scan_chains.t
 HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
 
 # The correlation times each database with the revision's own extraction where the layout kept one, and otherwise
-# with the slow view's.
+# with the slow view's. The fast revision's layout keeps sign-off's extraction, and its models come from the
+# router's, so it takes the slow view's as well.
 HANDOFF_SPEF_base := $(FLOW_OUT)/9_drt.spef
 HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
 HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
-HANDOFF_SPEF_fast := $(FAST_OUT)/final.spef
 
 # Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder unless
 # HANDOFF_SPARE_LIST_<revision> names another. The metal revision's list is written from its own database, so it
