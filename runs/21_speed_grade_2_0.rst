@@ -196,6 +196,32 @@ one passing::
 ``make equivalence-fast`` proved the routed netlist equal to the 1.000 ns
 synthesis, which is proved equal to the 1.2 RTL (``equivalence: equal``).
 
+Hand-off
+--------
+
+``make handoff`` in the working build at ``7ebb343`` built and read back the
+views of the six revisions::
+
+   handoff build/handoff/base: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco2: 54 checks, 0 failed: PASS
+   handoff build/handoff/spare: 56 checks, 0 failed: PASS
+   handoff build/handoff/metal: 56 checks, 0 failed: PASS
+   handoff build/handoff/fast: 56 checks, 0 failed: PASS
+   handoff drop-in: 1463 pins of metal with 1474 shapes compared, 0 missing, 0 extra, 0 of other direction, use or geometry: PASS
+   handoff drop-in: 58 OBS rectangles of metal on 14 layers compared against 58, 0 differ: PASS
+   handoff cases: 11 of 11 failed the read-back check
+
+The new case moves the M7 obstruction between reserved stripes 13 and 14 by
+one track, and the comparison names it. The first run failed 21 correlation
+checks of the fast revision: its layout now keeps sign-off's extraction, and
+the check timed it flat on that while the models are written on the router's
+(up to 28.3 ps apart, clock-to-output of ``rwd_data[87]`` at SS). The fast
+revision now correlates on the slow view's extraction, as the spare and metal
+revisions do, and agrees within the check's tolerance: 1.4 ps on every arc but
+the APB hold, which is 5.7 ps pessimistic, as in the other revisions. The models of every revision thus
+carry the router's heavier extraction, which errs on the slow side.
+
 Not done here
 -------------
 
