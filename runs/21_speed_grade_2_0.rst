@@ -152,6 +152,14 @@ Run 28, ``signoff run signoff/wcb_fast.toml -j 8 --record``, took 36 minutes
    figures: ... power_mw=168.22 period_ns=1 setup_slack_ns=0.038884 hold_slack_ns=0.00904 ...
    SIGNOFF PASS wcb_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Run 30 ran the same layout under the release bars (``--release``, no
+``--record``), in the working build at ``244638e``, whose fast DEF is that of
+run 28::
+
+   SIGNOFF PASS wcb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check passed there too, against the figures of run 28.
+
 Worst path of each mode and corner in run 28:
 
 ==========  ==========  ======================================================================
@@ -226,7 +234,8 @@ Not done here
 -------------
 
 - No ``make release`` or ``make signoff`` from a clean checkout has run with
-  the six levels. The fast level was signed off in the working build, and the
+  the six levels. CI (``.ci/run`` on a clean clone with an empty home) passed
+  at ``7ebb343`` in 675 s, with the early sign-off of all six levels. The fast level was signed off in the working build, and the
   released levels were not signed off again (their DEFs and netlists equal
   their releases).
 - The spare distances are measured on the globally placed cells, where the

@@ -60,8 +60,9 @@ figures to the last digit.
 
 Release 2.0 is not released yet. `wcb_fast` signs off at 1.000 ns in the
 working build (run 28, commit `4032129`, SIGNOFF PASS with every project check
-on its layout), but no `make release` of the six levels has run from a clean
-checkout. See the Release 2.0 section below.
+on its layout; run 30 under the release bars at `244638e`, same layout), but no
+`make release` of the six levels has run from a clean checkout. CI passed at
+`7ebb343` in 675 s. See the Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -290,7 +291,7 @@ study in [runs/20_timer_correlation.rst](runs/20_timer_correlation.rst).
 
 | figure | metal (1.2, 900 MHz) | fast (2.0, 1 GHz) |
 |---|---|---|
-| sign-off | PASS under the release bars (run 25) | PASS (run 28, not a release run) |
+| sign-off | PASS under the release bars (run 25) | PASS (run 28), and under the release bars in the working build (run 30) |
 | setup, hold | +50.8, +11.4 ps | +38.9, +9.0 ps |
 | SLVT and LVT share of the cells | 2.0%, 7.3% | 4.5%, 10.2% |
 | power, sign-off estimate | | 168.2 mW (4.95 mW in the clock) |
