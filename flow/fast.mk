@@ -96,7 +96,7 @@ $(eval $(call content_stamp,fast_eco,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_FILES) 
     $(FAST_ECO_SETUP_MARGIN) $(FAST_ECO_HOLD_MARGIN) $(ECO_CHANGE_LIMIT_PCT) $(SLVT_LIMIT_PCT)))
 
 ifndef FAST_STAGES
-$(STAMPS)/fast_eco.sha256: fast-route
+$(FAST_ROUTED) $(FAST_OUT)/flow/5_scan_chains.txt $(FAST_OUT)/flow/spare_list.csv: fast-route ;
 
 $(FAST_OUT)/final.odb: $(STAMPS)/fast_eco.sha256
 	$(if $(PNR),,$(error PNR names no place-and-route command))
