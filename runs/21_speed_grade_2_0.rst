@@ -230,6 +230,31 @@ revisions do, and agrees within the check's tolerance: 1.4 ps on every arc but
 the APB hold, which is 5.7 ps pessimistic, as in the other revisions. The models of every revision thus
 carry the router's heavier extraction, which errs on the slow side.
 
+Clean build
+-----------
+
+Run 31 built every level from a fresh clone of ``f34d560`` with an empty build
+folder and home (``make check-netlists route eco ... metal equivalence-metal
+fast equivalence-fast check-defs signoff-checks-fast``), without sign-off.
+Its first attempt at ``244638e`` stopped at the fast level's ECO round, for
+want of a make rule for the routed database of the stages' own make, which the
+working build had always held. ``f34d560`` adds the rule, and the same clone
+went on from there (8 minutes; 15 before the stop)::
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   build/wcb/final.def: OK
+   build/eco/final.def: OK
+   build/eco2/final.def: OK
+   build/spare/final.def: OK
+   build/metal/final.def: OK
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   port registers' mean of clk within 10 ps of SS 372.8 FF 197.0
+   floorplan check: 19 passed, 0 failed
+   159a1dc4cc8aca2c7939f67865524afbb784794b9457fb8e5b9baf39d9ba5c68  build/fast/final.def
+
+The fast DEF is byte for byte that of runs 28 and 30, and every proof and
+project check of the fast level passed, as in the working build.
+
 Not done here
 -------------
 
