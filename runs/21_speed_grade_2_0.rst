@@ -260,7 +260,8 @@ Not done here
 
 - No ``make release`` or ``make signoff`` from a clean checkout has run with
   the six levels. CI (``.ci/run`` on a clean clone with an empty home) passed
-  at ``7ebb343`` in 675 s, with the early sign-off of all six levels. The fast level was signed off in the working build, and the
+  at ``7ebb343`` in 675 s and at ``6059802`` in 578 s, with the early sign-off
+  of all six levels. The fast level was signed off in the working build, and the
   released levels were not signed off again (their DEFs and netlists equal
   their releases).
 - The spare distances are measured on the globally placed cells, where the

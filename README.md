@@ -64,7 +64,8 @@ on its layout; run 30 under the release bars at `244638e`, same layout), but no
 `make release` of the six levels has run from a clean checkout. A clean build
 of every level without sign-off (run 31, `f34d560`) reproduced the five
 released DEFs and the fast DEF of run 28 byte for byte, with every proof and
-fast-level check passing. CI passed at `7ebb343` in 675 s. See the Release 2.0 section below.
+fast-level check passing. CI passed at `7ebb343` in 675 s and at `6059802` in
+578 s. See the Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
