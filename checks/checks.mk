@@ -80,7 +80,7 @@ timer-correlation:
 # Every project check runs once on an input that it must fail, kept in tests/cases/. The floorplan,
 # scan and clock cases edit or read a copy of the placed or routed block, so they need make route first.
 CASES_OUT := $(CHECKS_OUT)/cases
-CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def rtl-2-0-drain-order clock-drop-in
+CHECK_CASES := floorplan floorplan-spare floorplan-settings floorplan-aspect floorplan-utilization floorplan-macro floorplan-channel floorplan-halo floorplan-pin-layer floorplan-m7 layers layers-special scan scan-spare vt xprop clock clock-port eco-changes equivalence-spare released-def rtl-2-0-drain-order clock-drop-in
 
 .PHONY: check-cases $(addprefix check-case-,$(CHECK_CASES))
 
@@ -143,6 +143,29 @@ check-case-floorplan-settings: tests/cases/floorplan_settings_aspect.sed
 	@$(call case_inputs,$(FLOW_OUT)/6_detail_place.def)
 	@$(PYTHON) checks/floorplan_check.py $(FLOW_OUT)/6_detail_place.def --settings $(CASES_OUT)/floorplan_settings.mk \
 	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-settings.log 2>&1; status=$$?; $(call case_verdict,floorplan-settings)
+
+# The 33 bottom rows of the placed DEF removed, so that the core is 8.6 um shorter. The same cell area in a shorter
+# core also breaks the utilization rule, and the southern macro bank no longer sits on the core's edge, so those two
+# rules are left out of the other failures.
+check-case-floorplan-aspect: CASE_LINE = ^FAIL aspect: core is .*, aspect 1\.709, target 1\.6 within 5%$$
+check-case-floorplan-aspect: CASE_FAILING = ^FAIL (aspect|settings|cells|macros:|slice order|orientation|grid|channel|halo|pins|layers|M7 stripes|scan)
+check-case-floorplan-aspect: tests/cases/floorplan_rows_removed.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_aspect.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_aspect.def --settings flow/flow.mk --platform $(PLATFORM_DIR) \
+	    > $(CASES_OUT)/floorplan-aspect.log 2>&1; status=$$?; $(call case_verdict,floorplan-aspect)
+
+# Every RVT scan flop of the placed DEF upsized from SDFHx1 to SDFHx4, as an unchecked repair could, which adds
+# 3.8 points of cell area. The wider flops beside the macros also reach into their halos (the halo case covers
+# that rule), so the halo rule is left out of the other failures.
+check-case-floorplan-utilization: CASE_LINE = ^FAIL utilization: cells, taps and macros fill 52\.9% of the core
+check-case-floorplan-utilization: CASE_FAILING = ^FAIL (aspect|utilization|settings|cells|macros|macro rows|slice order|orientation|grid|channel|pins|layers|M7 stripes|scan)
+check-case-floorplan-utilization: tests/cases/floorplan_flops_upsized.sed
+	@mkdir -p $(CASES_OUT)
+	@$(call case_copy,$<,$(FLOW_OUT)/6_detail_place.def,$(CASES_OUT)/floorplan_utilization.def)
+	@$(PYTHON) checks/floorplan_check.py $(CASES_OUT)/floorplan_utilization.def --settings flow/flow.mk \
+	    --platform $(PLATFORM_DIR) > $(CASES_OUT)/floorplan-utilization.log 2>&1; status=$$?; \
+	    $(call case_verdict,floorplan-utilization)
 
 # The second macro of the northern bank turned to the first one's orientation, so that the pair no longer mirrors
 check-case-floorplan-macro: CASE_LINE = ^FAIL orientation: .*g_data.*1.*u_macro is FN, expected N

@@ -139,8 +139,12 @@ Open and known weaknesses:
   check-cases`), but not for each of its rules. Since release 1.2 the clock
   report's port-register limit and the floorplan check's settings, macro
   orientation, channel, halo, pin-layer and reserved M7 stripe rules have bad
-  inputs too (18 cases); the floorplan check's aspect and utilization rules,
-  which read the rows and the cell area, still have none. The four-state
+  inputs too (18 cases); since release 2.0 the floorplan check's aspect and
+  utilization rules have them as well (33 bottom rows removed; every RVT scan
+  flop upsized to SDFHx4), 23 cases in all. Each of those two cases also
+  breaks a neighbouring rule (a shorter core leaves the southern macro bank
+  off the edge and packs the cells; the wider flops reach into the macro
+  halos), which its case leaves out of the other failures. The four-state
   check judges the outputs only.
 
 ## Release 1.0
