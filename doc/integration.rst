@@ -130,8 +130,10 @@ figure                                          metal             fast
 
 The figures come from ``make fast-clock-report`` on the layouts of sign-off
 run 28, both extracted as sign-off extracts them. The ``pclk`` tree of the
-fast revision, built from BUFx8 and BUFx12 alone, is 64 ps later at SS. We
-have not traced why. Only the ``clk`` mean is held for the drop-in. The APB budget is 5 ns at 10 ns, so the top keeps more than 4.9 ns,
+fast revision is 64 ps later at SS, because it has two more buffer levels: the
+first stage of the ``pclk``-side core-reset synchronizer was placed about 60 um
+from the APB corner, and the tree that reaches it puts the extra levels above
+every ``pclk`` register. Only the ``clk`` mean is held for the drop-in. The APB budget is 5 ns at 10 ns, so the top keeps more than 4.9 ns,
 but a top that balanced its ``pclk`` to the metal revision's arrival should
 add that difference.
 

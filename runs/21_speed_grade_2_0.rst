@@ -76,6 +76,20 @@ extracts it, the report reads::
 The ``pclk`` tree is 64 ps later than the metal revision's. The drop-in rule
 holds ``clk`` only, and the integration notes give both.
 
+The cause, read from the routed database of run 28 by walking the ``pclk`` net
+from the port: in the metal revision the tree is a BUFx12 root and one level of
+ten BUFx8 leaves beside the APB corner; in the fast revision it is a BUFx12
+root and three more levels. The first stage of the ``pclk``-side core-reset
+synchronizer (``u_regs.u_core_rst_sync.meta``) sits at (119.0, 77.8) um in the
+fast layout, about 60 um north of the other ``pclk`` registers, beside the
+buffer of the core-reset tree that drives its data input (a 16-pin net); in the
+metal layout it sits at (142.5, 13.0) um among them. The tree builder gave that
+far register (with one other) a leaf of its own, and the clustering that
+reached it put two levels above every leaf. Holding the synchronizer beside the
+APB registers before global placement would remove the two levels; that is a
+layout change of the fast level, not made, because its DEF stands as signed
+off.
+
 Cell area
 ---------
 
@@ -266,4 +280,4 @@ Not done here
   their releases).
 - The spare distances are measured on the globally placed cells, where the
   spares go in, not on the routed layout.
-- The ``pclk`` tree's 64 ps was not traced to its cause.
+- The ``pclk`` tree's 64 ps is traced (above) but not removed.

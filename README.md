@@ -324,7 +324,12 @@ Open in 2.0:
   their netlists and routed DEFs equal their releases.
 - The fast revision's `pclk` tree reaches its port registers 64 ps later than
   the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
-  the drop-in, and the cause was not traced.
+  the drop-in. The cause is two more buffer levels: the first stage of the
+  `pclk`-side core-reset synchronizer sits about 60 um from the APB corner,
+  beside the core-reset buffer that drives it, and the tree that reaches it
+  adds the levels above every `pclk` register (traced in
+  [runs/21_speed_grade_2_0.rst](runs/21_speed_grade_2_0.rst)).
+  Holding that register by the APB corner is a layout change, not made.
 - The flow's timer reads output ports about 40 ps pessimistic for setup in
   every revision, because it times the reference clock on the capture side.
 - The fast level keeps 8 ps of hold at FF for the top (sign-off +9.0 ps),
