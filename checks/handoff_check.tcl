@@ -90,11 +90,19 @@ switch $::env(HANDOFF_CHECK_STEP) {
                 continue
             }
             set pin [get_pins -quiet $name]
-            if {![llength $pin]} {
-                set pin [get_ports -quiet $name]
+            if {[llength $pin]} {
+                # An open output, such as that of a spare cell, has no net, which the timer gives as NULL.
+                set net [get_nets -quiet -of_objects $pin]
+            } elseif {[llength [get_ports -quiet $name]]} {
+                # A port's net at the top carries the port's name. An input that the block does not read has no
+                # wire in an extraction that leaves such nets out.
+                set net [get_nets -quiet $name]
+                if {![llength $net]} {
+                    set net NULL
+                }
+            } else {
+                error "the unannotated driver $name is no pin or port"
             }
-            # An open output, such as that of a spare cell, has no net, which the timer gives as NULL.
-            set net [get_nets -quiet -of_objects $pin]
             if {$net eq "NULL"} {
                 incr unloaded
                 continue

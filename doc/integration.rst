@@ -142,8 +142,8 @@ Model correlation
 -----------------
 
 ``make handoff`` compares each model with flat timing of the revision's own
-routed database and SPEF (the slow view's extraction for the spare and metal
-revisions, which keep none), in the router's static timer, one corner in a
+routed database and SPEF (the slow view's extraction for the spare, metal and
+fast revisions), in the router's static timer, one corner in a
 session, with the same constraints that the model was written from. Each data
 input arrives at 0 on the clock of its budget, and the clock uncertainty is
 set to 0. For every arc and edge the check compares setup and hold at the
@@ -420,4 +420,10 @@ The macro ``fakeregfile_64x64`` has a typical view only. Its timing carries a
 10% derate, and its power is taken as 1.5 mW. Power, IR drop and every path
 that touches a macro are therefore estimates. The kit has one set of
 extraction rules, so the slow and fast SPEF files come from the same
-extraction.
+extraction. The views of the released revisions (base to metal) carry the
+router's extraction, which reads about 8% more net capacitance than
+sign-off's, so their clock-to-output and setup figures err on the slow side.
+After the release 2.0 commit the fast revision's views carry the extraction
+that its layout keeps for its timing ECO round, which reads as sign-off does
+(within 1.4 ps on the compared paths); its SPEF files are that extraction with
+the date line emptied.

@@ -21,11 +21,15 @@ HANDOFF_fast := $(FAST_OUT) $(FAST_OUT)/final.v $(FAST_OUT)/flow/5_scan_chains.t
 HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
 
 # The correlation times each database with the revision's own extraction where the layout kept one, and otherwise
-# with the slow view's. The fast revision's layout keeps sign-off's extraction, and its models come from the
-# router's, so it takes the slow view's as well.
+# with the slow view's.
 HANDOFF_SPEF_base := $(FLOW_OUT)/9_drt.spef
 HANDOFF_SPEF_eco := $(ECO_OUT)/final.spef
 HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
+
+# The released revisions' views carry the router's extraction, which reads about 8% more net capacitance than
+# sign-off's. The fast revision's layout keeps sign-off's extraction of its final DEF, and its views take that, with
+# the date line emptied so that the view is the same from run to run. Its correlation then times the slow view.
+HANDOFF_EXTRACTED_fast := $(FAST_OUT)/final.spef
 
 # Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder unless
 # HANDOFF_SPARE_LIST_<revision> names another. The metal revision's list is written from its own database, so it
@@ -110,6 +114,8 @@ $$(eval $$(call content_stamp,handoff_$(1)_views,flow/handoff_views.tcl $$(HANDO
     $$(HANDOFF_SETTINGS) $$(TAP_CELL) $$(FILL_CELLS) $$(M7_RESERVED_PERIOD) $$(M7_RESERVED_FIRST) $$(M7_RESERVED_TRACKS)))
 $$(eval $$(call content_stamp,handoff_$(1)_spef,flow/handoff_spef.tcl $$(FLOW_SCRIPTS) $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS)))
+$$(if $$(HANDOFF_EXTRACTED_$(1)),$$(eval $$(call content_stamp,handoff_$(1)_extracted,$$(HANDOFF_EXTRACTED_$(1)),\
+    $$(DESIGN))))
 $$(eval $$(call content_stamp,handoff_$(1)_model,flow/handoff_model.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
     $$(HANDOFF_SETTINGS) $$(HANDOFF_PERIOD_$(1))))
 $$(eval $$(call content_stamp,handoff_$(1)_sdc,flow/handoff_sdc.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES) $$(HANDOFF_DB_$(1)),\
@@ -131,9 +137,18 @@ $(HANDOFF_OUT)/$(1)/$$(DESIGN).lef $(HANDOFF_OUT)/$(1)/$$(DESIGN).v $(HANDOFF_OU
         $(HANDOFF_OUT)/stamps/handoff_$(1)_views.sha256
 	@$$(call handoff_run,flow/handoff_views.tcl,$$(@D)/work/views.log,,$(1),abstract)
 
+ifeq ($$(HANDOFF_EXTRACTED_$(1)),)
 $(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.spef: $(HANDOFF_OUT)/stamps/handoff_$(1)_spef.sha256
 	@$$(call handoff_run,flow/handoff_spef.tcl,$$(@D)/work/spef_$$*.log,CORNERS='$$(HANDOFF_CORNER_$$*)' \
 	    HANDOFF_VIEW='$$*',$(1),spef)
+else
+$(HANDOFF_OUT)/$(1)/$$(DESIGN)_%.spef: $(HANDOFF_OUT)/stamps/handoff_$(1)_extracted.sha256 $$(HANDOFF_EXTRACTED_$(1))
+	@mkdir -p $$(@D)
+	@grep -q '^\*DESIGN "$$(DESIGN)"$$$$' $$(HANDOFF_EXTRACTED_$(1)) || \
+	    { echo "$$(HANDOFF_EXTRACTED_$(1)) is no SPEF of $$(DESIGN)"; exit 1; }
+	@sed '/^\*DATE /s/".*"/""/' $$(HANDOFF_EXTRACTED_$(1)) > $$@
+	@echo "spef $$(@F): the layout's own extraction, $$(HANDOFF_EXTRACTED_$(1))"
+endif
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_model,$(1),$(mode),$(corner)))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_flat,$(1),$(mode),$(corner)))))

@@ -335,9 +335,11 @@ Open in 2.0:
 - The fast level keeps 8 ps of hold at FF for the top (sign-off +9.0 ps),
   where the 900 MHz revisions keep 10 ps, because the hold buffers of a 10 ps
   margin took the cells past the floorplan check's limit.
-- The hand-off models of every revision are written on the router's
-  extraction, which reads up to 28 ps slower than sign-off's on the fast
-  revision's output arcs. They err on the slow side.
+- The hand-off models of the released revisions are written on the router's
+  extraction, which reads up to 28 ps slower than sign-off's on output arcs
+  (measured on the fast revision); they err on the slow side. After the
+  release 2.0 commit the fast revision's views take its layout's own
+  extraction, which reads as sign-off does (see the Release 2.0 section).
 - Design review 4.6 (a closed line's wait under drain pacing) stays open,
   since 2.0 keeps the 1.2 function.
 
