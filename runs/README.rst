@@ -41,7 +41,7 @@ run   commit     stage reached               setup            TNS       hold    
 28    4032129    fast sign-off, PASS         +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `21_speed_grade_2_0.rst`_
 29    d8c9cad    slack only, metal and ECO   +50.8 / +65.7    0         +11.4 / +11.4                            layouts of 1.2    `20_timer_correlation.rst`_
 30    244638e    fast, release bars, PASS    +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `21_speed_grade_2_0.rst`_
-31
+31    f34d560    clean build, no sign-off    DEF as run 28                                                       30,620 um2 die    `21_speed_grade_2_0.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
