@@ -27,15 +27,15 @@ at the skid buffer's head line register, with 91 ps to spare. The match loop
 (``u_match.hit_q`` to ``u_match.hit_q``) comes next. The criterion of the trial
 netlist, worst setup slack no worse than -56 ps at 1.111 ns, is met.
 
-==================  ===========  ===========
-figure              128 entries  96 entries
-==================  ===========  ===========
-cells (placed)      71,984       59,026
+==================  =============  =============
+figure              128 entries    96 entries
+==================  =============  =============
+cells (placed)      71,984         59,026
 core (um)           231.5 x 144.7  216.5 x 135.5
-worst clk setup     -8.3 ps      +91.4 ps
-SLVT share          4.9%         5.5%
-placer overflow     0.10         0.10
-==================  ===========  ===========
+worst clk setup     -8.3 ps        +91.4 ps
+SLVT share          4.9%           5.5%
+placer overflow     0.10           0.10
+==================  =============  =============
 
 The 128-entry figures come from the same flow on the netlist of commit
 ``2af5f11`` with one placement seed. Seeds moved its worst slack by about

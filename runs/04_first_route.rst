@@ -5,13 +5,13 @@ Stages 7 to 9 ran on the placement of the previous record (commit ``5c70cdb``,
 ``make route``, four threads, eight in detailed routing). The whole route to GDS
 took under three minutes.
 
-================  ======  ================  =============  ==========================  ==========  =============
-stage             time    setup (1111 ps)   hold           overflow                    router DRC  area (util)
-================  ======  ================  =============  ==========================  ==========  =============
-7 clock tree      58 s    +13.8 ps          +10.0 ps                                               14,822 um2 (51%)
-8 global route    21 s    +64.8 ps          +10.4 ps       150 edges over 75% capacity             15,018 um2 (51%)
-9 detailed route  28 s    +72.1 ps          +5.4 ps                                    0           15,018 um2 (51%)
-================  ======  ================  =============  ==========================  ==========  =============
+================  ======  ================  =============  ===========================  ==========  =============
+stage             time    setup (1111 ps)   hold           overflow                     router DRC  area (util)
+================  ======  ================  =============  ===========================  ==========  =============
+7 clock tree      58 s    +13.8 ps          +10.0 ps                                                14,822 um2 (51%)
+8 global route    21 s    +64.8 ps          +10.4 ps       150 edges over 75% capacity              15,018 um2 (51%)
+9 detailed route  28 s    +72.1 ps          +5.4 ps                                     0           15,018 um2 (51%)
+================  ======  ================  =============  ===========================  ==========  =============
 
 Stages 7 and 8 time with the global-route estimate. Stage 9 times the extracted
 layout at the slow and fast corners. The global-route overflow counts edges over

@@ -102,14 +102,14 @@ still expected seven), and the goals (no hit-stream figure).
             setup_slack_ns=0.050918 hold_slack_ns=0.01144 ... eco_changed_share=0.0015649
    SIGNOFF PASS wcb_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-========  =========  =====  ========  ==================================================================
-mode      side       corner slack     path
-========  =========  =====  ========  ==================================================================
-func      setup      SS     +50.9 ps  ``u_order.owed_q[464]`` QN to ``u_snoop.ready_q`` D
-func      hold       FF     +11.4 ps  ``apb_wdata[1]`` to ``u_regs.ctrl_timeout[1]`` D
-shift     setup      SS     +4.03 ns  ``apb_addr[7]`` to ``u_regs.info_line[14]`` D
-shift     hold       FF     +11.4 ps  ``apb_wdata[1]`` to ``u_regs.ctrl_timeout[1]`` D
-========  =========  =====  ========  ==================================================================
+========  =========  ======  ========  ==================================================================
+mode      side       corner  slack     path
+========  =========  ======  ========  ==================================================================
+func      setup      SS      +50.9 ps  ``u_order.owed_q[464]`` QN to ``u_snoop.ready_q`` D
+func      hold       FF      +11.4 ps  ``apb_wdata[1]`` to ``u_regs.ctrl_timeout[1]`` D
+shift     setup      SS      +4.03 ns  ``apb_addr[7]`` to ``u_regs.info_line[14]`` D
+shift     hold       FF      +11.4 ps  ``apb_wdata[1]`` to ``u_regs.ctrl_timeout[1]`` D
+========  =========  ======  ========  ==================================================================
 
 =========================  ==========  ============  ============
 figure                     limit       ECO (1.0)     ECO2 (1.1)
