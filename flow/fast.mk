@@ -159,9 +159,10 @@ fast-clock-report: $(FAST_OUT)/final.odb $(METAL_OUT)/final.odb $(FAST_METAL_SPE
 	    || { grep -v "^read " $(FAST_OUT)/clock_report$(if $(FAST_CLOCK_PORT_CASE),_case).log | tail -25; exit 1; }
 	@sed -n '/^clock /,$$p' $(FAST_OUT)/clock_report.log
 
-# A reference 25 ps later than the metal revision's port registers at both corners
+# A reference 25 ps later than the metal revision's port registers at both corners. The report indents its findings
+# by two spaces; the make that runs it may echo a recipe's continued lines, indented further, into the same log.
 check-case-clock-drop-in: CASE_LINE = ^  port registers. mean of clk at (SS|FF) is .* over 10 ps$$
-check-case-clock-drop-in: CASE_FAILING = ^  
+check-case-clock-drop-in: CASE_FAILING = ^  [^ ]
 check-case-clock-drop-in: tests/cases/clock_port_means_late.txt $(FAST_OUT)/final.odb
 	@mkdir -p $(CASES_OUT)
 	@$(MAKE) --no-print-directory fast-clock-report FAST_CLOCK_PORT_CASE=$< > $(CASES_OUT)/clock-drop-in.log 2>&1; status=$$?; \
