@@ -423,7 +423,7 @@ extraction rules, so the slow and fast SPEF files come from the same
 extraction. The views of the released revisions (base to metal) carry the
 router's extraction, which reads about 8% more net capacitance than
 sign-off's, so their clock-to-output and setup figures err on the slow side.
-After the release 2.0 commit the fast revision's views carry the extraction
-that its layout keeps for its timing ECO round, which reads as sign-off does
+Since commit ``bce7ed4`` the fast revision's views carry the extraction that
+its layout keeps for its timing ECO round, which reads as sign-off does
 (within 1.4 ps on the compared paths); its SPEF files are that extraction with
 the date line emptied.

@@ -242,7 +242,9 @@ the check timed it flat on that while the models are written on the router's
 revision now correlates on the slow view's extraction, as the spare and metal
 revisions do, and agrees within the check's tolerance: 1.4 ps on every arc but
 the APB hold, which is 5.7 ps pessimistic, as in the other revisions. The models of every revision thus
-carry the router's heavier extraction, which errs on the slow side.
+carry the router's heavier extraction, which errs on the slow side. Since
+``bce7ed4`` the fast revision's views take the layout's own extraction
+instead (``22_release_2_0.rst``, run 33).
 
 Clean build
 -----------
@@ -272,8 +274,9 @@ project check of the fast level passed, as in the working build.
 Not done here
 -------------
 
-- No ``make release`` or ``make signoff`` from a clean checkout has run with
-  the six levels. CI (``.ci/run`` on a clean clone with an empty home) passed
+- No ``make release`` or ``make signoff`` from a clean checkout had run with
+  the six levels when this record was written (see ``22_release_2_0.rst``
+  for runs 32 and 33). CI (``.ci/run`` on a clean clone with an empty home) passed
   at ``7ebb343`` in 675 s and at ``6059802`` in 578 s, with the early sign-off
   of all six levels. The fast level was signed off in the working build, and the
   released levels were not signed off again (their DEFs and netlists equal

@@ -42,6 +42,8 @@ run   commit     stage reached               setup            TNS       hold    
 29    d8c9cad    slack only, metal and ECO   +50.8 / +65.7    0         +11.4 / +11.4                            layouts of 1.2    `20_timer_correlation.rst`_
 30    244638e    fast, release bars, PASS    +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `21_speed_grade_2_0.rst`_
 31    f34d560    clean build, no sign-off    DEF as run 28                                                       30,620 um2 die    `21_speed_grade_2_0.rst`_
+32    c80072c    release run, six PASS*      +38.9 (fast)     0         +9.0 (fast)                        0     30,620 um2 die    `22_release_2_0.rst`_
+33    42af9de    checks and hand-off         as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -64,8 +66,12 @@ run   commit     stage reached               setup            TNS       hold    
 .. _19_release_1_2.rst: 19_release_1_2.rst
 .. _20_timer_correlation.rst: 20_timer_correlation.rst
 .. _21_speed_grade_2_0.rst: 21_speed_grade_2_0.rst
+.. _22_release_2_0.rst: 22_release_2_0.rst
 
 \* ``wcb_spare`` passed on a rerun in the same clone at ``273fa3b``, after its first run failed only the record check.
+
+\* Run 32 signed off all six levels under the release bars and then stopped at one bad-input case, whose pattern was
+fixed at ``42af9de``; run 33 ran the remaining checks and the hand-off in the same build.
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.

@@ -1,0 +1,132 @@
+Release 2.0 runs
+================
+
+Run 32, the first six-level release run
+---------------------------------------
+
+Run 32 is ``make release`` from a fresh clone of commit ``c80072c`` with an
+empty build folder and an empty home, the lock beside it. It compared the three
+synthesized netlists with their releases, rebuilt the base layout, the 900 MHz
+timing ECO, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO
+with their proofs, compared the five released routed DEFs with their hashes,
+built the 1 GHz level ``wcb_fast`` from its synthesis to its ECO round with its
+proofs, and ran the six sign-offs under the release bars, one after another
+with 8 cores each. All six gave SIGNOFF PASS. The project's checks then
+stopped at one bad-input case, so ``make release`` exited 2 after 10,608 s
+(176 min 48 s).
+
+.. code-block:: text
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   build/wcb/final.def: OK
+   build/eco/final.def: OK
+   build/eco2/final.def: OK
+   build/spare/final.def: OK
+   build/metal/final.def: OK
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   case clock-drop-in missed (exit 2):     openroad -no_init -exit -threads 4 flow/extract.tcl > build/fast/metal_extract.log 2>&1 \, see build/checks/cases/clock-drop-in.log: FAIL
+   check cases: 20 of 21 checks failed on their bad inputs: FAIL
+   real    176m48.113s
+
+The sign-off runs took 24 to 26 minutes each (``wcb`` from 02:53 to 03:18,
+``wcb_fast`` from 04:57 to 05:22 by their report folders); the builds before
+them took 18 minutes.
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+figure (run 32)                base (1.0)  ECO (1.0)   ECO2 (1.1)  spare       metal       fast (2.0)
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+period                         1.149 ns    1.111 ns    1.111 ns    1.111 ns    1.111 ns    1.000 ns
+setup slack                    +82.2 ps    +65.7 ps    +50.9 ps    +50.9 ps    +50.8 ps    +38.9 ps
+hold slack                     +7.1 ps     +11.4 ps    +11.4 ps    +11.4 ps    +11.4 ps    +9.0 ps
+hits per cycle, stream         none        none        0.727       0.727       0.727       0.727
+hits per cycle, line waiting   none        none        0.667       0.667       0.727       0.727
+power, sign-off estimate       151.2 mW    155.4 mW    155.4 mW    155.4 mW    155.4 mW    168.2 mW
+synthesized cells              51,404      51,404      51,547      51,547      51,373      51,299
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every figure equals that of run 25 (the five released levels) and of runs 28
+and 30 (``wcb_fast``); the fast level's static drop is 2.42% on VDD and 1.60%
+on VSS, as in run 28. The fast level's routed DEF has the sha256
+``159a1dc4...`` of run 28, and its synthesized netlist ``9d893ca1...``. The
+base and ECO revisions run the 1.0 bench, which prints no hit-stream figures.
+
+The missed case was the harness's, not the clock report's. The log held the
+report's expected finding (``port registers' mean of clk at SS is 373.8 ps,
+-26.5 ps from the reference, over 10 ps``), but the case counted every line
+that begins with two spaces as another finding. In a clean build the case's
+own make call first extracts the metal revision's layout for the report, and
+make echoed that recipe's continued line, indented by four spaces, into the
+case's log. In the working build that extraction had been made before, so the
+case passed there (runs 28 to 31). Commit ``42af9de`` counts only lines with
+exactly two spaces before the text; with the extraction removed from the
+working build, the old pattern missed the case again and the new one caught
+it.
+
+``make signoff`` runs the project's checks of the base layout, then those of
+the 1.1, spare, metal and fast layouts, and stops at the first failure, so
+run 32 did not reach the checks after ``check-cases``.
+
+Run 33, the rest of the release in the same clone
+-------------------------------------------------
+
+The clone of run 32 was brought to ``42af9de``, whose changes since
+``c80072c`` are the case pattern above, two bad inputs for the floorplan
+check's aspect and utilization rules, the fast revision's hand-off SPEF (the
+layout's own extraction in place of the router's) with the read-back's
+handling of unread input ports, and records. No stage of any layout was redone
+(no stamp changed). In that clone, ``make signoff-checks signoff-checks-eco2
+signoff-checks-spare signoff-checks-metal signoff-checks-fast`` (the step of
+``make signoff`` after the sign-off runs) exited 0 after 1,166 s, and ``make
+handoff`` then exited 0 after 430 s.
+
+.. code-block:: text
+
+   check cases: 23 of 23 checks failed on their bad inputs: PASS
+   check-eco-parameters: 3 legal settings elaborate, 4 illegal ones stop: PASS
+   slvt_share 2.1% of 65285 cells (R 90.9%, L 7.0%, SL 2.1%; limit 25%): PASS         (base)
+   slvt_share 4.5% of 66249 cells (R 85.3%, L 10.2%, SL 4.5%; limit 25%): PASS        (fast)
+   scan_chains 16 of 16 shift through at their lengths (13607 flops, 1029 shifts): PASS    (fast)
+   m7_stripes 0 signal shapes in 29 reserved stripes, 26300 on M7 over 67927 routed nets: PASS    (fast)
+   floorplan check: 19 passed, 0 failed    (each of the five layouts)
+   PASS changes: 1921 of 65285 cells (2.94%), limit under 3%    (spare and metal)
+   case metal-register-map caught: the proof finds a difference under the wrong map (exit 1)
+   clk   SS         13536     368.5     288.8     397.1   108.3      2912     373.8      28.5 59.9..79.7    (fast)
+   clk   FF         13536     194.8     152.9     213.4    60.5      2912     197.6      18.6 23.0..41.9    (fast)
+   clock report passed: port registers within 50.0 ps of the mean, macros 0 to 120 ps ahead    (fast)
+   check-rtl-2-0: eco/release_2_0.patch does not exist, so the 2.0 RTL is the 1.2 RTL: PASS
+   handoff build/handoff/base: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco: 54 checks, 0 failed: PASS
+   handoff build/handoff/eco2: 54 checks, 0 failed: PASS
+   handoff build/handoff/spare: 56 checks, 0 failed: PASS
+   handoff build/handoff/metal: 56 checks, 0 failed: PASS
+   handoff build/handoff/fast: 56 checks, 0 failed: PASS
+   handoff spares: 98 used and 294 free by their connections, 0 disagree with the list: PASS    (metal)
+   handoff spares: 56 used and 336 free by their connections, 0 disagree with the list: PASS    (fast)
+   handoff drop-in build/handoff/fast/wcb.lef against build/handoff/metal/wcb.lef: 4 checks, 0 failed: PASS
+   handoff cases: 11 of 11 failed the read-back check
+
+The fast revision's views now carry the layout's own extraction: its worst
+model arcs against flat timing on that extraction are the APB hold at 5.67 ps
+pessimistic (``apb_sel`` fall, as in every revision) and the clock-to-output of
+``rwd_data[135]`` at 1.37 ps pessimistic at SS, against 781.92 ps on the
+router's extraction before and 768.95 ps now. Every view of the six
+revisions equals, byte for byte, the one that ``make handoff`` wrote in the
+working build at ``bce7ed4``, but the GDS files, whose only differing records
+are the library's and the structures' write dates (BGNLIB and BGNSTR).
+
+Not run
+-------
+
+- No single ``make release`` has exited 0 at one commit with the six levels:
+  run 32 signed off all six under the release bars from a clean checkout, and
+  run 33 ran the remaining checks and the hand-off in the same build at a later
+  commit that changes no layout, netlist or sign-off configuration. A whole
+  release run takes about three hours here.
+- ``make sim`` and ``make model`` were not run (they ran in the development
+  runs named in the specification), nor flat timing at a top level.

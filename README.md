@@ -9,7 +9,8 @@ macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
 (release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
 lets the snoop port use all eight hit slots. Release 1.2 adds clusters of
 spare cells to that layout and then raises the drain pacing limit from 8 to 9
-in metal alone. Release 2.0 (in progress) adds `wcb_fast`, the 1.2 function at
+in metal alone. Release 2.0 (signed off, its release run not yet passed
+whole) adds `wcb_fast`, the 1.2 function at
 1 GHz as a new layout that drops in for the 900 MHz block.
 
 ![Routed block, metal revision of release 1.2](runs/img/wcb_metal_routed.png)
@@ -58,14 +59,18 @@ figures to the last digit.
 
 ## Status
 
-Release 2.0 is not released yet. `wcb_fast` signs off at 1.000 ns in the
-working build (run 28, commit `4032129`, SIGNOFF PASS with every project check
-on its layout; run 30 under the release bars at `244638e`, same layout), but no
-`make release` of the six levels has run from a clean checkout. A clean build
-of every level without sign-off (run 31, `f34d560`) reproduced the five
-released DEFs and the fast DEF of run 28 byte for byte, with every proof and
-fast-level check passing. CI passed at `7ebb343` in 675 s and at `6059802` in
-578 s. See the Release 2.0 section below.
+Release 2.0 is not released yet: no single `make release` of the six levels
+has exited 0 at one commit. Run 32 (`make release` from a fresh clone of
+`c80072c`, empty build and home) gave SIGNOFF PASS under the release bars for
+all six levels, `wcb_fast` included (setup +38.9 ps, hold +9.0 ps at
+1.000 ns), with the three netlists and five released DEFs equal to their
+releases, and then stopped after 10,608 s at one bad-input case whose pattern
+took a line that make had echoed for a finding. Commit `42af9de` fixes the
+pattern; in the same clone at that commit the remaining project checks passed
+(23 of 23 bad inputs caught) and `make handoff` passed for all six revisions
+(run 33). The record is
+[runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `0a0bac9` in
+583 s. See the Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -292,16 +297,19 @@ held to the metal revision's insertion delay at the port registers, and the
 level's timing ECO round times the layout on sign-off's extraction, which put
 the flow's timer within 1.4 ps of sign-off's. No RTL change for timing was
 needed. The figures come from sign-off run 28 at commit `4032129` in the
-working build; the record is
+working build; release run 32 from a clean checkout of `c80072c` gave the
+same figures for all six levels
+([runs/22_release_2_0.rst](runs/22_release_2_0.rst)). The record of the
+work is
 [runs/21_speed_grade_2_0.rst](runs/21_speed_grade_2_0.rst), with the timer
 study in [runs/20_timer_correlation.rst](runs/20_timer_correlation.rst).
 
 | figure | metal (1.2, 900 MHz) | fast (2.0, 1 GHz) |
 |---|---|---|
-| sign-off | PASS under the release bars (run 25) | PASS (run 28), and under the release bars in the working build (run 30) |
+| sign-off | PASS under the release bars (runs 25 and 32) | PASS (run 28); under the release bars in the working build (run 30) and from a clean checkout (run 32) |
 | setup, hold | +50.8, +11.4 ps | +38.9, +9.0 ps |
 | SLVT and LVT share of the cells | 2.0%, 7.3% | 4.5%, 10.2% |
-| power, sign-off estimate | | 168.2 mW (4.95 mW in the clock) |
+| power, sign-off estimate | 155.4 mW (run 32) | 168.2 mW (4.95 mW in the clock) |
 | static drop, VDD | 2.26% | 2.42% |
 | `clk` mean at the port registers, SS and FF (sign-off's extraction) | 372.8, 197.0 ps | 373.8, 197.6 ps |
 | hits per cycle, hit stream and with a closed line waiting (goals 0.72) | 0.727, 0.727 | 0.727, 0.727 |
@@ -319,9 +327,13 @@ comparison and its moved-stripe bad input, and the design review rows 5.1 to
 
 Open in 2.0:
 
-- No `make release` (six levels) or `make handoff` has run from a clean
-  checkout yet. The released levels were not signed off again in this work;
-  their netlists and routed DEFs equal their releases.
+- No single `make release` of the six levels has exited 0 at one commit.
+  Run 32 (`c80072c`, clean checkout) signed off all six levels under the
+  release bars and stopped at the drop-in clock case, whose pattern counted a
+  line echoed by make as a finding; run 33 ran the remaining checks and the
+  hand-off in the same build at `42af9de`, which fixes the pattern and changes
+  no layout, netlist or sign-off configuration. A whole release run takes
+  about three hours.
 - The fast revision's `pclk` tree reaches its port registers 64 ps later than
   the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
   the drop-in. The cause is two more buffer levels: the first stage of the
@@ -337,9 +349,9 @@ Open in 2.0:
   margin took the cells past the floorplan check's limit.
 - The hand-off models of the released revisions are written on the router's
   extraction, which reads up to 28 ps slower than sign-off's on output arcs
-  (measured on the fast revision); they err on the slow side. After the
-  release 2.0 commit the fast revision's views take its layout's own
-  extraction, which reads as sign-off does (see the Release 2.0 section).
+  (measured on the fast revision); they err on the slow side. Since commit
+  `bce7ed4` the fast revision's views take its layout's own extraction,
+  which reads as sign-off does (run 33).
 - Design review 4.6 (a closed line's wait under drain pacing) stays open,
   since 2.0 keeps the 1.2 function.
 
