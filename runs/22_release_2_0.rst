@@ -53,7 +53,8 @@ synthesized cells              51,404      51,404      51,547      51,547      5
 Every figure equals that of run 25 (the five released levels) and of runs 28
 and 30 (``wcb_fast``); the fast level's static drop is 2.42% on VDD and 1.60%
 on VSS, as in run 28. The fast level's routed DEF has the sha256
-``159a1dc4...`` of run 28, and its synthesized netlist ``9d893ca1...``. The
+``159a1dc4...`` of run 28, and its synthesized netlist ``9d893ca1...``; the
+picture ``img/wcb_fast_routed.png`` was drawn from that DEF in run 28. The
 base and ECO revisions run the 1.0 bench, which prints no hit-stream figures.
 
 The missed case was the harness's, not the clock report's. The log held the
