@@ -36,7 +36,10 @@ stopped at one bad-input case, so ``make release`` exited 2 after 10,608 s
 
 The sign-off runs took 24 to 26 minutes each (``wcb`` from 02:53 to 03:18,
 ``wcb_fast`` from 04:57 to 05:22 by their report folders); the builds before
-them took 18 minutes.
+them took 18 minutes. A sign-off of ``wcb_fast`` in the working build with 14
+cores in place of 8 (its own ``--out``, nothing else running) took 22 min 11 s
+and printed the same figures: its ``clocks`` item ends last (1,321 s), as it
+did at 8 cores (1,526 s), so the release keeps 8 cores a sign-off.
 
 =============================  ==========  ==========  ==========  ==========  ==========  ==========
 figure (run 32)                base (1.0)  ECO (1.0)   ECO2 (1.1)  spare       metal       fast (2.0)
