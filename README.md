@@ -70,7 +70,8 @@ pattern; in the same clone at that commit the remaining project checks passed
 (23 of 23 bad inputs caught) and `make handoff` passed for all six revisions
 (run 33). The record is
 [runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `0a0bac9` in
-583 s. See the Release 2.0 section below.
+583 s and at `dfb730e` in 495 s; later commits add records only. See the
+Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
