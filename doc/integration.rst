@@ -11,9 +11,12 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Five revisions are signed off. All have the same outline, pins, power grid
-and clock tree, so they can be swapped without changing the floorplan of the
-top level.
+Six revisions are signed off. The first five have the same outline, pins,
+power grid and clock tree, so they can be swapped without changing the
+floorplan of the top level. The sixth, fast, is a new layout at 1 GHz with the
+metal revision's abstract (see Speed grades below). Release 2.0 is signed off
+at every level from a clean checkout, but its release run has not yet passed
+whole at one commit.
 
 =========  =======  =========  ===================  ==============================================
 revision   release  clock      view folder          use
@@ -23,6 +26,7 @@ ECO        1.0      900 MHz    ``handoff/eco``      the 1.0 release for the 900 
 ECO2       1.1      900 MHz    ``handoff/eco2``     the 1.1 release, where it is already integrated
 spare      1.2      900 MHz    ``handoff/spare``    the ECO2 layout with clusters of spare cells
 metal      1.2      900 MHz    ``handoff/metal``    the current release, for new integrations
+fast       2.0      1 GHz      ``handoff/fast``     the 1 GHz speed grade, a drop-in for metal
 =========  =======  =========  ===================  ==============================================
 
 We recommend the metal revision. It is the ECO2 revision with 28 clusters of
