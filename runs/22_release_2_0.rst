@@ -124,6 +124,23 @@ revisions equals, byte for byte, the one that ``make handoff`` wrote in the
 working build at ``bce7ed4``, but the GDS files, whose only differing records
 are the library's and the structures' write dates (BGNLIB and BGNSTR).
 
+APB hold in the models
+----------------------
+
+The read-back finds one arc of the fast revision's functional models
+pessimistic by more than a picosecond: the hold of ``apb_sel`` falling, 77.31
+ps in the slow model against 71.64 ps in flat timing (every other input within
+1.3 ps). A session on ``build/fast/final.odb`` with the slow view's SPEF and
+the constraints that the model was written from (the same environment as the
+correlation's flat session) reported the flat path (``apb_sel`` through its
+input buffer, an AO32 and a hold buffer to the D pin of
+``u_regs.slverr_q``, 85.38 ps, against the clock at 145.32 ps and a library
+hold of 11.71 ps) and then wrote a model that gave 77.31 ps again. With the
+cell and net derates set to 1 in both, the gap stayed (66.2 against 60.2 ps),
+so the derates are not the cause. The D pin's slew is 11.0 ps on the early
+path and 11.4 ps on the late one, so the hold time's slew is not either. The
+cause was not found; the error is on the safe side, inside the check's 10 ps.
+
 Not run
 -------
 

@@ -137,7 +137,11 @@ Open and known weaknesses:
   first, so no deadlock pass runs there.
 - The hand-off models agree with flat timing within the stated tolerance, but
   the APB hold is 6.3 ps pessimistic for no known cause, and models and flat
-  timing come from one timer. The clock-to-output that looked 1 to 2 ps
+  timing come from one timer. On the fast revision it is one arc (`apb_sel`
+  falling, 77.31 against 71.64 ps at SS); a model written in the same session
+  as the flat report gives the same figure, and with the derates set to 1 the
+  gap stays (66.2 against 60.2 ps), so the derates are not its cause
+  ([runs/22_release_2_0.rst](runs/22_release_2_0.rst)). The clock-to-output that looked 1 to 2 ps
   optimistic was the check's: it left out the output pin's capacitance, which
   the models' load axis includes. A top-level timer that leaves it out reads
   the arcs up to 2.3 ps short (see the integration notes).
