@@ -138,8 +138,37 @@ input buffer, an AO32 and a hold buffer to the D pin of
 hold of 11.71 ps) and then wrote a model that gave 77.31 ps again. With the
 cell and net derates set to 1 in both, the gap stayed (66.2 against 60.2 ps),
 so the derates are not the cause. The D pin's slew is 11.0 ps on the early
-path and 11.4 ps on the late one, so the hold time's slew is not either. The
-cause was not found; the error is on the safe side, inside the check's 10 ps.
+path and 11.4 ps on the late one, so the hold time's slew is not either.
+
+Probe sessions in the working build (the same database, slow view's SPEF and
+model constraints, two threads each, scripts not kept) then narrowed it to one
+cell arc. Each wrote a model after one change and compared it with flat timing
+in the same session:
+
+==========================================================  ==============  ==============
+change before the model is written                          model, fall     flat, fall
+==========================================================  ==============  ==============
+none                                                        77.31 ps        71.64 ps
+hold buffer ``hold16420`` disabled                          39.69 ps        39.69 ps
+the AO32's inputs other than A3 disabled                    77.06 ps        not run
+AO32 ``_089842_`` A3 to Y delay set to 36.0 ps by hand      72.18 ps        72.18 ps
+hold buffer's delay set to 27.0 ps by hand                  77.62 ps        71.95 ps
+==========================================================  ==============  ==============
+
+With the hold buffer disabled, the model's figure is the next endpoint's
+(``rdata_q[6]``), equal in both, so the gap lies on the ``slverr_q`` path
+only. With the AO32's A3 to Y delay fixed in both sessions the two agree; with
+the hold buffer's delay fixed instead the gap stays. The library gives that
+arc three conditional versions (``when`` A1 and A2 are high and B1 and B2 not
+both) and a default one, with falling delays of 36.6 to 44.7 ps at this slew
+and load; flat timing takes the
+fastest (34.74 ps after the early derate), and none of the AO32's inputs is a
+constant in the functional mode. The model therefore times that conditional
+arc about 6 ps faster than the path search does, which makes the hold of
+``apb_sel`` falling 5.67 ps pessimistic. This is in the model writer, not in
+the layout or the constraints; the views stay as written, and the error is on
+the safe side, inside the check's 10 ps. Rising ``apb_sel`` and every other
+input agree within 1.3 ps.
 
 Not run
 -------

@@ -136,11 +136,13 @@ Open and known weaknesses:
   checks deadlock only at a reserve of 3; at 4 its eight-slot cover fails
   first, so no deadlock pass runs there.
 - The hand-off models agree with flat timing within the stated tolerance, but
-  the APB hold is 6.3 ps pessimistic for no known cause, and models and flat
-  timing come from one timer. On the fast revision it is one arc (`apb_sel`
-  falling, 77.31 against 71.64 ps at SS); a model written in the same session
-  as the flat report gives the same figure, and with the derates set to 1 the
-  gap stays (66.2 against 60.2 ps), so the derates are not its cause
+  the APB hold is 6.3 ps pessimistic, and models and flat timing come from one
+  timer. On the fast revision it is one arc (`apb_sel` falling, 77.31 against
+  71.64 ps at SS), and probe sessions traced it to one cell arc on its path:
+  the model writer times the A3 input of an AO32 (three conditional versions
+  and a default in the library) about 6 ps faster than flat timing's path
+  search; with that arc's delay fixed in both sessions they agree (72.18 ps).
+  The views stay as written; the error is on the safe side
   ([runs/22_release_2_0.rst](runs/22_release_2_0.rst)). The clock-to-output that looked 1 to 2 ps
   optimistic was the check's: it left out the output pin's capacitance, which
   the models' load axis includes. A top-level timer that leaves it out reads
