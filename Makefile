@@ -157,17 +157,30 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks release check-netlists check-defs
 SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast
 
+# The project's checks need the layouts only, so they run in one make of their own beside the sign-off runs, which go
+# one at a time: a sign-off's longest items run on one core each, and the checks take the cores that it leaves. Their
+# log is printed when the last sign-off ends, and a failure of either fails the target.
+SIGNOFF_BESIDE ?= signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal signoff-checks-fast
+BESIDE_LOG = $(CHECKS_OUT)/beside.log
+
 signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources \
         check-defs fast equivalence-fast
-	@failed=""; for level in $(SIGNOFF_LEVELS); do \
+	@mkdir -p $(CHECKS_OUT); rm -f $(BESIDE_LOG) $(BESIDE_LOG).rc
+	@echo "$(MAKE) $(SIGNOFF_BESIDE) > $(BESIDE_LOG), beside the sign-off runs"
+	@( $(MAKE) $(SIGNOFF_BESIDE) > $(BESIDE_LOG) 2>&1; echo $$? > $(BESIDE_LOG).rc ) & beside=$$!; \
+	failed=""; for level in $(SIGNOFF_LEVELS); do \
 	    echo "$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
+	wait $$beside; rc=$$(cat $(BESIDE_LOG).rc 2>/dev/null || echo none); \
+	cat $(BESIDE_LOG); \
+	if [ "$$rc" != 0 ]; then echo "project checks beside the sign-off runs: exit $$rc, see $(BESIDE_LOG): FAIL"; \
+	    failed="$$failed checks"; fi; \
 	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
-	$(MAKE) signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal signoff-checks-fast
 
+# A release also builds and reads back the hand-off views of every revision, after the checks and beside the sign-offs.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_BESIDE="$(SIGNOFF_BESIDE) handoff"
 
 # RELEASED NETLISTS
 # Each revision's synthesized netlist must equal, byte for byte, the one that its release signed off.

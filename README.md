@@ -374,8 +374,8 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 |---|---|
 | `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of every level (the base on its placed DEF, the other five on their synthesized netlists), the synthesized netlist of every release against its recorded hash, and the 1.2 RTL's parameter checks |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the routed DEF of every released level against its recorded hash, the 1 GHz level `wcb_fast` (`make fast`), the equivalence proofs, the sign-off run of each of the six revisions, and the project's own checks on the base, 1.1, spare, metal and fast layouts with their bad-input cases (`make check-cases`) |
-| `make release` | `make signoff` with all six sign-off runs under the release bars, at which nothing may be open |
+| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the routed DEF of every released level against its recorded hash, the 1 GHz level `wcb_fast` (`make fast`), the equivalence proofs, the sign-off run of each of the six revisions, one at a time, and beside them, in a make of its own whose log `build/checks/beside.log` is printed at the end, the project's own checks on the base, 1.1, spare, metal and fast layouts with their bad-input cases (`make check-cases`); a failure of either fails it |
+| `make release` | `make signoff` with all six sign-off runs under the release bars, at which nothing may be open, and `make handoff` after the project's checks in the make beside the sign-off runs |
 | `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, the spare list against the DEF, and the fast revision's LEF against the metal revision's |
 | `make picture-<revision>` | a picture of the routed revision under `build/pictures/`, as in `runs/img/` |
 | `make sources` | the patched copies of the 1.1 and 1.2 RTL and bench under `build/src/` |
