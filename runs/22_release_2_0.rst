@@ -124,6 +124,93 @@ revisions equals, byte for byte, the one that ``make handoff`` wrote in the
 working build at ``bce7ed4``, but the GDS files, whose only differing records
 are the library's and the structures' write dates (BGNLIB and BGNSTR).
 
+Run 34, a release run on a slower machine
+-----------------------------------------
+
+Run 34 is ``make release`` from a fresh clone of commit ``a6db060`` (records
+and documents changed since run 33) with an empty build folder and an empty
+home, the lock beside it, started at 08:59:52. The machine's build folder cache
+had been emptied by a restart, so the working build started empty too.
+
+.. code-block:: text
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   PASS changes: 1529 of 65285 cells (2.34%), limit under 3%
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals that of runs 25 and 32:
+
+============================  ==========  =========  ==========  ========  ========
+figure (run 34)               base (1.0)  ECO (1.0)  ECO2 (1.1)  spare     metal
+============================  ==========  =========  ==========  ========  ========
+period                        1.149 ns    1.111 ns   1.111 ns    1.111 ns  1.111 ns
+setup slack                   +82.2 ps    +65.7 ps   +50.9 ps    +50.9 ps  +50.8 ps
+hold slack                    +7.1 ps     +11.4 ps   +11.4 ps    +11.4 ps  +11.4 ps
+hits per cycle, stream        none        none       0.727       0.727     0.727
+hits per cycle, line waiting  none        none       0.667       0.667     0.727
+power, sign-off estimate      151.2 mW    155.4 mW   155.4 mW    155.4 mW  155.4 mW
+static drop, worst rail       2.20%       2.26%      2.26%       2.26%     2.26%
+synthesized cells             51,404      51,404     51,547      51,547    51,373
+============================  ==========  =========  ==========  ========  ========
+
+This machine ran every step about twice as long as the one of run 32. The
+builds before the sign-offs took 37 minutes (18 in run 32), and the sign-offs
+took, by their report folders:
+
+=============  ====================  =======  ================================
+level          report folder         minutes  beside it
+=============  ====================  =======  ================================
+``wcb``        09:37:12 to 10:34:42  57.5     nothing
+``wcb_eco``    10:34:59 to 11:40:55  65.9     run 35's builds (four threads)
+``wcb_eco2``   11:41:16 to 12:37:50  56.6     run 35's checks and hand-off
+``wcb_spare``  12:38:11 to 13:32:34  54.4     CI at ``7dc50f1`` for 23 minutes
+``wcb_metal``  13:32:52 to 14:26:00  53.1     nothing
+=============  ====================  =======  ================================
+
+In ``wcb``'s run the items that read the constraints' audit (``exceptions``,
+``clocks``, ``constrained`` and ``sdc``) ended at 3,445 to 3,449 s, the last of
+all. The audit runs once for each mode at the slow corner, after that corner's
+timing session, in one session of one core each: the timing sessions ran from
+09:38 to 09:46, the audits from 09:46 to 10:31 (``func``) and 10:35
+(``shift``), with the load near two cores. More cores would not have
+shortened them. At 53 to 66 minutes a sign-off, the six take about six hours
+here, and the release run with its builds more than six and a half. Run 34
+was stopped at 14:26, as ``wcb_fast``'s sign-off began: that sign-off and the
+project's checks after it needed about 100 minutes more, past the time left;
+it is no release run.
+On this machine a release from a clean checkout does not fit in the time that
+a run has before its work must be recorded, with the sign-offs one at a time;
+run 35 below takes the project's checks and the hand-off off the end of it.
+
+Run 35, the project's checks beside the sign-off runs
+------------------------------------------------------
+
+Since a sign-off's longest items run on one core each, ``make signoff`` now
+(``7dc50f1``) runs the project's checks in a make of their own beside the
+sign-off runs, which still go one at a time, and prints that make's log
+(``build/checks/beside.log``) when the last sign-off ends; a release adds
+``make handoff`` after the checks in the same make. A failure of either side
+fails the target. Run 35 tested that in the working build, started empty,
+with the sign-off command replaced by ``true`` (``make release
+SIGNOFF=true``), beside run 34's sign-offs: it exited 0 after 7,569 s. The
+builds took until 11:30, the checks beside the stubbed sign-offs 62 minutes
+(23 of 23 bad inputs caught, floorplan 19 of 19 on each of five layouts, VT,
+scan, layers and clock report as in run 33) and the hand-off 17 minutes
+(54/54/54/56/56/56 checks, the fast LEF equal to the metal one's, 11 of 11
+hand-off cases). The fast revision's DEF (``159a1dc4...``) and synthesized
+netlist (``9d893ca1...``) equal run 28's, and the three netlists and five
+released DEFs their hashes. Two bad inputs: an unknown target beside the
+sign-offs (``SIGNOFF_BESIDE=no-such-target``) ended ``project checks beside the
+sign-off runs: exit 2 ... FAIL`` and make exit 2; a failing sign-off command
+(``SIGNOFF=false``) ended ``sign-off failed for: wcb wcb_eco wcb_eco2 wcb_spare
+wcb_metal wcb_fast`` and make exit 2. On run 32's machine the checks and the
+hand-off took about 27 minutes after the last sign-off; on this one, 80.
+
 APB hold in the models
 ----------------------
 
@@ -176,7 +263,12 @@ Not run
 - No single ``make release`` has exited 0 at one commit with the six levels:
   run 32 signed off all six under the release bars from a clean checkout, and
   run 33 ran the remaining checks and the hand-off in the same build at a later
-  commit that changes no layout, netlist or sign-off configuration. A whole
-  release run takes about three hours here.
+  commit that changes no layout, netlist or sign-off configuration. Run 34, on
+  a machine that took about twice as long, signed off the five released levels
+  from a clean checkout of ``a6db060`` and was stopped as ``wcb_fast``'s
+  sign-off began. A release run takes about three hours on run 32's machine, and
+  more than six and a half on run 34's.
+- ``make signoff`` and ``make release`` with the checks beside the sign-offs
+  (``7dc50f1``) have run only with the sign-off command stubbed (run 35).
 - ``make sim`` and ``make model`` were not run (they ran in the development
   runs named in the specification), nor flat timing at a top level.

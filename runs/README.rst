@@ -44,6 +44,8 @@ run   commit     stage reached               setup            TNS       hold    
 31    f34d560    clean build, no sign-off    DEF as run 28                                                       30,620 um2 die    `21_speed_grade_2_0.rst`_
 32    c80072c    release run, six PASS*      +38.9 (fast)     0         +9.0 (fast)                        0     30,620 um2 die    `22_release_2_0.rst`_
 33    42af9de    checks and hand-off         as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
+34    a6db060    release run, stopped*       as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
+35    7dc50f1    checks beside, stub         DEF as run 28                                                       30,620 um2 die    `22_release_2_0.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -72,6 +74,10 @@ run   commit     stage reached               setup            TNS       hold    
 
 \* Run 32 signed off all six levels under the release bars and then stopped at one bad-input case, whose pattern was
 fixed at ``42af9de``; run 33 ran the remaining checks and the hand-off in the same build.
+
+\* Run 34 signed off the five released levels under the release bars from a clean checkout and was stopped as the
+fast level's sign-off began; its machine took 53 to 66 minutes a sign-off. Run 35 ran the builds, the project's checks and the
+hand-off with the sign-off command stubbed.
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.

@@ -68,9 +68,16 @@ releases, and then stopped after 10,608 s at one bad-input case whose pattern
 took a line that make had echoed for a finding. Commit `42af9de` fixes the
 pattern; in the same clone at that commit the remaining project checks passed
 (23 of 23 bad inputs caught) and `make handoff` passed for all six revisions
-(run 33). The record is
-[runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `0a0bac9` in
-583 s and at `dfb730e` in 495 s; later commits add records only. See the
+(run 33). Run 34, a `make release` from a fresh clone of `a6db060` on a
+machine that took about twice as long (53 to 66 minutes a sign-off against
+24 to 26), gave SIGNOFF PASS under the release bars for the five released
+levels with every figure as before and was stopped as `wcb_fast`'s
+sign-off began: there a release run takes more than six and a half hours. Since
+`7dc50f1` the project's checks, and in a release the hand-off, run beside the
+sign-off runs (run 35, with the sign-off command stubbed). The record is
+[runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `7dc50f1` in
+1,390 s on run 34's machine with a sign-off beside it (495 s at `dfb730e` on
+run 32's); later commits change records and documents only. See the
 Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
@@ -339,8 +346,13 @@ Open in 2.0:
   release bars and stopped at the drop-in clock case, whose pattern counted a
   line echoed by make as a finding; run 33 ran the remaining checks and the
   hand-off in the same build at `42af9de`, which fixes the pattern and changes
-  no layout, netlist or sign-off configuration. A whole release run takes
-  about three hours.
+  no layout, netlist or sign-off configuration. Run 34 (`a6db060`, clean
+  checkout) signed off the five released levels and was stopped as the
+  fast level's sign-off began, on a machine where a sign-off took about an hour. A
+  whole release run takes about three hours on run 32's machine, less the
+  checks and hand-off that now run beside the sign-offs (`7dc50f1`, so far
+  run only with the sign-off command stubbed), and more than six and a half
+  hours on run 34's.
 - The fast revision's `pclk` tree reaches its port registers 64 ps later than
   the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
   the drop-in. The cause is two more buffer levels: the first stage of the
