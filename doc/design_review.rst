@@ -478,7 +478,8 @@ run that finding 5.4 asks for has not been made yet.
      - ``make check-defs`` beside ``make check-netlists`` in ``make
        signoff``, with a bad input (one register moved by a site); the hashes
        were taken from a build of the release 1.2 inputs and held through
-       every rebuild of this work. A clean-checkout release run is still to
+       every rebuild of this work, and held in the clean-checkout runs 32,
+       34 and 36. A release run of the six levels that exits 0 is still to
        come
    * - 5.5
      - The 1.2 recipe packs the grid closer over the control logic, found by

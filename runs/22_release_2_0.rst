@@ -211,6 +211,58 @@ sign-off runs: exit 2 ... FAIL`` and make exit 2; a failing sign-off command
 wcb_metal wcb_fast`` and make exit 2. On run 32's machine the checks and the
 hand-off took about 27 minutes after the last sign-off; on this one, 80.
 
+Run 36, the fast level's sign-off with the checks and the hand-off beside it
+----------------------------------------------------------------------------
+
+A release run of the six levels takes more than six hours on run 34's machine,
+so run 36 tested the structure of ``7dc50f1`` with the real sign-off command
+on the one level that run 34 did not reach: ``make release
+SIGNOFF_LEVELS=wcb_fast`` from a fresh clone of ``7c3fb9b`` (records and
+documents changed since ``7dc50f1``), with an empty build folder and home and
+the lock beside it, on the same machine as run 34. It is no release run: the
+five released levels were built, hashed and checked, but not signed off.
+
+.. code-block:: text
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   PASS changes: 1529 of 65285 cells (2.34%), limit under 3%
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   signoff run signoff/wcb_fast.toml -j 8 --release
+   PASS  slack        36 of 36 items passed, 419 s
+   PASS  gatesim      24 of 24 items passed, 2085 s
+   PASS  mutants      2 of 2 items passed, 2309 s
+   PASS  sdc          21 of 21 items passed, 3018 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS wcb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check cases: 23 of 23 checks failed on their bad inputs: PASS
+   handoff build/handoff/fast: 56 checks, 0 failed: PASS
+   handoff drop-in build/handoff/fast/wcb.lef against build/handoff/metal/wcb.lef: 4 checks, 0 failed: PASS
+   handoff cases: 11 of 11 failed the read-back check
+
+The run started at 14:47:32 and exited 0 after 6,571 s. The builds took 36
+minutes (until 15:23:36), the sign-off 50.3 minutes (report at 16:13:55; the
+constraints' audit again ended last, at 3,018 s). Beside it, the project's
+checks on the base, 1.1, spare, metal and fast layouts ran from 15:23 to about
+16:17 (xprop, VT, scan, layers, clock report and floorplan on each; 23 of 23
+bad inputs caught), and the hand-off from 16:18 to 16:37 (54/54/54/56/56/56
+checks, the fast LEF equal to the metal one's, 11 of 11 hand-off cases). The
+make beside the sign-off ended 23 minutes after it, so in a six-level release
+it ends long before the last sign-off. The fast revision's figures equal those
+of runs 28 and 32: setup +38.9 ps, hold +9.0 ps at 1.000 ns, 168.22 mW, both
+hit-stream figures 0.727, 51,299 synthesized cells, SLVT 4.5% and LVT 10.2% of
+66,249 cells; its routed DEF (``159a1dc4...``) and synthesized netlist
+(``9d893ca1...``) equal run 28's, so its picture is ``img/wcb_fast_routed.png``
+as before. The sign-off survivor is the listed one (``w2_valid``'s reset
+value).
+
+With run 34, every level has now signed off under the release bars from a
+clean checkout on this machine, at two commits: the five released levels at
+``a6db060`` (run 34) and ``wcb_fast`` at ``7c3fb9b`` (run 36). Between them
+only the make file's ``signoff`` and ``release`` targets, the README and the
+records changed, and no design, constraint, flow or sign-off configuration
+file. That
+is still not one ``make release`` that exited 0.
+
 APB hold in the models
 ----------------------
 
@@ -266,9 +318,12 @@ Not run
   commit that changes no layout, netlist or sign-off configuration. Run 34, on
   a machine that took about twice as long, signed off the five released levels
   from a clean checkout of ``a6db060`` and was stopped as ``wcb_fast``'s
-  sign-off began. A release run takes about three hours on run 32's machine, and
-  more than six and a half on run 34's.
-- ``make signoff`` and ``make release`` with the checks beside the sign-offs
-  (``7dc50f1``) have run only with the sign-off command stubbed (run 35).
+  sign-off began; run 36 signed off ``wcb_fast`` under the release bars from a
+  clean checkout of ``7c3fb9b`` with the checks and the hand-off beside it. A
+  release run takes about three hours on run 32's machine, and about six on
+  run 34's (six sign-offs of 50 to 66 minutes after 36 minutes of builds).
+- ``make release`` with the checks and the hand-off beside the sign-offs
+  (``7dc50f1``) has run with the sign-off command stubbed (run 35) and with
+  one real sign-off, ``wcb_fast``'s (run 36), not yet with six.
 - ``make sim`` and ``make model`` were not run (they ran in the development
   runs named in the specification), nor flat timing at a top level.

@@ -46,6 +46,7 @@ run   commit     stage reached               setup            TNS       hold    
 33    42af9de    checks and hand-off         as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
 34    a6db060    release run, stopped*       as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
 35    7dc50f1    checks beside, stub         DEF as run 28                                                       30,620 um2 die    `22_release_2_0.rst`_
+36    7c3fb9b    fast release bars, PASS*    +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `22_release_2_0.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -78,6 +79,9 @@ fixed at ``42af9de``; run 33 ran the remaining checks and the hand-off in the sa
 \* Run 34 signed off the five released levels under the release bars from a clean checkout and was stopped as the
 fast level's sign-off began; its machine took 53 to 66 minutes a sign-off. Run 35 ran the builds, the project's checks and the
 hand-off with the sign-off command stubbed.
+
+\* Run 36 (``make release SIGNOFF_LEVELS=wcb_fast``, clean checkout) built and checked all six levels, signed off
+``wcb_fast`` alone under the release bars and built the hand-off of all six revisions beside it.
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.

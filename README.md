@@ -74,7 +74,16 @@ machine that took about twice as long (53 to 66 minutes a sign-off against
 levels with every figure as before and was stopped as `wcb_fast`'s
 sign-off began: there a release run takes more than six and a half hours. Since
 `7dc50f1` the project's checks, and in a release the hand-off, run beside the
-sign-off runs (run 35, with the sign-off command stubbed). The record is
+sign-off runs (run 35, with the sign-off command stubbed). Run 36, `make
+release SIGNOFF_LEVELS=wcb_fast` from a fresh clone of `7c3fb9b` on run 34's
+machine, exited 0 after 6,571 s: all six levels built with the netlist and DEF
+hashes equal, SIGNOFF PASS under the release bars for `wcb_fast` (+38.9 ps,
++9.0 ps, as in run 28), and beside it every project check (23 of 23 bad
+inputs caught) and the hand-off of all six revisions (11 of 11 bad inputs
+caught). So every level has signed off under the release bars from a clean
+checkout, the released five at `a6db060` and the fast one at `7c3fb9b`, which
+differ only in the make file's sign-off targets and the records; that is not
+one release run. The record is
 [runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `7dc50f1` in
 1,390 s on run 34's machine with a sign-off beside it (495 s at `dfb730e` on
 run 32's); later commits change records and documents only. See the
@@ -348,11 +357,13 @@ Open in 2.0:
   hand-off in the same build at `42af9de`, which fixes the pattern and changes
   no layout, netlist or sign-off configuration. Run 34 (`a6db060`, clean
   checkout) signed off the five released levels and was stopped as the
-  fast level's sign-off began, on a machine where a sign-off took about an hour. A
+  fast level's sign-off began, on a machine where a sign-off took about an hour;
+  run 36 (`7c3fb9b`, clean checkout) signed off `wcb_fast` there under the
+  release bars, with every project check and the hand-off beside it. A
   whole release run takes about three hours on run 32's machine, less the
-  checks and hand-off that now run beside the sign-offs (`7dc50f1`, so far
-  run only with the sign-off command stubbed), and more than six and a half
-  hours on run 34's.
+  checks and hand-off that now run beside the sign-offs (`7dc50f1`), and about
+  six hours on run 34's, which is more than a run may take there before its
+  work is recorded.
 - The fast revision's `pclk` tree reaches its port registers 64 ps later than
   the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
   the drop-in. The cause is two more buffer levels: the first stage of the
