@@ -1452,7 +1452,7 @@ Protocol models
 
 The ordering and response rules were model-checked before the control RTL, with
 two Murphi models under ``model/`` that ``make model`` builds with Rumur and
-runs (four threads, five-minute limit each). A third Murphi model, added for
+runs (four threads, a limit of 15 minutes each; five minutes until release 2.0). A third Murphi model, added for
 release 1.1, checks the snoop port's reserves at full size in the same run, and
 ``model/wcb_model.py`` is the transaction-level reference for the bench. The message model, the pipeline
 model and the reference run at the smallest size at which requests meet: two
@@ -1572,7 +1572,10 @@ gained the response pacing counter and the periodic case, when a whole ``make
 model`` took 9 min 19 s, each model within its five minutes. Rumur decides liveness after the search, in one
 thread. The pipeline model spends 33 s in the search and about 200 s in the
 liveness pass. A second run of ``make model`` took 244 s for it, so its margin
-to the five-minute limit is about 55 to 65 s. The reserve model spends 24 s in
+to the five-minute limit was about 55 to 65 s. On a machine about half as fast
+(that of runs 34 and 36) the pipeline model timed out at five minutes and
+passed in 352 s with the limit raised, so the limit is 15 minutes since
+release 2.0. The reserve model spends 24 s in
 the search and the rest in the liveness pass. In the periodic case the device
 never lets the system empty, so its deadlock property holds trivially and only
 the two bounds apply.

@@ -2,7 +2,9 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_NAMES := wcb_protocol wcb_pipeline wcb_reserve
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+# The limit keeps a model that stops converging from running on. The pipeline model's liveness pass runs on one
+# thread: 244 s on one machine and 352 s on one about half as fast, where 300 s timed it out.
+MODEL_TIMEOUT ?= 900
 
 .PHONY: model model-reference model-reserve-bad
 
