@@ -309,6 +309,42 @@ the layout or the constraints; the views stay as written, and the error is on
 the safe side, inside the check's 10 ps. Rising ``apb_sel`` and every other
 input agree within 1.3 ps.
 
+Bench and protocol models on run 34's machine
+---------------------------------------------
+
+In the working build at ``21c42e2`` (same sources, bench and models as every
+run above), ``make sim`` passed 60 runs in four configurations (24 on the 1.0
+RTL, 12 each on 1.1, 1.2 and 1.2 at the 1.1 pacing limit). The first ``make
+model`` there stopped because the model checker (Rumur) was not installed
+on this machine; after installing it from Debian's packages, the second run
+timed out:
+
+.. code-block:: text
+
+   model wcb_protocol
+           1937339 states, 6168112 rules fired in 64s.
+   model wcb_pipeline
+   model wcb_pipeline: time-out after 300 s
+
+With ``MODEL_TIMEOUT=1200`` the pipeline model found no error (1,453,340
+states in 352 s), and every other model and bad input gave its expected
+result (681 s in all). The pipeline model's liveness pass runs on one thread,
+and it took 244 s on run 32's machine, so the five-minute limit left no room
+on a machine about half as fast. The limit is now 15 minutes
+(``MODEL_TIMEOUT`` in ``model/model.mk``). ``make model`` from an empty model folder
+with that default:
+
+.. code-block:: text
+
+   model wcb_protocol           1937339 states, 6168112 rules fired in 67s.
+   model wcb_pipeline           1453340 states, 7971052 rules fired in 354s.
+   model wcb_reserve            558661 states, 14224372 rules fired in 190s.
+   model wcb_reserve_periodic   4031312 states, 18422588 rules fired in 114s.
+   11 passed, 0 failed          (the reference model's self-test)
+   bad inputs: hit2, miss2, pause2, pause3 and pause4 stopped at their expected assertions
+
+It took 771 s, each model with no error found.
+
 Not run
 -------
 
@@ -325,5 +361,5 @@ Not run
 - ``make release`` with the checks and the hand-off beside the sign-offs
   (``7dc50f1``) has run with the sign-off command stubbed (run 35) and with
   one real sign-off, ``wcb_fast``'s (run 36), not yet with six.
-- ``make sim`` and ``make model`` were not run (they ran in the development
-  runs named in the specification), nor flat timing at a top level.
+- ``make sim`` and ``make model`` ran in the working build, not in a clean
+  checkout (above). Flat timing at a top level was not run.

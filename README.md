@@ -60,34 +60,35 @@ figures to the last digit.
 ## Status
 
 Release 2.0 is not released yet: no single `make release` of the six levels
-has exited 0 at one commit. Run 32 (`make release` from a fresh clone of
-`c80072c`, empty build and home) gave SIGNOFF PASS under the release bars for
-all six levels, `wcb_fast` included (setup +38.9 ps, hold +9.0 ps at
-1.000 ns), with the three netlists and five released DEFs equal to their
-releases, and then stopped after 10,608 s at one bad-input case whose pattern
-took a line that make had echoed for a finding. Commit `42af9de` fixes the
-pattern; in the same clone at that commit the remaining project checks passed
-(23 of 23 bad inputs caught) and `make handoff` passed for all six revisions
-(run 33). Run 34, a `make release` from a fresh clone of `a6db060` on a
-machine that took about twice as long (53 to 66 minutes a sign-off against
-24 to 26), gave SIGNOFF PASS under the release bars for the five released
-levels with every figure as before and was stopped as `wcb_fast`'s
-sign-off began: there a release run takes more than six and a half hours. Since
-`7dc50f1` the project's checks, and in a release the hand-off, run beside the
-sign-off runs (run 35, with the sign-off command stubbed). Run 36, `make
-release SIGNOFF_LEVELS=wcb_fast` from a fresh clone of `7c3fb9b` on run 34's
-machine, exited 0 after 6,571 s: all six levels built with the netlist and DEF
-hashes equal, SIGNOFF PASS under the release bars for `wcb_fast` (+38.9 ps,
-+9.0 ps, as in run 28), and beside it every project check (23 of 23 bad
-inputs caught) and the hand-off of all six revisions (11 of 11 bad inputs
-caught). So every level has signed off under the release bars from a clean
-checkout, the released five at `a6db060` and the fast one at `7c3fb9b`, which
-differ only in the make file's sign-off targets and the records; that is not
-one release run. The record is
-[runs/22_release_2_0.rst](runs/22_release_2_0.rst). CI passed at `7dc50f1` in
-1,390 s on run 34's machine with a sign-off beside it (495 s at `dfb730e` on
-run 32's); later commits change records and documents only. See the
-Release 2.0 section below.
+has exited 0 at one commit. Every level has signed off under the release bars
+from a clean checkout (fresh clone, empty build folder and home), with the
+three netlists and five released DEFs equal to their releases:
+
+- Run 32 (`c80072c`): all six levels, `wcb_fast` included (setup +38.9 ps,
+  hold +9.0 ps at 1.000 ns); the run then stopped after 10,608 s at one
+  bad-input case whose pattern took a line that make had echoed for a finding.
+  Commit `42af9de` fixes the pattern, and in the same clone at that commit the
+  remaining project checks (23 of 23 bad inputs caught) and `make handoff` for
+  all six revisions passed (run 33).
+- Run 34 (`a6db060`), on a machine that took about twice as long (50 to 66
+  minutes a sign-off against 24 to 26): the five released levels with every
+  figure as before; stopped as `wcb_fast`'s sign-off began.
+- Run 36 (`7c3fb9b`), on run 34's machine: `make release
+  SIGNOFF_LEVELS=wcb_fast` exited 0 after 6,571 s, with SIGNOFF PASS for
+  `wcb_fast` as in run 28 and, beside it, every project check and the hand-off
+  of all six revisions (11 of 11 bad inputs caught).
+
+`a6db060` and `7c3fb9b` differ only in the make file's sign-off targets and
+the records, but two runs are not one release run. Since `7dc50f1` the
+project's checks, and in a release the hand-off, run in a make of their own
+beside the one-at-a-time sign-offs (run 35 with the sign-off command stubbed,
+run 36 with a real one). A release run then takes about two and a half hours
+on run 32's machine and about six on run 34's (36 minutes of builds and six
+sign-offs), which is more than a run may take there before its work is
+recorded. The record is [runs/22_release_2_0.rst](runs/22_release_2_0.rst).
+CI passed at `7dc50f1` in 1,390 s on run 34's machine with a sign-off beside
+it (495 s at `dfb730e` on run 32's); later commits change records and
+documents only. See the Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -147,8 +148,9 @@ Open and known weaknesses:
 - The protocol models run outside CI (`make model`). The deadlock checks do not
   cover inputs chosen to starve one request. Only the wait of a ready hit
   response is bounded, by the reserve model (11 BIRsp loads). The pipeline
-  model takes about 240 s of its five-minute limit, and the reserve model
-  about 145 s since it holds the response pacing counter. The reserve model
+  model takes about 240 s (352 s on run 34's machine) of its 15-minute
+  limit, and the reserve model about 145 s (186 s there) since it holds the
+  response pacing counter. The reserve model
   checks deadlock only at a reserve of 3; at 4 its eight-slot cover fails
   first, so no deadlock pass runs there.
 - The hand-off models agree with flat timing within the stated tolerance, but
