@@ -86,9 +86,9 @@ run 36 with a real one). A release run then takes about two and a half hours
 on run 32's machine and about six on run 34's (36 minutes of builds and six
 sign-offs), which is more than a run may take there before its work is
 recorded. The record is [runs/22_release_2_0.rst](runs/22_release_2_0.rst).
-CI passed at `7dc50f1` in 1,390 s on run 34's machine with a sign-off beside
-it (495 s at `dfb730e` on run 32's); later commits change records and
-documents only. See the Release 2.0 section below.
+CI passed at `daf07cf` in 1,123 s on run 34's machine (1,390 s at `7dc50f1`
+with a sign-off beside it, 495 s at `dfb730e` on run 32's); later commits
+change records and documents only. See the Release 2.0 section below.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
