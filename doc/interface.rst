@@ -438,16 +438,20 @@ as given by ``bisnp_addr[7:6]``.
 
 ``bisnp_ready`` is 0 in the cycle after one in which fewer than the reserve of
 the eight hit slots are free, fewer than three of the four miss queue places
-are free, the drain pacing limit was reached, or the response pacing counter
-reached 8. It is 1 in every other cycle outside a core reset. The hit-slot
+are free, the drain pacing limit was reached, or, from release 1.1, the
+response pacing counter stands at 7 with a hit response ready. It is 1 in
+every other cycle outside a core reset and the response pacing drop of
+release 1.0. The hit-slot
 reserve is 4 in the revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in
 those of releases 1.1 (``wcb_eco2``, ``wcb_spare``), 1.2 (``wcb_metal``) and
 2.0 (``wcb_fast``). The drain pacing limit is the number of hit lines that
 leave on RwD ahead of a waiting closed or promoted line before ``bisnp_ready``
 drops for one cycle. It is 8 in releases 1.0 and 1.1 and 9 in releases 1.2 and
-2.0. Drops come exactly that many such drains apart. From release 1.1, once
-seven misses have been loaded into the BIRsp register while a hit response
-was ready, ``bisnp_ready`` stays 0 until a hit response is loaded. A hit
+2.0. Drops come exactly that many such drains apart. The response pacing
+counter counts misses loaded into the BIRsp register while a hit response was
+ready, and restarts when a hit response is loaded. From release 1.1 it stops
+at 7. In release 1.0 it has three bits, and the response pacing drop is the
+cycle right after the edge of the load that takes it from 7 back to 0. A hit
 holds its slot until its BIRsp is loaded, so with ``rwd_ready`` low the port
 stops once 9 - R slots are in use for a reserve R. From an empty
 tracker, hits every cycle stop after seven with a reserve of 4 and after eight
@@ -635,10 +639,11 @@ handshake.
    * - ``CTRL`` or ``ERR_INJECT`` written while a copy is in flight
      - The latest values go in the next copy. Flush and injection requests are
        not lost. ``CFG_BUSY`` stays 1 until the latest values are taken.
-   * - two error events in consecutive ``clk`` cycles
+   * - two error events at consecutive edges, each event at the edge of its
+       RwD or BISnp handshake
      - Both flags and ``OVERFLOW`` are set. ``ERR_INFO`` holds the first if
        the flags were clear before.
-   * - parity and opcode error in one cycle
+   * - parity and opcode error at the same edge
      - Both flags are set, ``OVERFLOW`` is not. ``ERR_INFO`` holds the parity
        error.
    * - W1C of ``ERR_FLAGS`` in the cycle an error transfer arrives
@@ -649,31 +654,28 @@ Latency limits
 --------------
 
 Miss. A snoop that finds nothing in its range, and a snoop whose only line
-leaves in its search cycle, gets ``birsp_valid`` with its tag at edge s+2, and
-at the latest at s+4. A snoop is exempt when, at some edge from s until its
+leaves in its search cycle, gets ``birsp_valid`` with its tag at edge s+2, or
+later only behind an earlier miss presented at s+2 or later, and at the latest
+at s+4. A snoop is exempt when, at some edge from s until its
 response is presented, ``birsp_valid`` was 1 and ``birsp_ready`` 0, and across
 a core reset. The bench
 can check this at the ports. A response presented after s+4 without such
 backpressure must follow, after s, the RwD handshake of a line in the snoop's
 range.
 
-Hit. For a snoop whose search found a line of its range in an entry, that line
-is presented (``rwd_valid`` with its address at the queue head) by edge
-s+6+m. A line that was open or closed when found, with nothing competing, is
-presented at s+5. Here m counts the lines owed to other snoops, or other lines
-of the same block snoop, that are presented from edge s+5 up to this line.
+Hit. For a snoop and a line of its range holding a write accepted at s-1 or
+earlier that did not wait for an older transfer of its line, for a free entry
+or for a snoop to its line accepted at its own edge, and was not behind an
+earlier write that waited, that line is presented (``rwd_valid`` with its
+address at the queue head) by edge s+6+m. A line that was open or closed at
+the search, with nothing competing, is presented at s+5. Here m counts the
+lines owed to other snoops, or other lines of the same block snoop,
+that are presented from edge s+5 up to this line.
 Exempt are:
 
 - a snoop with RwD backpressure (``rwd_valid`` 1 and ``rwd_ready`` 0) at some
   edge from s until the line is presented
-- a line found only as a write waiting in the mesh skid buffer, which is not
-  yet in an entry (see the first row under Where requests meet)
 - any snoop across a core reset
-
-Whether a snoop found an entry or only a waiting write is not visible at the
-ports. The bench takes it from the snoop search result inside the block (the
-hit vector over entries and the match over the two mesh skid slots, passed
-from ``wcb_match`` to ``wcb_order`` in S1).
 
 A hit's BIRsp has no latency limit. It is presented at h+1 at the earliest,
 where h is the last handshake of the lines it owes.
@@ -802,14 +804,17 @@ every other register but ID to 0.
   before the write to ``CTRL``. With ``rwd_ready`` high and no snoops, all
   lines are then presented within ENTRIES + 16 ``clk`` cycles after
   ``CFG_BUSY`` reads 0.
-- Injection. The first write taken in after the core receives the arm, with
-  ``mesh_wr_be[0]`` set, gets the stored parity of byte 0 inverted. Its line
+- Injection. The first write with ``mesh_wr_be[0]`` set that enters an entry
+  after the core receives the arm, which can be one accepted earlier and
+  still waiting inside, gets the stored parity of byte 0 inverted. Its line
   leaves with ``rwd_poison`` 1 and logs a parity error, unless a later write
   to the same open line rewrites byte 0. The bench keeps the mesh port idle
   until ``ARM`` reads 0.
 - Error reporting. ``ERR_PENDING`` rises within 4 ``pclk`` periods of an error
   event and falls only after the flags of all events are in ``ERR_FLAGS``.
-  Two events more than 16 ``pclk`` periods apart never set ``OVERFLOW``.
+  Two events at different edges less than 2 ``pclk`` periods apart always
+  set ``OVERFLOW``, and two events more than 16 ``pclk`` periods apart never
+  do. Between the two spacings ``OVERFLOW`` is free.
   ``ERR_INFO.ENTRY`` is below ENTRIES and is not otherwise checked.
 
 
@@ -880,7 +885,8 @@ Other numbers for verification
    * - ``ENTRIES``
      - 96 by default (even, 96 to 128)
    * - hit BIRsp, watchdog for the bench
-     - 200 cycles after the last owed handshake with ``birsp_ready`` high
+     - 200 cycles in which ``birsp_ready`` is high, counted from the last owed
+       handshake
    * - minimum length of each reset, alone or together
      - 8 ``pclk`` periods (80 ns), both clocks running
    * - ``CFG_BUSY`` falls after a write to ``CTRL`` or ``ERR_INJECT``, or after

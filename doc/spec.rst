@@ -479,7 +479,12 @@ registered state, it is 0 in the next cycle when any of these holds:
 
 - fewer than ``HIT_RESERVE`` hit slots are free
 - fewer than 3 places in the four-place miss queue are free
-- ``pace_drop`` is set, or the response pacing counter has reached 8
+- ``pace_drop`` is set, or, with ``PACE_HOLD``, the response pacing counter
+  stands at 7 with a hit response ready
+
+Without ``PACE_HOLD``, as in release 1.0, the response pacing drop comes from
+the load itself, and ``bisnp_ready`` is 0 in the cycle right after the edge of
+the load that takes the 3-bit counter from 7 back to 0.
 
 The snoop input register is a single register, not a two-slot skid buffer.
 S1 takes the snoop in that register every cycle and never stalls, so the
@@ -591,11 +596,12 @@ The ``clk`` side keeps sticky flags (PARITY, SNP_OPCODE, OVERFLOW) and one
 record (type, entry, line address bits [21:6]), sent to ``pclk`` by a
 four-phase handshake.
 
-- Error events are a parity error of a drained line (``par_err_fire`` at the
-  RwD handshake of a poisoned line, with entry and line) and a snoop with a
-  reserved opcode or block encoding (``opc_err_fire`` in S1, with the snoop's
-  line, entry 0). When both occur in one cycle, the parity error takes the
-  record and both flags are set.
+- Error events are a parity error of a drained line (``par_err_fire``, high
+  in the cycle after the RwD handshake of a poisoned line, with entry and
+  line) and a snoop with a reserved opcode or block encoding (``opc_err_fire``
+  in S1, the cycle after the BISnp handshake, with the snoop's line, entry 0).
+  Both occur in one cycle when both handshakes are at the same edge. The
+  parity error then takes the record and both flags are set.
 - When an event occurs with no transfer in flight, the record takes that
   event and a transfer starts at the next edge, carrying the record and the
   flags gathered so far. The record is then frozen until the transfer is done.
