@@ -11,7 +11,11 @@ SRC_PATCH_1.2 := $(SRC_PATCH_1.1) eco/release_1_2.patch
 # copy is built only once that patch exists. Until then the 2.0 RTL is the 1.2 RTL.
 RELEASE_2_0_PATCH := eco/release_2_0.patch
 SRC_PATCH_2.0 := $(SRC_PATCH_1.2) $(RELEASE_2_0_PATCH)
-SRC_RELEASES := 1.1 1.2 $(if $(wildcard $(RELEASE_2_0_PATCH)),2.0)
+
+# Release 2.1 mends the 1.2 function: ready hit responses are loaded in turn from the slot after the one loaded
+# last, and the error flags and record offered to the APB side are left out of the reset.
+SRC_PATCH_2.1 := $(SRC_PATCH_1.2) eco/release_2_1.patch
+SRC_RELEASES := 1.1 1.2 $(if $(wildcard $(RELEASE_2_0_PATCH)),2.0) 2.1
 SRC_FROZEN := $(RTL_LIST) $(RTL_FILES) tb/wcb_tb.sv tb/wcb_model_pkg.sv
 
 # $(call src_files,RELEASE) names the patched RTL files of a release, in the order of rtl/files.f.

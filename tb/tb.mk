@@ -8,23 +8,27 @@ TB_CELLS   := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 # copies under build/src. The patched RTL and bench read the same macros (WCB_HIT_RESERVE, WCB_PACE_HOLD and,
 # from 1.2, WCB_PACE_LIMIT). The 1.2 bench also runs at the 1.1 values, where drain pacing drops come eight
 # starve events apart. Each configuration runs the entries of its revision's design file at its periods.
-TB_CONFIGS ?= 1.0 1.1 1.2 1.2-limit8
+TB_CONFIGS ?= 1.0 1.1 1.2 1.2-limit8 2.1
 TB_RELEASE_1.0 := 1.0
 TB_RELEASE_1.1 := 1.1
 TB_RELEASE_1.2 := 1.2
 TB_RELEASE_1.2-limit8 := 1.2
+TB_RELEASE_2.1 := 2.1
 TB_DEFINES_1.0 :=
 TB_DEFINES_1.1 := WCB_HIT_RESERVE=3 WCB_PACE_HOLD=1
 TB_DEFINES_1.2 := WCB_HIT_RESERVE=3 WCB_PACE_HOLD=1 WCB_PACE_LIMIT=9
 TB_DEFINES_1.2-limit8 := WCB_HIT_RESERVE=3 WCB_PACE_HOLD=1 WCB_PACE_LIMIT=8
+TB_DEFINES_2.1 := $(TB_DEFINES_1.2)
 TB_PERIODS_1.0 ?= 1.149 1.111
 TB_PERIODS_1.1 ?= 1.111
 TB_PERIODS_1.2 ?= 1.111
 TB_PERIODS_1.2-limit8 ?= 1.111
+TB_PERIODS_2.1 ?= 1.111
 TB_DESIGN_1.0 := design.json
 TB_DESIGN_1.1 := designs/wcb_eco2.json
 TB_DESIGN_1.2 := designs/wcb_metal.json
 TB_DESIGN_1.2-limit8 := designs/wcb_metal.json
+TB_DESIGN_2.1 := designs/wcb_fix.json
 
 # $(call tb_sources,RELEASE) lists a release's bench sources, with the cell models first.
 tb_rtl = $(if $(filter 1.0,$(1)),$(RTL_FILES),$(call src_files,$(1)))
