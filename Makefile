@@ -57,6 +57,7 @@ all: synth
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/faults.mk
 -include model/model.mk
 -include model/pacing.mk
 -include checks/checks.mk
@@ -96,7 +97,8 @@ clean::
 # The bench with its mutants, the flow through detailed placement with its floorplan check,
 # equivalence of the placed netlist with the RTL, and the early sign-off of every level. The
 # synthesized netlists of every release are compared with the released ones, and the 1.2 RTL's
-# parameter checks are run on legal and illegal settings.
+# parameter checks are run on legal and illegal settings. The fault bench shows each known fault on the
+# releases that have it and passes on release 2.1.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_CORES := 4
@@ -105,7 +107,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-early equivalence-placed
 
-ci: ci-bench check-xprop floorplan-check equivalence-placed ci-early check-netlists check-eco-parameters
+ci: ci-bench check-xprop floorplan-check equivalence-placed ci-early check-netlists check-eco-parameters sim-faults
 
 ci-bench:
 	$(SIGNOFF) run signoff/wcb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-bench -j $(CI_CORES)
