@@ -66,6 +66,7 @@ all: synth
 -include eco/spare.mk
 -include eco/metal.mk
 -include flow/fast.mk
+-include flow/fix.mk
 -include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
@@ -123,7 +124,7 @@ equivalence-placed: $(FLOW_OUT)/equivalence/passed
 # The base is judged on the DEF that CI places and every other level on the synthesized netlist that its
 # configuration names, which make builds first. Three runs of four threads go side by side, and each must
 # end in SIGNOFF PARTIAL, because signoff exits 0 on OPEN as well.
-CI_EARLY_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast
+CI_EARLY_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast wcb_fix wcb_fix_fast
 CI_EARLY_JOBS := 3
 CI_EARLY_OUT := $(BUILD)/signoff/ci-early
 CI_EARLY_RUNS := $(addprefix ci-early-,$(CI_EARLY_LEVELS))
@@ -157,16 +158,17 @@ $(CI_EARLY_RUNS): ci-early-%:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks release check-netlists check-defs
-SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast
+SIGNOFF_LEVELS := wcb wcb_eco wcb_eco2 wcb_spare wcb_metal wcb_fast wcb_fix wcb_fix_fast
 
 # The project's checks need the layouts only, so they run in one make of their own beside the sign-off runs, which go
 # one at a time: a sign-off's longest items run on one core each, and the checks take the cores that it leaves. Their
 # log is printed when the last sign-off ends, and a failure of either fails the target.
-SIGNOFF_BESIDE ?= signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal signoff-checks-fast
+SIGNOFF_BESIDE ?= signoff-checks signoff-checks-eco2 signoff-checks-spare signoff-checks-metal signoff-checks-fast \
+    $(FIX_CHECK_LEVELS)
 BESIDE_LOG = $(CHECKS_OUT)/beside.log
 
 signoff: check-netlists route eco equivalence-eco eco2 equivalence-eco2 spare equivalence-spare metal equivalence-metal sources \
-        check-defs fast equivalence-fast
+        check-defs fast equivalence-fast $(foreach level,$(FIX_LEVELS),$(level) equivalence-$(level))
 	@mkdir -p $(CHECKS_OUT); rm -f $(BESIDE_LOG) $(BESIDE_LOG).rc
 	@echo "$(MAKE) $(SIGNOFF_BESIDE) > $(BESIDE_LOG), beside the sign-off runs"
 	@( $(MAKE) $(SIGNOFF_BESIDE) > $(BESIDE_LOG) 2>&1; echo $$? > $(BESIDE_LOG).rc ) & beside=$$!; \

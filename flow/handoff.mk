@@ -9,13 +9,14 @@ STA ?= sta
 # REVISIONS
 # Each revision gives its folder, its routed netlist, its scan chain list and its synthesis. The folder holds
 # final.odb, final.def and final.gds, and the views are timed at the period of the revision's sign-off configuration.
-HANDOFF_LEVELS := base eco eco2 spare metal fast
+HANDOFF_LEVELS := base eco eco2 spare metal fast $(FIX_REVISIONS)
 HANDOFF_base := $(FINAL_DIR) $(FINAL_DIR)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
 HANDOFF_eco := $(ECO_OUT) $(ECO_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_NETLIST)
 HANDOFF_eco2 := $(ECO2_OUT) $(ECO2_OUT)/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
 HANDOFF_spare := $(BUILD)/spare $(BUILD)/spare/final.v $(FLOW_OUT)/5_scan_chains.txt $(SYNTH_ECO2_NETLIST)
 HANDOFF_metal := $(BUILD)/metal $(BUILD)/metal/final.v $(BUILD)/metal/scan_chains.txt $(SYNTH_METAL_NETLIST)
 HANDOFF_fast := $(FAST_OUT) $(FAST_OUT)/final.v $(FAST_OUT)/flow/5_scan_chains.txt $(SYNTH_FAST_NETLIST)
+$(foreach level,$(FIX_REVISIONS),$(eval HANDOFF_$(level) := $(fix_OUT) $(fix_OUT)/final.v $(fix_OUT)/flow/5_scan_chains.txt $(fix_NETLIST)))
 
 # The base database stays with the router's stages.
 HANDOFF_DB_base := $(FLOW_OUT)/9_drt.odb
@@ -30,18 +31,21 @@ HANDOFF_SPEF_eco2 := $(ECO2_OUT)/final.spef
 # sign-off's. The fast revision's layout keeps sign-off's extraction of its final DEF, and its views take that, with
 # the date line emptied so that the view is the same from run to run. Its correlation then times the slow view.
 HANDOFF_EXTRACTED_fast := $(FAST_OUT)/final.spef
+$(foreach level,$(FIX_REVISIONS),$(eval HANDOFF_EXTRACTED_$(level) := $(fix_OUT)/final.spef))
 
 # Revisions with spare cells hand off the list that the layout wrote, spare_list.csv in the folder unless
 # HANDOFF_SPARE_LIST_<revision> names another. The metal revision's list is written from its own database, so it
 # shows the spares that its patch uses. The fast revision's spares are placed by its scan stage, and the list of that
 # stage is read back against the final DEF, which shows whether a later stage moved or used a spare.
-HANDOFF_SPARE_LEVELS := spare metal fast
+HANDOFF_SPARE_LEVELS := spare metal fast $(FIX_REVISIONS)
 HANDOFF_SPARE_LIST_fast := $(FAST_OUT)/flow/spare_list.csv
+$(foreach level,$(FIX_REVISIONS),$(eval HANDOFF_SPARE_LIST_$(level) := $(fix_OUT)/flow/spare_list.csv))
 
 # DROP-IN
 # A revision that the top level takes in place of another must have the other's abstract. Its LEF is compared with
 # the other revision's, and only antenna figures may differ.
 HANDOFF_DROP_IN_fast := metal
+$(foreach level,$(FIX_REVISIONS),$(eval HANDOFF_DROP_IN_$(level) := metal))
 HANDOFF_DROP_IN_LEVELS := $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_DROP_IN_$(level)),$(level)))
 
 define handoff_revision
