@@ -1,14 +1,14 @@
 # PROTOCOL MODELS
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := wcb_protocol wcb_pipeline wcb_reserve
+MODEL_NAMES := wcb_protocol wcb_pipeline wcb_reserve wcb_turn
 MODEL_THREADS ?= 4
 # The limit keeps a model that stops converging from running on. The pipeline model's liveness pass runs on one
 # thread: 244 s on one machine and 352 s on one about half as fast, where 300 s timed it out.
 MODEL_TIMEOUT ?= 900
 
-.PHONY: model model-reference model-reserve-bad
+.PHONY: model model-reference model-reserve-bad model-turn-bad
 
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log) model-reference model-reserve-bad
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log) model-reference model-reserve-bad model-turn-bad
 
 # A verifier stops at its first safety error with a non-zero status and prints its trace in the log.
 # Liveness is decided after the whole state space is explored, and each violated property gets its own trace.
@@ -60,8 +60,20 @@ $(MODEL_BUILD)/%.bad: $(MODEL_BUILD)/%
 	  if [ $$status -eq 0 ] || ! grep -q "$(MODEL_EXPECT_$*)" $@.part; then \
 	    echo "model $*: did not fail with \"$(MODEL_EXPECT_$*)\", log in $@.part"; exit 1; fi; \
 	  grep -h -A2 "error trace for the error:" $@.part | grep -v "^--$$\|error trace\|^[[:space:]]*$$"; \
-	  echo "  trace of $$(grep -c '^Rule .* fired\.$$' $@.part) edges"; grep -h "states, " $@.part | tail -1
+	  echo "  trace of $$(grep -c '^Rule "clock edge".* fired\.$$' $@.part) edges"; grep -h "states, " $@.part | tail -1
 	@mv $@.part $@
+
+# TURN ORDER
+# wcb_turn_lowest is the turn model with the pick of release 1.2, the lowest ready slot. Newer hits in lower
+# slots pass a ready response in a higher one, so it must stop at the limit of seven hits loaded ahead.
+$(MODEL_BUILD)/wcb_turn_lowest.m: model/wcb_turn.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  IN_TURN *:\) *true;/\1 false;/' $< > $@
+	@grep -q '^  IN_TURN *: false;' $@
+
+MODEL_EXPECT_wcb_turn_lowest := more than seven hit responses loaded ahead of a ready one
+
+model-turn-bad: $(MODEL_BUILD)/wcb_turn_lowest.bad
 
 model-reference:
 	python3 model/wcb_model.py --self-test
