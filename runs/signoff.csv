@@ -83,6 +83,52 @@ wcb_fast,setup_slack_ns,0.038884
 wcb_fast,synth_cells,51299
 wcb_fast,timed_endpoints,61689
 wcb_fast,wire_length_um,692490
+wcb_fix,bench_closed_wait_hit_lines,48
+wcb_fix,bench_cycles,2048
+wcb_fix,bench_drain_bytes_per_cycle,64
+wcb_fix,bench_hit_lines_ahead_of_closed_max,8
+wcb_fix,bench_hit_snoops_mixed_per_cycle,0.727
+wcb_fix,bench_hit_snoops_per_cycle,0.727
+wcb_fix,bench_snoops_per_cycle,1
+wcb_fix,bench_steady_end_ns,2710.8
+wcb_fix,bench_steady_start_ns,435.5
+wcb_fix,bench_write_bytes_per_cycle,64
+wcb_fix,cell_area_um2,10274.6
+wcb_fix,core_area_um2,29087.1
+wcb_fix,die_area_um2,30619.7
+wcb_fix,excepted_endpoints,184
+wcb_fix,exceptions,18
+wcb_fix,hold_slack_ns,0.009949
+wcb_fix,max_delays_ns,11.111
+wcb_fix,period_ns,1.111
+wcb_fix,power_mw,154.712
+wcb_fix,setup_slack_ns,0.106022
+wcb_fix,synth_cells,52045
+wcb_fix,timed_endpoints,61721
+wcb_fix,wire_length_um,703899
+wcb_fix_fast,bench_closed_wait_hit_lines,48
+wcb_fix_fast,bench_cycles,2048
+wcb_fix_fast,bench_drain_bytes_per_cycle,64
+wcb_fix_fast,bench_hit_lines_ahead_of_closed_max,8
+wcb_fix_fast,bench_hit_snoops_mixed_per_cycle,0.727
+wcb_fix_fast,bench_hit_snoops_per_cycle,0.727
+wcb_fix_fast,bench_snoops_per_cycle,1
+wcb_fix_fast,bench_steady_end_ns,2450
+wcb_fix_fast,bench_steady_start_ns,402
+wcb_fix_fast,bench_write_bytes_per_cycle,64
+wcb_fix_fast,cell_area_um2,10274.6
+wcb_fix_fast,core_area_um2,29087.1
+wcb_fix_fast,die_area_um2,30619.7
+wcb_fix_fast,excepted_endpoints,184
+wcb_fix_fast,exceptions,18
+wcb_fix_fast,hold_slack_ns,0.009949
+wcb_fix_fast,max_delays_ns,11
+wcb_fix_fast,period_ns,1
+wcb_fix_fast,power_mw,168.282
+wcb_fix_fast,setup_slack_ns,0.045292
+wcb_fix_fast,synth_cells,52045
+wcb_fix_fast,timed_endpoints,61721
+wcb_fix_fast,wire_length_um,703899
 wcb_metal,bench_closed_wait_hit_lines,48
 wcb_metal,bench_cycles,2048
 wcb_metal,bench_drain_bytes_per_cycle,64
