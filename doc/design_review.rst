@@ -509,3 +509,60 @@ scan shift at 5 ns, the throughput (64 GB/s) and the hit stream (8 in 11,
 0.727), the functional cycles, modes and resets, and the area in the fixed
 outline. IR drop could not be shown to exceed 3%, although the first estimate
 scaled the macros' fixed 30 mW with the clock and left out the SLVT leakage.
+
+
+Faults mended in release 2.1
+----------------------------
+
+Three faults were found in the released RTL after release 2.0, by working
+cases against the interface and the crossing rules. Release 2.1 mends all
+three in one RTL patch on 1.2, laid out anew at 900 MHz (``wcb_fix``) and at
+1 GHz (``wcb_fix_fast``). Each fault has a case in the fault bench
+(``tb/wcb_fault_tb.sv``, ``make sim-faults``) that fails on the releases that
+carry it and passes on 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 6.1
+     - A ready hit response can wait for as long as newer hits come. New hits
+       take the lowest free slot and the BIRsp register takes the lowest
+       ready slot, so a hit that keeps getting a lower slot than a ready one
+       wins every hit load. Response pacing forces some hit to be loaded,
+       not the one that waits, and the reserve model's bound restarts at
+       every hit load. Every release up to 2.0 has it.
+     - high
+     - Ready hit responses are loaded in turn, from the slot above the one
+       loaded last (``hit_above_q``).
+     - ``test=hit_starve`` of the fault bench (fails on 1.0 and 1.2) and the
+       turn model (``make model``), which bounds each response's wait
+   * - 6.2
+     - Release 1.0 keeps its response pacing fault: with a miss every cycle
+       and ``birsp_ready`` high one edge in 2, 3 or 4, a ready hit response is
+       never loaded. The integration notes gave the 1.0 base for 870 MHz
+       parts.
+     - high
+     - Release 1.1 mended it with the pacing hold. The integration notes
+       give release 2.1 for every clock, and the 1.0 revisions stay listed
+       with the fault.
+     - ``test=pace_pause`` of the fault bench (fails on 1.0 only)
+   * - 6.3
+     - A core reset clears ``err_req``, ``tx_flags`` and ``tx_rec`` at its
+       first edge while the ``pclk`` side can still take the request until
+       its own copy of the reset rises two or three ``pclk`` edges later.
+       Each bit is then taken old, new or metastable, so PARITY can be set
+       without its record or an ``ERR_FLAGS`` flop can go metastable.
+     - medium
+     - ``tx_flags`` and ``tx_rec`` have no reset and load only when a
+       transfer starts outside reset. The interface's reset table states
+       that a transfer taken before the APB side sees the reset arrives
+       whole.
+     - ``test=error_reset`` of the fault bench: an assertion that the
+       offered data holds while the request is seen on either side, with the
+       core reset at each of 68 offsets of a transfer (fails on 1.0 and 1.2)

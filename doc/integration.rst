@@ -11,25 +11,38 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Six revisions are signed off. The first five have the same outline, pins,
+Eight revisions are signed off. The first five have the same outline, pins,
 power grid and clock tree, so they can be swapped without changing the
-floorplan of the top level. The sixth, fast, is a new layout at 1 GHz with the
-metal revision's abstract (see Speed grades below). Release 2.0 is signed off
-at every level from a clean checkout, but its release run has not yet passed
-whole at one commit.
+floorplan of the top level. Fast is a new layout at 1 GHz with the metal
+revision's abstract (see Speed grades below). Fix and fix fast are one new
+layout of the 2.1 RTL with that abstract too, signed off at 900 MHz and at
+1 GHz.
 
-=========  =======  =========  ===================  ==============================================
-revision   release  clock      view folder          use
-=========  =======  =========  ===================  ==============================================
-base       1.0      870 MHz    ``handoff/base``     the netlist-freeze database
-ECO        1.0      900 MHz    ``handoff/eco``      the 1.0 release for the 900 MHz fabric bin
-ECO2       1.1      900 MHz    ``handoff/eco2``     the 1.1 release, where it is already integrated
-spare      1.2      900 MHz    ``handoff/spare``    the ECO2 layout with clusters of spare cells
-metal      1.2      900 MHz    ``handoff/metal``    the current release, for new integrations
-fast       2.0      1 GHz      ``handoff/fast``     the 1 GHz speed grade, a drop-in for metal
-=========  =======  =========  ===================  ==============================================
+=========  =======  =========  =====================  ==============================================
+revision   release  clock      view folder            use
+=========  =======  =========  =====================  ==============================================
+base       1.0      870 MHz    ``handoff/base``       the netlist-freeze database
+ECO        1.0      900 MHz    ``handoff/eco``        the 1.0 release for the 900 MHz fabric bin
+ECO2       1.1      900 MHz    ``handoff/eco2``       the 1.1 release, where it is already integrated
+spare      1.2      900 MHz    ``handoff/spare``      the ECO2 layout with clusters of spare cells
+metal      1.2      900 MHz    ``handoff/metal``      the 1.2 release, where it is already integrated
+fast       2.0      1 GHz      ``handoff/fast``       the 2.0 speed grade, a drop-in for metal
+fix        2.1      900 MHz    ``handoff/fix``        the current release for 870 MHz and 900 MHz parts
+fix fast   2.1      1 GHz      ``handoff/fix_fast``   the current release for 1 GHz parts
+=========  =======  =========  =====================  ==============================================
 
-We recommend the metal revision. It is the ECO2 revision with 28 clusters of
+We recommend release 2.1 for every part. It is the 1.2 function with two
+mends: ready hit responses are loaded into the BIRsp register in turn, and the
+error flags and record offered to the APB side stay as sent across a core
+reset. Every earlier revision can leave a ready hit response waiting for as
+long as newer hits keep taking lower hit slots, and can deliver an error
+transfer torn when a core reset falls while it is offered. The 1.0 revisions
+(base and ECO) also keep their response pacing fault (see the Warpath-WCB
+design review, Faults mended in release 2.1). The 2.1 layout keeps 8 ps of
+hold margin at the fast corner, where the earlier 900 MHz revisions keep 10
+ps.
+
+The metal revision is the ECO2 revision with 28 clusters of
 spare cells and a metal-only patch on them that raises the drain pacing limit
 from 8 to 9, so a hit stream keeps 8 hits in 11 cycles while a closed line
 waits (8 in 12 in ECO2). Its masks below the signal wiring are those of the
@@ -42,8 +55,8 @@ where a hit's BIRsp could wait for good under periodic ``birsp_ready`` (see the
 Warpath-WCB design review, Hit-slot reserve of release 1.1). It stays valid
 where 1.1 is already integrated, and the ECO revision where 1.0 is, with the
 pacing fault listed for it. All revisions have the same ports, pins and timing
-budgets, and the 900 MHz ones keep 10 ps of hold margin at the fast corner for
-flat timing at the top level.
+budgets, and the 900 MHz revisions of releases 1.0 to 1.2 keep 10 ps of hold
+margin at the fast corner for flat timing at the top level.
 
 Drain pacing bounds the wait of a closed line behind hit lines only for snoops
 that each hit one line while ``rwd_ready`` stays high (at most 8 hit lines in
@@ -103,13 +116,17 @@ Speed grades
 
 The clock of the part decides the revision.
 
-=========  ========  =======  ==============  ===================
+=========  ========  =======  ==============  =======================
 clock      revision  release  signed off at   view folder
-=========  ========  =======  ==============  ===================
-870 MHz    base      1.0      1.149 ns        ``handoff/base``
-900 MHz    metal     1.2      1.111 ns        ``handoff/metal``
-1 GHz      fast      2.0      1.000 ns        ``handoff/fast``
-=========  ========  =======  ==============  ===================
+=========  ========  =======  ==============  =======================
+870 MHz    fix       2.1      1.111 ns        ``handoff/fix``
+900 MHz    fix       2.1      1.111 ns        ``handoff/fix``
+1 GHz      fix fast  2.1      1.000 ns        ``handoff/fix_fast``
+=========  ========  =======  ==============  =======================
+
+A part at 870 MHz takes the fix revision, whose views are timed at 1.111 ns.
+Its port budgets are the same shares of the shorter period, so it meets the
+870 MHz budgets with the difference to spare.
 
 The fast revision is a new layout of the 1.2 function, with the metal
 revision's hit-slot reserve, pacing hold and drain pacing limit. Its LEF
@@ -132,8 +149,13 @@ figure                                          metal             fast
 ``pclk`` mean at the port registers, FF         46.8 ps           80.6 ps
 ==============================================  ================  ================
 
-The figures come from ``make fast-clock-report`` on the layouts of sign-off
-run 28, both extracted as sign-off extracts them. The ``pclk`` tree of the
+The 2.1 layout (fix and fix fast) is built the same way from the 2.1 RTL, so
+its abstract equals the metal revision's too. Its ``clk`` mean at the port
+registers is 365.1 ps at SS and 195.8 ps at FF, and its ``pclk`` mean 86.3 ps
+and 45.1 ps (``make fix-clock-report``, on the layout of commit ``06fa42d``).
+
+The speed grade's figures come from ``make fast-clock-report`` on the layouts
+of sign-off run 28, both extracted as sign-off extracts them. The ``pclk`` tree of the
 fast revision is 64 ps later at SS, because it has two more buffer levels: the
 first stage of the ``pclk``-side core-reset synchronizer was placed about 60 um
 from the APB corner, and the tree that reaches it puts the extra levels above

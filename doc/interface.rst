@@ -443,11 +443,10 @@ response pacing counter stands at 7 with a hit response ready. It is 1 in
 every other cycle outside a core reset and the response pacing drop of
 release 1.0. The hit-slot
 reserve is 4 in the revisions of release 1.0 (``wcb``, ``wcb_eco``) and 3 in
-those of releases 1.1 (``wcb_eco2``, ``wcb_spare``), 1.2 (``wcb_metal``) and
-2.0 (``wcb_fast``). The drain pacing limit is the number of hit lines that
+those of releases 1.1 (``wcb_eco2``, ``wcb_spare``), 1.2 (``wcb_metal``), 2.0
+(``wcb_fast``) and 2.1 (``wcb_fix``, ``wcb_fix_fast``). The drain pacing limit is the number of hit lines that
 leave on RwD ahead of a waiting closed or promoted line before ``bisnp_ready``
-drops for one cycle. It is 8 in releases 1.0 and 1.1 and 9 in releases 1.2 and
-2.0. Drops come exactly that many such drains apart. The response pacing
+drops for one cycle. It is 8 in releases 1.0 and 1.1 and 9 from release 1.2. Drops come exactly that many such drains apart. The response pacing
 counter counts misses loaded into the BIRsp register while a hit response was
 ready, and restarts when a hit response is loaded. From release 1.1 it stops
 at 7. In release 1.0 it has three bits, and the response pacing drop is the
@@ -615,6 +614,8 @@ handshake.
        no macro word is read at the edge of a write to it.
    * - BIRsp order
      - Free. Misses take the BIRsp register ahead of hit responses that wait.
+       From release 2.1 ready hit responses take it in turn, so a newer hit
+       never passes a ready one twice.
    * - snoop against a write accepted but still waiting inside
      - The snoop owes the write. The write goes into a new entry that closes at
        once and drains ahead of closed lines, and the BIRsp follows its
@@ -677,8 +678,11 @@ Exempt are:
   edge from s until the line is presented
 - any snoop across a core reset
 
-A hit's BIRsp has no latency limit. It is presented at h+1 at the earliest,
-where h is the last handshake of the lines it owes.
+A hit's BIRsp is presented at h+1 at the earliest, where h is the last
+handshake of the lines it owes. From release 2.1 it is then loaded within 77
+cycles in which ``birsp_ready`` is high, with at most seven other hit
+responses ahead of it. Up to release 2.0 no such bound holds, because newer
+hits in lower slots can be loaded ahead of it for as long as they come.
 
 
 APB registers
@@ -859,7 +863,9 @@ accepted between the port falling and the synchronized reset rising.
      - 1 until the copy sent after the release is taken
      - 1 after the release until the copy of the defaults is taken
    * - errors not yet in ``ERR_FLAGS``
-     - lost
+     - lost, except that from release 2.1 a transfer that the APB side takes
+       before its copy of the core reset rises sets its flags and
+       ``ERR_INFO`` whole. Before 2.1 that transfer can be taken torn.
      - lost, and events during the reset are not logged
    * - injection and flush requests
      - lost if the core already has them, otherwise sent after the release
@@ -886,7 +892,7 @@ Other numbers for verification
      - 96 by default (even, 96 to 128)
    * - hit BIRsp, watchdog for the bench
      - 200 cycles in which ``birsp_ready`` is high, counted from the last owed
-       handshake
+       handshake (met from release 2.1; earlier releases can miss it)
    * - minimum length of each reset, alone or together
      - 8 ``pclk`` periods (80 ns), both clocks running
    * - ``CFG_BUSY`` falls after a write to ``CTRL`` or ``ERR_INJECT``, or after
@@ -905,15 +911,15 @@ Other numbers for verification
    * - snoops that hit open entries every cycle, ``rwd_ready`` and
        ``birsp_ready`` high, no other line queued
      - 7 taken in 11 cycles (0.636) with a hit-slot reserve of 4 (release
-       1.0), 8 in 11 (0.727) with 3 (releases 1.1, 1.2 and 2.0)
+       1.0), 8 in 11 (0.727) with 3 (from release 1.1)
    * - the same with a closed line waiting throughout
      - 7 in 11 (release 1.0), 8 in 12 (0.667, release 1.1), 8 in 11 (0.727,
-       releases 1.2 and 2.0)
+       from release 1.2)
    * - hit lines leaving on RwD in a row while a closed or promoted line
        waits, with no such line leaving between them
      - ``bisnp_ready`` drops for one cycle after every 8th (releases 1.0 and
-       1.1) or 9th (releases 1.2 and 2.0)
+       1.1) or 9th (from release 1.2)
    * - hit lines leaving on RwD in a row ahead of a waiting closed line,
        with ``rwd_ready`` high throughout and snoops that each hit one line
-     - at most 7 (release 1.0) or 8 (releases 1.1, 1.2 and 2.0). With block
+     - at most 7 (release 1.0) or 8 (from release 1.1). With block
        snoops, or with ``rwd_ready`` high only at times, no bound holds.

@@ -278,7 +278,9 @@ Two counters keep both ports moving when snoops hit.
   register cannot load. With ``birsp_ready`` high at every second edge and a
   miss every cycle, the miss queue is then never empty at a load and the hit
   waits for good. Holding the port lets the queue drain, and the hit goes
-  next.
+  next. The counter forces some hit response to be loaded, not the one that
+  waits longest. Only with the turn order of release 2.1 (see `Handshake and
+  response`_) does it bound the wait of each response.
 
 With no hits neither counter moves, and the snoop port takes one snoop a cycle.
 
@@ -468,7 +470,12 @@ Handshake and response
 At each RwD handshake of entry E, E's owed mask is cleared. A valid slot whose
 bit is set in no owed mask is ready from the next cycle. ``wcb_snoop`` loads
 the BIRsp register from the head of the miss queue when it holds a miss, and
-otherwise from the lowest ready slot. The slot is freed when it is loaded. The BIRsp register is
+otherwise from a ready slot. Up to release 2.0 that is the lowest ready slot.
+From release 2.1 it is the lowest ready slot above the one loaded last
+(``hit_above_q``), and the lowest ready slot when none lies above, so ready
+responses are loaded in turn. A new hit takes the lowest free slot, and with
+the lowest ready slot loaded first it can pass an older ready response at
+every hit load. The slot is freed when it is loaded. The BIRsp register is
 loaded whenever it is empty or its response is taken at that edge.
 
 Snoop port flow control
@@ -613,6 +620,14 @@ four-phase handshake.
   transfer stays set when a W1C clears it in the same cycle.
 - ``STATUS.ERR_PENDING`` is the ``clk`` side's "transfer in flight or flags
   waiting" level, synchronized to ``pclk``.
+- From release 2.1 the flags and record offered to the ``pclk`` side
+  (``tx_flags``, ``tx_rec``) have no reset and are loaded only when a
+  transfer starts outside reset. A core reset clears ``err_req`` while the
+  ``pclk`` side can still take the request for up to three ``pclk`` edges,
+  until its copy of the core reset rises, and the offered data stays as sent
+  in that time. Up to release 2.0 the reset clears them at once, so a
+  transfer taken in that window can set flags without their record or take
+  a changing flop.
 
 
 Clocks and crossings
@@ -881,6 +896,14 @@ check-netlists`` compares each synthesized netlist with the one its release
 signed off: ``04be7918...`` for ``wcb`` and ``wcb_eco``, ``75c54b26...`` for
 ``wcb_eco2`` and ``wcb_spare``, and ``61d5a6d9...`` for ``wcb_metal``. The 1.2
 value reaches the layout only through the metal-only ECO on the spare cells.
+
+Release 2.1 adds a third patch, ``eco/release_2_1.patch`` (commit
+``ea5b67e``), for three faults that cases at the ports and a crossing
+assertion showed (the Warpath-WCB design review, Faults mended in release
+2.1). Ready hit responses are loaded in turn, and ``tx_flags`` and ``tx_rec``
+leave the reset. The 2.1 copy is laid out anew (``make fix``), since the
+change adds registers and the released 900 MHz chain has no change budget
+left for it.
 
 =========================  ===============================
 figure                     measured
@@ -1535,8 +1558,28 @@ needs at most one place in use before L-1, so at most two are queued after L.
 With no snoop accepted at L or L+1, the queue holds at most four misses before
 L and three after it. At most three misses follow the seventh, and the hit
 takes the eleventh load. The bench's bound of 12 in `Pacing hold`_ also counts
-the place that the seventh load frees. Each hit load restarts the count, so of
-k responses ready at once, the k-th is bounded by 11k loads.
+the place that the seventh load frees. Each hit load restarts the count, so
+the bound holds between hit loads and not for one response: up to release 2.0
+a newer hit in a lower slot can take every hit load while a ready response in
+a higher slot waits.
+
+The turn model (``wcb_turn.m``) keeps every slot in its place, with new hits
+in the lowest free slot and the pick of release 2.1. For one watched response
+at a time it counts the loads and the hit loads while that response is ready.
+It checks the following.
+
+- A ready hit response is loaded within 77 BIRsp loads, counted from the
+  cycle in which it becomes ready and including its own load. Every cycle with
+  ``birsp_ready`` high loads the register while a response is ready, so it is
+  also loaded within 77 cycles in which ``birsp_ready`` is high.
+- At most seven other hit responses are loaded ahead of it.
+- Covers show both bounds reached. The worst case is seven runs of ten misses
+  with one hit load between runs, 7 x 11 loads. An eighth run cannot follow,
+  because with all eight slots in use the snoop port is closed.
+
+``make model-turn-bad`` builds the model with the 1.2 pick (lowest ready slot)
+and passes only when it fails with more than seven hit responses loaded ahead
+of a ready one.
 
 With the values of release 1.0 (reserve 4, no hold), ``make
 model-pacing-bad`` runs the periodic case at one ``birsp_ready`` edge in 2, 3
@@ -1571,6 +1614,10 @@ Results
      - 4,031,312
      - not recorded
      - 87 to 115 s
+   * - ``wcb_turn.m``
+     - 68,107,349
+     - 350,962,312
+     - 322 to 358 s
 
 The figures of the message and pipeline models are from one ``make model``
 run, which took 303 s in all. Those of the reserve model are from runs after it
@@ -1707,7 +1754,11 @@ Choices made in the models
   combinations), because the liveness pass expands every combination in
   every state.
 - In the reserve model, slots are allocated lowest first as in the RTL, and
-  the BIRsp register takes the lowest ready slot. An edge's RwD input is the
+  the BIRsp register takes the lowest ready slot, the pick up to release 2.0.
+  The turn model has the pick of release 2.1. It leaves out tags, addresses,
+  entries and the drain pacing drop, lets any set of owed slots clear at an
+  edge, and watches one response at a time, which covers every response
+  because each one is watched on some run. An edge's RwD input is the
   number of slots whose last owed line leaves, and the lowest slots that owe a
   line clear first. Which slots clear does not change any free count, and one
   handshake can clear several slots because one entry can owe them all.
@@ -1738,9 +1789,11 @@ What the models leave out
   RwD and BIRsp stay ready often enough. A partial line is closed only by the
   timeout, a flush, space or a snoop, so with ``TIMEOUT`` = 0 a write can stay
   in an open entry indefinitely, as specified. The pacing counters are left
-  out, and the bench covers them. From release 1.1 they bound the wait of a hit
-  response (see `Drain order and pacing`_), but not that of a closed or promoted line behind
-  hit drains (see `Eight hit slots`_).
+  out, and the bench covers them. From release 1.1 the response pacing counter
+  bounds the gap between hit loads, and from release 2.1, with ready responses
+  loaded in turn, the wait of each hit response (see `Drain order and
+  pacing`_ and the turn model). Neither bounds the wait of a closed or promoted
+  line behind hit drains (see `Eight hit slots`_).
 
 The reference model checks the same order and data rules on the bench's
 port transcript at full size. Each RwD line must be the in-order merge of

@@ -1,0 +1,139 @@
+Release 2.1 runs
+================
+
+Release 2.1 mends three faults of the released RTL (design review, Faults
+mended in release 2.1) in one patch on the 1.2 RTL, ``eco/release_2_1.patch``
+at ``ea5b67e``:
+
+- ``wcb_snoop`` loads ready hit responses in turn. ``hit_above_q`` (eight
+  flops, all ones after reset) holds the slots above the one loaded last. The
+  pick is the lowest ready slot in it, else the lowest ready slot.
+- ``wcb_regs`` loads ``tx_flags`` and ``tx_rec`` only when a transfer starts
+  outside reset and no longer clears them.
+
+The locked bench passes on the 2.1 RTL (``make sim`` configuration 2.1, 12 of
+12 runs at 1.111 ns, both hit-stream figures 0.727 as in 1.2).
+
+
+Fault bench
+-----------
+
+``tb/wcb_fault_tb.sv`` sits beside the locked bench and was written from the
+interface specification. ``make sim-faults`` runs its three cases on the 1.0,
+1.2 and 2.1 RTL, and a run on a release with the fault must end in BENCH
+FAIL after the case's own message.
+
+.. code-block:: text
+
+   PASS  hit_starve   1.0  fault shown    0.2 s
+   PASS  pace_pause   1.0  fault shown    0.2 s
+   PASS  error_reset  1.0  fault shown    2.0 s
+   PASS  hit_starve   1.2  fault shown    0.5 s
+   PASS  pace_pause   1.2  passes         0.1 s
+   PASS  error_reset  1.2  fault shown    2.4 s
+   PASS  hit_starve   2.1  passes         0.4 s
+   PASS  pace_pause   2.1  passes         0.1 s
+   PASS  error_reset  2.1  passes         2.2 s
+   sim-faults: 9 runs judged as expected: PASS
+
+What the cases found:
+
+- ``hit_starve``. The pattern first tried (``birsp_ready`` high every second
+  edge, the device sending a hit whenever fewer than two responses are owed
+  in slots 0 and 1, and a miss otherwise) did not starve a hit on the 1.2
+  RTL: no hit waited more than 11 to 13 cycles. After each pacing hold slots
+  0 and 1 are loaded at L and L+2, the device sends hits into them at once,
+  those hits leave the miss queue empty, and the hit in slot 2 is loaded four
+  edges later. With one more rule, a hit only while at least two of the
+  device's misses wait for their BIRsp, hit C (slot 2) waited from edge 894
+  until the device stopped at edge 2486, while 180 newer hits were answered.
+  A second round keeps new hits in slots 0 to 2 with ``birsp_ready`` low one
+  edge in four; there the hits in slots 3 to 5 wait about 1,490 cycles on 1.2
+  and those in slots 3 and 4 on 1.0, while 495 newer hits are answered. On
+  2.1 the longest waits are 20 and 16 cycles. With ``birsp_ready`` held high
+  the 1.0 RTL did not starve a hit by slot order (at most 15 cycles). On the
+  1.2 pattern it fails through the pacing fault instead, with no newer hit
+  answered.
+- ``pace_pause``. On 1.0 the single hit gets no BIRsp within 200 cycles at
+  each of the three paces; 1.2 and 2.1 pass.
+- ``error_reset``. A transfer from the RwD handshake of the poisoned line to
+  idle takes 57 edges. The core reset is asserted at each of 68 offsets from
+  that handshake. On 1.0 and 1.2 the assertion fires at offsets 0 to 43,
+  where the reset clears ``tx_flags`` (001 to 000) and ``tx_rec`` while
+  ``err_req`` or a synchronizer flop is still 1. On 2.1 all 68 pass.
+
+Every verdict was the same with simulator seeds 1, 5 and 99 and at 1.000 and
+1.149 ns. A zero-delay simulation cannot show metastability, so the
+assertion, not a port, is the check of the third fault.
+
+
+Layout
+------
+
+The 2.1 RTL adds eight registers, and the 900 MHz chain of releases 1.0 to 1.2
+stands at 2.94% of the base's cells changed against a limit of 3%, so 2.1 is
+a new layout. ``flow/fix.mk`` runs the stages of the 1 GHz speed grade on the
+2.1 synthesis with their own stamps, reading the floorplan from the metal
+revision's DEF. Layouts at 900 MHz and at 1 GHz were tried first, each with
+the speed grade's settings.
+
+The clock insertion stage stopped on both: the tree alone reached the port
+registers 12.3 ps (900 MHz) and 10.5 ps (1 GHz) later than the metal
+revision's mean at SS, and its root buffer can only lengthen a tree. A probe
+session built the 900 MHz tree again and took the mean arrival of the port
+registers by unit, beside the same figures of the speed grade's tree:
+
+==================  =========  =========  ===============
+unit                registers  fast (ps)  2.1, 900 MHz (ps)
+==================  =========  =========  ===============
+``u_mesh_in``       1,300      397.5      364.9
+``u_order``         1,181      358.6      409.8
+``u_match``         783        361.2      406.8
+``u_drain``         631        355.0      366.2
+==================  =========  =========  ===============
+
+The units' phases move by 30 to 50 ps from one tree to the next, so the mean
+over the port registers moves with the placement. A skew limit of 15 ps in
+place of 30 gave the same tree. With placement seeds 2 and 3 the trees came
+out +14.0 and +5.7 ps at 900 MHz and +18.0 and -20.4 ps at 1 GHz, and seed 3
+was kept: within the 6 ps tolerance at 900 MHz, and met by a BUFx6f root
+buffer at 1 GHz (-1.6 ps at SS, +2.1 ps at FF).
+
+At 900 MHz the layout then failed the floorplan check's utilization. With
+hold repaired to 10 ps in the stages and the round, as in the earlier 900 MHz
+revisions, the round added 1,088 hold buffers and cells, taps and macros
+filled 52.3% of the core; with the round at 8 ps it added none and the layout
+filled just over 52% (printed as 52.0%); with the stages at 8 ps
+as well, the round added 1,006 and it filled 52.1%. The 1 GHz layout at 8 ps
+fills 51.9%, as the speed grade does, so it is the one layout of 2.1 and is
+signed off at both clocks.
+
+.. code-block:: text
+
+   before SS   setup    45.1 ps (total      0.0 ps)  hold    16.4 ps (total      0.0 ps)
+   before FF   setup   246.7 ps (total      0.0 ps)  hold     4.8 ps (total      0.0 ps)
+   eco cells: 214 resized, 1089 added, 0 removed, 0 moved, 1303 changes in 65859 cells (1.98%)
+   eco SLVT share 7.8% of logic cells
+   after  SS   setup    45.0 ps (total      0.0 ps)  hold    24.3 ps (total      0.0 ps)
+   after  FF   setup   246.7 ps (total      0.0 ps)  hold    10.0 ps (total      0.0 ps)
+
+``make signoff-checks-fix`` on that layout (build of ``06fa42d``): the routed
+netlist equal to the synthesis and that to the 2.1 RTL, xprop 0 unknown of
+3,083 output checks, SLVT 7.8% of 66,948 cells, 16 of 16 scan chains, no
+signal shape in the 29 reserved M7 stripes, floorplan 19 of 19.
+
+.. code-block:: text
+
+   clock corner registers      mean       min       max    skew port regs port mean  port off macro lead
+   clk   SS         13544     377.2     318.6     426.6   108.0      2926     365.1      40.7 16.4..59.2
+   clk   FF         13544     199.9     169.8     223.9    54.1      2926     195.8      23.8 2.1..30.1
+   pclk  SS            95      86.4      85.4      87.4     1.9        75      86.3       1.0         -
+   pclk  FF            95      45.2      44.2      46.1     1.9        75      45.1       1.0         -
+   port registers' mean of clk within 10 ps of SS 372.8 FF 197.0
+
+The ``clk`` mean at the port registers is 7.7 ps earlier than the metal
+revision's at SS and 1.2 ps earlier at FF. Its ``pclk`` tree is 4 ps earlier
+than the metal revision's (90.3 ps at SS), where the speed grade's is 64 ps
+later. The routed DEF has the sha256 ``a66a8f87...`` and the synthesized
+netlist ``ea00255b...`` (52,045 cells). The picture ``img/wcb_fix_routed.png``
+was drawn from that DEF.

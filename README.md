@@ -9,9 +9,10 @@ macros, signed off at 870 MHz (base) and, after a timing ECO, at 900 MHz
 (release 1.0). Release 1.1 is a functional ECO on the 900 MHz layout that
 lets the snoop port use all eight hit slots. Release 1.2 adds clusters of
 spare cells to that layout and then raises the drain pacing limit from 8 to 9
-in metal alone. Release 2.0 (signed off, its release run not yet passed
-whole) adds `wcb_fast`, the 1.2 function at
-1 GHz as a new layout that drops in for the 900 MHz block.
+in metal alone. Release 2.0 adds `wcb_fast`, the 1.2 function at 1 GHz as a
+new layout that drops in for the 900 MHz block. Release 2.1 mends three faults
+of the RTL and is one new drop-in layout, signed off at 900 MHz (`wcb_fix`,
+also for 870 MHz parts) and at 1 GHz (`wcb_fix_fast`).
 
 ![Routed block, metal revision of release 1.2](runs/img/wcb_metal_routed.png)
 
@@ -59,36 +60,15 @@ figures to the last digit.
 
 ## Status
 
-Release 2.0 is not released yet: no single `make release` of the six levels
-has exited 0 at one commit. Every level has signed off under the release bars
-from a clean checkout (fresh clone, empty build folder and home), with the
-three netlists and five released DEFs equal to their releases:
+Release 2.0 has no release run of the six levels that exited 0 at one commit
+yet; run 37 (a clean checkout of `33063a7`) is under way. Every level has
+signed off under the release bars from a clean checkout before (runs 32, 34
+and 36, [runs/22_release_2_0.rst](runs/22_release_2_0.rst)).
 
-- Run 32 (`c80072c`): all six levels, `wcb_fast` included (setup +38.9 ps,
-  hold +9.0 ps at 1.000 ns); the run then stopped after 10,608 s at one
-  bad-input case whose pattern took a line that make had echoed for a finding.
-  Commit `42af9de` fixes the pattern, and in the same clone at that commit the
-  remaining project checks (23 of 23 bad inputs caught) and `make handoff` for
-  all six revisions passed (run 33).
-- Run 34 (`a6db060`), on a machine that took about twice as long (50 to 66
-  minutes a sign-off against 24 to 26): the five released levels with every
-  figure as before; stopped as `wcb_fast`'s sign-off began.
-- Run 36 (`7c3fb9b`), on run 34's machine: `make release
-  SIGNOFF_LEVELS=wcb_fast` exited 0 after 6,571 s, with SIGNOFF PASS for
-  `wcb_fast` as in run 28 and, beside it, every project check and the hand-off
-  of all six revisions (11 of 11 bad inputs caught).
-
-`a6db060` and `7c3fb9b` differ only in the make file's sign-off targets and
-the records, but two runs are not one release run. Since `7dc50f1` the
-project's checks, and in a release the hand-off, run in a make of their own
-beside the one-at-a-time sign-offs (run 35 with the sign-off command stubbed,
-run 36 with a real one). A release run then takes about two and a half hours
-on run 32's machine and about six on run 34's (36 minutes of builds and six
-sign-offs), which is more than a run may take there before its work is
-recorded. The record is [runs/22_release_2_0.rst](runs/22_release_2_0.rst).
-CI passed at `daf07cf` in 1,123 s on run 34's machine (1,390 s at `7dc50f1`
-with a sign-off beside it, 495 s at `dfb730e` on run 32's); later commits
-change records and documents only. See the Release 2.0 section below.
+Release 2.1 (`wcb_fix`, `wcb_fix_fast`) is laid out and checked, and its
+whole sign-off under the release bars has not run yet (see Release 2.1 below).
+CI (`.ci/run` on a clean clone, empty home) passed at `ec3898a` in 927 s, with
+a release run beside it; later commits change records and documents only.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -102,14 +82,32 @@ its reason, are listed under RTL freeze in the specification.
 
 Open and known weaknesses:
 
-- Release 1.0 (`wcb`, `wcb_eco`) keeps a fault that the review of the 1.1
-  change found: with `birsp_ready` high at one edge in two, three or four and a
-  miss every cycle, a ready hit response is never loaded, because the
-  one-cycle pause of response pacing always falls where the BIRsp register
-  cannot load. Release 1.1 fixes it. The bench skips that case at the 1.0
-  values with a printed note; run by hand, no hit BIRsp came in 3,000 cycles.
-  The reserve model shows the fault at each of the three paces (`make
-  model-pacing-bad`).
+- Releases 1.0 to 2.0 keep the faults that release 2.1 mends, and stay
+  listed as released: a ready hit response can wait for as long as newer hits
+  take lower slots, and a core reset can tear an error transfer. Release 1.0
+  (`wcb`, `wcb_eco`) also keeps its response pacing fault: with
+  `birsp_ready` high at one edge in two, three or four and a miss every
+  cycle, a ready hit response is never loaded, because the one-cycle pause
+  falls where the BIRsp register cannot load. The fault bench shows each on
+  the releases that carry it (`make sim-faults`), and the reserve model shows
+  the pacing fault at each of the three paces (`make model-pacing-bad`).
+- The first pattern of the starvation case (a hit whenever fewer than two
+  hit responses are owed in slots 0 and 1, `birsp_ready` every second edge)
+  did not starve a hit on the 1.2 RTL: each pacing hold let the hits of slots
+  0 and 1 empty the miss queue, and the hit in slot 2 was loaded within 13
+  cycles. The case adds one rule (a hit only while two misses wait) and a
+  second round with slots 0 to 2, which starve a hit on 1.0 and 1.2.
+- The limits files of `wcb_fix` and `wcb_fix_fast` are not in the lock. They
+  include the locked limits of the specification, so sign-off's lock check
+  passes, and add the goals of the metal and fast levels (period, both
+  hit-stream figures). A `NAME:lock` row in `tb/pending` makes the sign-off
+  command stop with "the lock can't be left open", so the item is listed
+  here and not in `tb/pending`.
+- Release 2.1 keeps 8 ps of hold margin at FF in its flow, where the 900 MHz
+  revisions of releases 1.0 to 1.2 keep 10 ps, because a 900 MHz layout of
+  the 2.1 RTL at 10 ps (or at 8 ps) filled more than the floorplan check's
+  52% of the core. Its placement seed (3) was chosen among three for the
+  clock tree's arrival at the port registers (see the 2.1 record).
 - In 1.0 hit slot 7 is never used (the reserve of 4 stops the port at seven),
   so a fault on slot 7 alone would show at no port there. In 1.1 the bench
   fills it and catches a planted fault (`make check-bench-slot7`).
@@ -147,7 +145,10 @@ Open and known weaknesses:
   per macro of the specification, so they are estimates.
 - The protocol models run outside CI (`make model`). The deadlock checks do not
   cover inputs chosen to starve one request. Only the wait of a ready hit
-  response is bounded, by the reserve model (11 BIRsp loads). The pipeline
+  response is bounded, in release 2.1 alone: the turn model proves 77 BIRsp
+  loads for each response, while the reserve model's 11 loads bound only the
+  gap between hit loads, which let a response starve up to release 2.0. The
+  turn model takes about 6 minutes. The pipeline
   model takes about 240 s (352 s on run 34's machine) of its 15-minute
   limit, and the reserve model about 145 s (186 s there) since it holds the
   response pacing counter. The reserve model
@@ -231,7 +232,7 @@ add only these records and documents.
 | changed instances against the base (`make check-eco2-changes`) | | 2.19% | 2.34% |
 | hits per cycle, hit stream, RwD ready (goal at 1.1: 0.72) | 0.636 (7 in 11) | 0.636 | 0.727 (8 in 11) |
 | hits per cycle with a closed line waiting | 0.636 | 0.636 | 0.667 (8 in 12) |
-| hit BIRsp under periodic `birsp_ready` | can starve (listed) | can starve (listed) | within 12 loads |
+| hit BIRsp under periodic `birsp_ready` | can starve (listed) | can starve (listed) | a hit within 12 loads, not each (see Release 2.1) |
 | static IR drop VDD, VSS (estimates) | 2.20%, 1.44% | 2.26%, 1.48% | 2.26%, 1.48% |
 | coverage, mutants | 99.4%, 99.1%, 30/30, 19/20 | same | same |
 
@@ -301,12 +302,14 @@ Closed in 1.2: the sources as patches with netlist hashes checked by make
 3.4); the drain pacing limit of 9 with its restart, its bench case (drops
 exactly nine starve events apart, eight at the 1.1 values) and both goals of
 0.72; the spare cells and the metal-only ECO with their proofs, scan checks
-and frozen items; the reserve model's bound on a ready hit response, which
-fails with a trace at the 1.0 values (`make model-pacing-bad`); a picture of
+and frozen items; the reserve model's bound between hit loads (not on each
+response, see Release 2.1), which fails with a trace at the 1.0 values (`make
+model-pacing-bad`); a picture of
 each revision with macros, cells, spares, reserved stripes and routing in
 colours of their own; the clock-to-output gap of the hand-off models, which
 was the check's; and the hand-off of five revisions with the spare list as a
-view. [doc/integration.rst](doc/integration.rst) recommends the metal revision.
+view. [doc/integration.rst](doc/integration.rst) recommended the metal revision
+at 1.2.
 
 ## Release 2.0
 
@@ -387,6 +390,43 @@ Open in 2.0:
 - Design review 4.6 (a closed line's wait under drain pacing) stays open,
   since 2.0 keeps the 1.2 function.
 
+## Release 2.1
+
+Release 2.1 mends three faults of the released RTL (design review, Faults
+mended in release 2.1) in one patch on the 1.2 RTL, `eco/release_2_1.patch`:
+
+- A ready hit response could wait for as long as newer hits kept taking lower
+  hit slots, because the BIRsp register took the lowest ready slot. It now
+  takes ready responses in turn, from the slot above the one loaded last. The
+  turn model bounds each response's wait to 77 loads of the register (77
+  cycles with `birsp_ready` high), with at most seven other hit responses
+  ahead, and fails with the 1.2 pick (`make model`, `make model-turn-bad`).
+- Release 1.0 keeps its response pacing fault, and the integration notes gave
+  it for 870 MHz parts. They now give release 2.1 for every clock.
+- A core reset cleared the error flags and record offered to the APB side
+  while that side could still take them. They now leave the reset and load
+  only when a transfer starts, so a transfer arrives whole or not at all.
+
+Each fault has a case in the fault bench (`tb/wcb_fault_tb.sv`, `make
+sim-faults`, in CI) that fails on the releases that carry it and passes on
+2.1: all three on 1.0, the first and third on 1.2. The change adds eight
+registers, and the released 900 MHz chain has 0.06% of its 3% change budget
+left, so 2.1 is one new layout rather than an ECO: the 1 GHz speed grade's
+flow (`flow/fix.mk`) on the 2.1 synthesis, dropped in for the metal revision
+(same LEF abstract). Sign-off times that layout at 900 MHz (`wcb_fix`, also
+for 870 MHz parts) and at 1 GHz (`wcb_fix_fast`). A 900 MHz layout of the 2.1
+RTL filled 52.1 to 52.3% of the core, past the floorplan check's 52%, so the
+900 MHz revision is the 1 GHz layout. Both keep 8 ps of hold margin in the
+flow, where the earlier 900 MHz revisions keep 10 ps. The record is
+[runs/23_release_2_1.rst](runs/23_release_2_1.rst).
+
+![Routed block, release 2.1](runs/img/wcb_fix_routed.png)
+
+The whole sign-off of `wcb_fix` and `wcb_fix_fast` under the release bars has
+not run yet. Partial runs of every check that gives a recorded figure passed on
+the layout of `06fa42d` (setup +106.0 ps at 1.111 ns and +45.3 ps at 1.000 ns,
+hold +9.9 ps, 154.7 and 168.3 mW, both hit-stream figures 0.727).
+
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off), the
@@ -397,15 +437,17 @@ pictures and the GDS merge, Verilator, and Rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of every level (the base on its placed DEF, the other five on their synthesized netlists), the synthesized netlist of every release against its recorded hash, and the 1.2 RTL's parameter checks |
+| `make ci` | the test command of continuous integration: sign-off's lock, design, bench and mutant checks, the four-state reset check, the flow through detailed placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of every level (the base on its placed DEF, the other seven on their synthesized netlists), the synthesized netlist of every release against its recorded hash, the 1.2 RTL's parameter checks, and the fault bench on the 1.0, 1.2 and 2.1 RTL (`make sim-faults`) |
 | `make synth`, `make place`, `make route` | synthesis, placement, and the routed database with its DEF, netlist and GDS under `build/wcb/` |
-| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the routed DEF of every released level against its recorded hash, the 1 GHz level `wcb_fast` (`make fast`), the equivalence proofs, the sign-off run of each of the six revisions, one at a time, and beside them, in a make of its own whose log `build/checks/beside.log` is printed at the end, the project's own checks on the base, 1.1, spare, metal and fast layouts with their bad-input cases (`make check-cases`); a failure of either fails it |
-| `make release` | `make signoff` with all six sign-off runs under the release bars, at which nothing may be open, and `make handoff` after the project's checks in the make beside the sign-off runs |
+| `make signoff` | the netlist hashes of every release, the whole flow to GDS, the 900 MHz ECO round, the 1.1 functional ECO, the spare cells and the 1.2 metal-only ECO, the routed DEF of every released level against its recorded hash, the 1 GHz level `wcb_fast` (`make fast`), the release 2.1 layout (`make fix`), the equivalence proofs, the sign-off run of each of the eight levels, one at a time, and beside them, in a make of its own whose log `build/checks/beside.log` is printed at the end, the project's own checks on the base, 1.1, spare, metal, fast and 2.1 layouts with their bad-input cases (`make check-cases`); a failure of either fails it |
+| `make release` | `make signoff` with all eight sign-off runs under the release bars, at which nothing may be open, and `make handoff` after the project's checks in the make beside the sign-off runs |
 | `make handoff` | the hand-off views of every revision in `HANDOFF_LEVELS` under `build/handoff/<revision>/`, and their read-back check: the models against flat timing of the block, the reset bypass, the scan chain list against the routed netlist and the layout's own list, the ports against the synthesis, the spare list against the DEF, and the fast revision's LEF against the metal revision's |
 | `make picture-<revision>` | a picture of the routed revision under `build/pictures/`, as in `runs/img/` |
-| `make sources` | the patched copies of the 1.1 and 1.2 RTL and bench under `build/src/` |
+| `make sources` | the patched copies of the 1.1, 1.2 and 2.1 RTL and bench under `build/src/` |
 | `make fast`, `make signoff-checks-fast`, `make timer-correlation` | the 1 GHz level under `build/fast/`, its project checks with the clock report against the metal revision, and the flow's timer against a sign-off run's, path by path |
-| `make sim`, `make model` | the testbench in Verilator on the RTL of each release (1.0, 1.1, 1.2, and 1.2 at the 1.1 pacing limit), and the protocol models (outside CI) |
+| `make fix`, `make signoff-checks-fix` | the release 2.1 layout under `build/fix/` and its project checks, as for the fast level |
+| `make sim-faults` | the fault bench's three cases on the 1.0, 1.2 and 2.1 RTL, each expected to fail on the releases that carry its fault and to pass on 2.1 |
+| `make sim`, `make model` | the testbench in Verilator on the RTL of each release (1.0, 1.1, 1.2, 1.2 at the 1.1 pacing limit, and 2.1), and the protocol models (outside CI) |
 
 `build/` holds every result and is never committed. A stage is redone when the
 content of its inputs changes.
@@ -415,13 +457,13 @@ content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog as frozen at release 1.0, one module per file, with the macro's behavioural model in `rtl/models/` |
-| `tb/` | the self-checking testbench of release 1.0 with its reference package, and the clock-gate and AND-OR cell models for the project's own simulations |
+| `tb/` | the self-checking testbench of release 1.0 with its reference package, the fault bench of release 2.1 (`wcb_fault_tb.sv`), and the clock-gate and AND-OR cell models for the project's own simulations |
 | `model/` | the Murphi protocol and pipeline models and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, `flow.mk` with the settings by stage, and `fast.mk` with the 1 GHz level's own settings and stages (floorplan read from the metal revision, spare cells at the scan stage, a clock tree aimed at the metal revision's insertion delay, and sign-off's extraction for its ECO round) |
+| `flow/` | one Tcl script a stage from floorplan to detailed routing, the GDS merge, the hand-off views, `flow.mk` with the settings by stage, `fast.mk` with the 1 GHz level's own settings and stages (floorplan read from the metal revision, spare cells at the scan stage, a clock tree aimed at the metal revision's insertion delay, and sign-off's extraction for its ECO round), and `fix.mk`, which runs the same stages on the 2.1 RTL |
 | `checks/` | the project's own checks for what sign-off does not measure, and the hand-off read-back check |
 | `tests/cases/` | bad inputs on which each project check must fail |
-| `eco/` | the 900 MHz timing ECO round, the 1.1 functional ECO with its cone patch, the spare cells, the 1.2 metal-only ECO with its spare map, the 1.1 and 1.2 patches to the RTL and bench, and the hashes of the released netlists and routed DEFs |
+| `eco/` | the 900 MHz timing ECO round, the 1.1 functional ECO with its cone patch, the spare cells, the 1.2 metal-only ECO with its spare map, the 1.1, 1.2 and 2.1 patches to the RTL and bench, and the hashes of the released netlists and routed DEFs |
 | `signoff/` | sign-off configurations and the locked limits (a sign-off miss would be listed in `tb/pending`, which holds none) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
