@@ -409,8 +409,7 @@ The plan for release 2.0 (the 1.2 function at 1 GHz as a new all-layer layout
 that drops in for the 900 MHz block) was reviewed once against the
 requirements and the whole plan, before any layout work. The plan was
 corrected for each of the six findings below. Each row names the check that
-covers it and the run in which it was seen to work. The clean-checkout release
-run that finding 5.4 asks for has not been made yet.
+covers it and the run in which it was seen to work.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +478,7 @@ run that finding 5.4 asks for has not been made yet.
        signoff``, with a bad input (one register moved by a site); the hashes
        were taken from a build of the release 1.2 inputs and held through
        every rebuild of this work, and held in the clean-checkout runs 32,
-       34 and 36. A release run of the six levels that exits 0 is still to
-       come
+       34 and 36 and in release run 37, which exited 0
    * - 5.5
      - The 1.2 recipe packs the grid closer over the control logic, found by
        a query of placed instances. At floorplan time those have no places,

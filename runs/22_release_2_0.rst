@@ -263,6 +263,42 @@ records changed, and no design, constraint, flow or sign-off configuration
 file. That
 is still not one ``make release`` that exited 0.
 
+Run 37, the release run of the six levels
+-----------------------------------------
+
+Run 37 is ``make release`` from a fresh clone of ``33063a7`` with an empty
+build folder and an empty home, the lock beside it, on a machine about as fast
+as run 32's. It started at 01:14:43 and exited 0 at 05:10:08 (14,125 s). The
+builds took about 20 minutes, and the six sign-offs ran one after another
+from 01:36 to 05:10, 31 to 39 minutes each, because the work of release 2.1
+(layouts, partial sign-off runs, CI and a hand-off in other folders) ran
+beside them. The make of the project's checks and the hand-off beside the
+sign-offs ended at 02:25 with exit status 0.
+
+.. code-block:: text
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check cases: 23 of 23 checks failed on their bad inputs: PASS
+   handoff build/handoff/fast: 56 checks, 0 failed: PASS
+   handoff drop-in build/handoff/fast/wcb.lef against build/handoff/metal/wcb.lef: 4 checks, 0 failed: PASS
+   handoff cases: 11 of 11 failed the read-back check
+
+Every figure equals that of run 32: setup +82.2, +65.7, +50.9, +50.9, +50.8
+and +38.9 ps and hold +7.1, +11.4, +11.4, +11.4, +11.4 and +9.0 ps for
+``wcb`` to ``wcb_fast``, power 151.2, 155.4 (four levels) and 168.2 mW, and
+the hit-stream figures of the table above. The hand-off of the six revisions
+passed 54, 54, 54, 56, 56 and 56 checks. The fast level's DEF has the sha256
+``159a1dc4...`` and its synthesized netlist ``9d893ca1...``, as in run 28.
+This is the first ``make release`` of the six levels that exited 0, so
+release 2.0 is commit ``33063a7``.
+
 APB hold in the models
 ----------------------
 
@@ -348,18 +384,7 @@ It took 771 s, each model with no error found.
 Not run
 -------
 
-- No single ``make release`` has exited 0 at one commit with the six levels:
-  run 32 signed off all six under the release bars from a clean checkout, and
-  run 33 ran the remaining checks and the hand-off in the same build at a later
-  commit that changes no layout, netlist or sign-off configuration. Run 34, on
-  a machine that took about twice as long, signed off the five released levels
-  from a clean checkout of ``a6db060`` and was stopped as ``wcb_fast``'s
-  sign-off began; run 36 signed off ``wcb_fast`` under the release bars from a
-  clean checkout of ``7c3fb9b`` with the checks and the hand-off beside it. A
-  release run takes about three hours on run 32's machine, and about six on
-  run 34's (six sign-offs of 50 to 66 minutes after 36 minutes of builds).
-- ``make release`` with the checks and the hand-off beside the sign-offs
-  (``7dc50f1``) has run with the sign-off command stubbed (run 35) and with
-  one real sign-off, ``wcb_fast``'s (run 36), not yet with six.
+- Run 37 ran with other work beside it, so its sign-off times (31 to 39
+  minutes) are not those of a quiet machine (24 to 26 in run 32).
 - ``make sim`` and ``make model`` ran in the working build, not in a clean
   checkout (above). Flat timing at a top level was not run.

@@ -47,6 +47,8 @@ run   commit     stage reached               setup            TNS       hold    
 34    a6db060    release run, stopped*       as run 32                                                           30,620 um2 die    `22_release_2_0.rst`_
 35    7dc50f1    checks beside, stub         DEF as run 28                                                       30,620 um2 die    `22_release_2_0.rst`_
 36    7c3fb9b    fast release bars, PASS*    +38.9 ps         0         +9.0 ps                            0     30,620 um2 die    `22_release_2_0.rst`_
+37    33063a7    release 2.0, all PASS       +38.9 (fast)     0         +9.0 (fast)                        0     30,620 um2 die    `22_release_2_0.rst`_
+38    06fa42d    2.1 layout, partial runs    +45.3 / +106.0   0         +9.9 ps                            0     30,620 um2 die    `23_release_2_1.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -70,6 +72,7 @@ run   commit     stage reached               setup            TNS       hold    
 .. _20_timer_correlation.rst: 20_timer_correlation.rst
 .. _21_speed_grade_2_0.rst: 21_speed_grade_2_0.rst
 .. _22_release_2_0.rst: 22_release_2_0.rst
+.. _23_release_2_1.rst: 23_release_2_1.rst
 
 \* ``wcb_spare`` passed on a rerun in the same clone at ``273fa3b``, after its first run failed only the record check.
 
@@ -82,6 +85,9 @@ hand-off with the sign-off command stubbed.
 
 \* Run 36 (``make release SIGNOFF_LEVELS=wcb_fast``, clean checkout) built and checked all six levels, signed off
 ``wcb_fast`` alone under the release bars and built the hand-off of all six revisions beside it.
+
+Run 38 is the 2.1 layout with its project checks and the partial sign-off runs that recorded its figures, at 1.000 ns
+(``wcb_fix_fast``) and 1.111 ns (``wcb_fix``); it is no sign-off.
 
 The project's checks were also run on bad inputs (`10_check_cases.rst`_), which
 is not a layout run and has no row.

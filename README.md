@@ -60,10 +60,13 @@ figures to the last digit.
 
 ## Status
 
-Release 2.0 has no release run of the six levels that exited 0 at one commit
-yet; run 37 (a clean checkout of `33063a7`) is under way. Every level has
-signed off under the release bars from a clean checkout before (runs 32, 34
-and 36, [runs/22_release_2_0.rst](runs/22_release_2_0.rst)).
+Release 2.0 is commit `33063a7`. Run 37, `make release` from a fresh clone
+of it with an empty build folder and home, exited 0 after 14,125 s: the three
+netlists and five released DEFs equal to their releases, SIGNOFF PASS under
+the release bars for all six levels with the figures of run 32, and beside
+them every project check (23 of 23 bad inputs caught) and the hand-off of six
+revisions (11 of 11 bad inputs caught). The record is
+[runs/22_release_2_0.rst](runs/22_release_2_0.rst).
 
 Release 2.1 (`wcb_fix`, `wcb_fix_fast`) is laid out and checked, and its
 whole sign-off under the release bars has not run yet (see Release 2.1 below).
@@ -324,9 +327,9 @@ go in after global placement as fixed dont_touch cells. The clock tree is
 held to the metal revision's insertion delay at the port registers, and the
 level's timing ECO round times the layout on sign-off's extraction, which put
 the flow's timer within 1.4 ps of sign-off's. No RTL change for timing was
-needed. The figures come from sign-off run 28 at commit `4032129` in the
-working build; release run 32 from a clean checkout of `c80072c` gave the
-same figures for all six levels
+needed. Release 2.0 is commit `33063a7`: its release run 37 from a clean
+checkout exited 0 with the figures below, which are those of sign-off run 28
+and release run 32
 ([runs/22_release_2_0.rst](runs/22_release_2_0.rst)). The record of the
 work is
 [runs/21_speed_grade_2_0.rst](runs/21_speed_grade_2_0.rst), with the timer
@@ -334,7 +337,7 @@ study in [runs/20_timer_correlation.rst](runs/20_timer_correlation.rst).
 
 | figure | metal (1.2, 900 MHz) | fast (2.0, 1 GHz) |
 |---|---|---|
-| sign-off | PASS under the release bars (runs 25 and 32) | PASS (run 28); under the release bars in the working build (run 30) and from a clean checkout (run 32) |
+| sign-off | PASS under the release bars (runs 25, 32 and 37) | PASS (run 28); under the release bars in the working build (run 30) and from a clean checkout (runs 32 and 37) |
 | setup, hold | +50.8, +11.4 ps | +38.9, +9.0 ps |
 | SLVT and LVT share of the cells | 2.0%, 7.3% | 4.5%, 10.2% |
 | power, sign-off estimate | 155.4 mW (run 32) | 168.2 mW (4.95 mW in the clock) |
@@ -355,20 +358,6 @@ comparison and its moved-stripe bad input, and the design review rows 5.1 to
 
 Open in 2.0:
 
-- No single `make release` of the six levels has exited 0 at one commit.
-  Run 32 (`c80072c`, clean checkout) signed off all six levels under the
-  release bars and stopped at the drop-in clock case, whose pattern counted a
-  line echoed by make as a finding; run 33 ran the remaining checks and the
-  hand-off in the same build at `42af9de`, which fixes the pattern and changes
-  no layout, netlist or sign-off configuration. Run 34 (`a6db060`, clean
-  checkout) signed off the five released levels and was stopped as the
-  fast level's sign-off began, on a machine where a sign-off took about an hour;
-  run 36 (`7c3fb9b`, clean checkout) signed off `wcb_fast` there under the
-  release bars, with every project check and the hand-off beside it. A
-  whole release run takes about three hours on run 32's machine, less the
-  checks and hand-off that now run beside the sign-offs (`7dc50f1`), and about
-  six hours on run 34's, which is more than a run may take there before its
-  work is recorded.
 - The fast revision's `pclk` tree reaches its port registers 64 ps later than
   the metal revision's (154.3 against 90.3 ps at SS); only `clk` is held for
   the drop-in. The cause is two more buffer levels: the first stage of the
@@ -417,7 +406,9 @@ flow (`flow/fix.mk`) on the 2.1 synthesis, dropped in for the metal revision
 for 870 MHz parts) and at 1 GHz (`wcb_fix_fast`). A 900 MHz layout of the 2.1
 RTL filled 52.1 to 52.3% of the core, past the floorplan check's 52%, so the
 900 MHz revision is the 1 GHz layout. Both keep 8 ps of hold margin in the
-flow, where the earlier 900 MHz revisions keep 10 ps. The record is
+flow, where the earlier 900 MHz revisions keep 10 ps. No ECO script or patch
+became unused: the rounds of releases 1.0 to 1.2 still build their released
+levels in `make signoff` and CI. The record is
 [runs/23_release_2_1.rst](runs/23_release_2_1.rst).
 
 ![Routed block, release 2.1](runs/img/wcb_fix_routed.png)
