@@ -137,3 +137,72 @@ than the metal revision's (90.3 ps at SS), where the speed grade's is 64 ps
 later. The routed DEF has the sha256 ``a66a8f87...`` and the synthesized
 netlist ``ea00255b...`` (52,045 cells). The picture ``img/wcb_fix_routed.png``
 was drawn from that DEF.
+
+
+Sign-off
+--------
+
+``signoff run --record`` with ``--only`` on the checks that give the recorded
+figures (run 38, ``-j 4``, beside release run 37) wrote the rows of both
+levels into ``signoff.csv`` (``1f465ad``), since the release bars compare a
+run with them. The whole sign-offs then ran under the release bars in the
+working build, one at a time with 8 cores, after run 37 had ended.
+
+.. code-block:: text
+
+   signoff run signoff/wcb_fix_fast.toml -j 8 --release
+   PASS  gatesim      24 of 24 items passed, 1374 s
+   PASS  drc          3 of 3 items passed, 1398 s
+   PASS  mutants      2 of 2 items passed, 1477 s
+   PASS  clocks       16 of 16 items passed, 1608 s
+   PASS  sdc          21 of 21 items passed, 1610 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS wcb_fix_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run signoff/wcb_fix.toml -j 8 --release
+   PASS  gatesim      24 of 24 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 1436 s
+   PASS  mutants      2 of 2 items passed, 1531 s
+   PASS  clocks       16 of 16 items passed, 2108 s
+   PASS  sdc          21 of 21 items passed, 2110 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS wcb_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Runs 39 and 40: ``wcb_fix_fast`` ran from 05:10 to 05:37 (1,623 s) and ``wcb_fix`` from 05:37
+to 06:12 (2,125 s), at ``073b758`` (the layout and configurations of
+``06fa42d``, the rows of ``1f465ad``; the commits between change documents
+only).
+
+==============================  ==============  ==============  ==============
+figure                          fast (2.0)      fix (2.1)       fix fast (2.1)
+==============================  ==============  ==============  ==============
+period                          1.000 ns        1.111 ns        1.000 ns
+setup slack                     +38.9 ps        +106.0 ps       +45.3 ps
+hold slack                      +9.0 ps         +9.9 ps         +9.9 ps
+power, sign-off estimate        168.2 mW        154.7 mW        168.3 mW
+static drop, VDD                2.42%           2.26%           2.45%
+hits per cycle, both streams    0.727, 0.727    0.727, 0.727    0.727, 0.727
+synthesized cells               51,299          52,045          52,045
+==============================  ==============  ==============  ==============
+
+Both levels keep the mutant survivor of every level (the reset value of
+``w2_valid``).
+
+``make handoff`` in the working build then built and read back the views of
+all eight revisions (54, 54, 54, 56, 56, 56, 56 and 56 checks, the LEF of fix
+and fix fast equal to the metal revision's, 11 of 11 bad inputs caught) in
+1,017 s. The fix revision's APB hold reads 5.5 ps pessimistic in the models,
+as the earlier revisions' do.
+
+
+Not run
+-------
+
+- No ``make release`` of the eight levels has run. Release 2.1's two levels
+  signed off under the release bars in the working build, and their project
+  checks and hand-off ran there, not from a clean checkout.
+- No sign-off of the 2.1 layout at the base's 1.149 ns. A part at 870 MHz
+  takes the 1.111 ns sign-off.
+- The limits files of the two levels are not in the lock (see the README).
+- The fault bench runs in Verilator only, and the sign-off's gate-level runs
+  use the locked bench, not the fault bench.

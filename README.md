@@ -68,10 +68,14 @@ them every project check (23 of 23 bad inputs caught) and the hand-off of six
 revisions (11 of 11 bad inputs caught). The record is
 [runs/22_release_2_0.rst](runs/22_release_2_0.rst).
 
-Release 2.1 (`wcb_fix`, `wcb_fix_fast`) is laid out and checked, and its
-whole sign-off under the release bars has not run yet (see Release 2.1 below).
-CI (`.ci/run` on a clean clone, empty home) passed at `ec3898a` in 927 s, with
-a release run beside it; later commits change records and documents only.
+Release 2.1 (`wcb_fix` at 900 MHz, `wcb_fix_fast` at 1 GHz, one layout) gave
+SIGNOFF PASS under the release bars for both levels in the working build at
+`073b758` (runs 39 and 40), with every project check and the hand-off of all
+eight revisions there. It has no release run from a clean checkout yet, and
+its limits files are not in the lock (see Release 2.1 below). CI (`.ci/run` on
+a clean clone, empty home) passed at `ec3898a` in 927 s, with a release run
+beside it; later commits change records, documents and the recorded sign-off
+figures (`runs/signoff.csv`) only.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -404,19 +408,36 @@ left, so 2.1 is one new layout rather than an ECO: the 1 GHz speed grade's
 flow (`flow/fix.mk`) on the 2.1 synthesis, dropped in for the metal revision
 (same LEF abstract). Sign-off times that layout at 900 MHz (`wcb_fix`, also
 for 870 MHz parts) and at 1 GHz (`wcb_fix_fast`). A 900 MHz layout of the 2.1
-RTL filled 52.1 to 52.3% of the core, past the floorplan check's 52%, so the
-900 MHz revision is the 1 GHz layout. Both keep 8 ps of hold margin in the
-flow, where the earlier 900 MHz revisions keep 10 ps. No ECO script or patch
+RTL filled more than the floorplan check's 52% of the core in three tries
+(52.0 to 52.3%), so the 900 MHz revision is the 1 GHz layout. It keeps 8 ps
+of hold margin in the flow, where the earlier 900 MHz revisions keep 10 ps. No ECO script or patch
 became unused: the rounds of releases 1.0 to 1.2 still build their released
 levels in `make signoff` and CI. The record is
 [runs/23_release_2_1.rst](runs/23_release_2_1.rst).
 
 ![Routed block, release 2.1](runs/img/wcb_fix_routed.png)
 
-The whole sign-off of `wcb_fix` and `wcb_fix_fast` under the release bars has
-not run yet. Partial runs of every check that gives a recorded figure passed on
-the layout of `06fa42d` (setup +106.0 ps at 1.111 ns and +45.3 ps at 1.000 ns,
-hold +9.9 ps, 154.7 and 168.3 mW, both hit-stream figures 0.727).
+Both levels gave SIGNOFF PASS under the release bars in the working build at
+`073b758` (the layout of `06fa42d`), one after the other after release run 37
+had ended. `make handoff` there read back all eight revisions (56 checks each
+for fix and fix fast, LEF equal to metal's, 11 of 11 bad inputs caught).
+
+| figure | fast (2.0, 1 GHz) | fix (2.1, 900 MHz) | fix fast (2.1, 1 GHz) |
+|---|---|---|---|
+| sign-off, release bars | PASS (run 37) | PASS (run 40, 2,125 s) | PASS (run 39, 1,623 s) |
+| setup, hold | +38.9, +9.0 ps | +106.0, +9.9 ps | +45.3, +9.9 ps |
+| power, sign-off estimate | 168.2 mW | 154.7 mW | 168.3 mW |
+| static drop, VDD | 2.42% | 2.26% | 2.45% |
+| SLVT share of the cells | 4.5% | 7.8% | 7.8% |
+| `clk` mean at the port registers, SS and FF (metal: 372.8, 197.0 ps) | 373.8, 197.6 ps | 365.1, 195.8 ps | same layout |
+| hits per cycle, hit stream and with a closed line waiting | 0.727, 0.727 | 0.727, 0.727 | 0.727, 0.727 |
+| hit BIRsp wait, each response | unbounded (design review 6.1) | 77 loads at most | 77 loads at most |
+| cells, taps and macros in the core | 51.88% | 51.9% | same layout |
+
+Open in 2.1: no `make release` of the eight levels from a clean checkout (about
+four hours on this machine); the limits files of the two levels are
+not in the lock; 8 ps of hold margin where earlier 900 MHz revisions keep 10
+ps; no sign-off at the base's 1.149 ns (870 MHz parts take the 1.111 ns one).
 
 ## Building
 
