@@ -73,9 +73,9 @@ SIGNOFF PASS under the release bars for both levels in the working build at
 `073b758` (runs 39 and 40), with every project check and the hand-off of all
 eight revisions there. It has no release run from a clean checkout yet, and
 its limits files are not in the lock (see Release 2.1 below). CI (`.ci/run` on
-a clean clone, empty home) passed at `ec3898a` in 927 s, with a release run
-beside it; later commits change records, documents and the recorded sign-off
-figures (`runs/signoff.csv`) only.
+a clean clone, empty home) passed at `f7f58ec` in 977 s (and at `ec3898a` in
+927 s, with a release run beside it); the commit after it changes only this
+line.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
