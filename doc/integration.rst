@@ -11,9 +11,10 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Eight revisions are signed off. The first five have the same outline, pins,
-power grid and clock tree, so they can be swapped without changing the
-floorplan of the top level. Fast is a new layout at 1 GHz with the metal
+Six revisions are signed off from a clean checkout, and fix and fix fast in
+the working build. The first five have the same outline, pins, power grid and
+clock tree, so they can be swapped without changing the floorplan of the top
+level. Fast is a new layout at 1 GHz with the metal
 revision's abstract (see Speed grades below). Fix and fix fast are one new
 layout of the 2.1 RTL with that abstract too, signed off at 900 MHz and at
 1 GHz.

@@ -71,11 +71,9 @@ revisions (11 of 11 bad inputs caught). The record is
 Release 2.1 (`wcb_fix` at 900 MHz, `wcb_fix_fast` at 1 GHz, one layout) gave
 SIGNOFF PASS under the release bars for both levels in the working build at
 `073b758` (runs 39 and 40), with every project check and the hand-off of all
-eight revisions there. It has no release run from a clean checkout yet, and
-its limits files are not in the lock (see Release 2.1 below). CI (`.ci/run` on
-a clean clone, empty home) passed at `f7f58ec` in 977 s (and at `ec3898a` in
-927 s, with a release run beside it); the commit after it changes only this
-line.
+eight revisions there. It has no release run from a clean checkout yet. CI
+(`.ci/run` on a clean clone, empty home) passed at `f7f58ec` in 977 s (and at
+`ec3898a` in 927 s, with a release run beside it).
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -104,12 +102,6 @@ Open and known weaknesses:
   0 and 1 empty the miss queue, and the hit in slot 2 was loaded within 13
   cycles. The case adds one rule (a hit only while two misses wait) and a
   second round with slots 0 to 2, which starve a hit on 1.0 and 1.2.
-- The limits files of `wcb_fix` and `wcb_fix_fast` are not in the lock. They
-  include the locked limits of the specification, so sign-off's lock check
-  passes, and add the goals of the metal and fast levels (period, both
-  hit-stream figures). A `NAME:lock` row in `tb/pending` makes the sign-off
-  command stop with "the lock can't be left open", so the item is listed
-  here and not in `tb/pending`.
 - Release 2.1 keeps 8 ps of hold margin at FF in its flow, where the 900 MHz
   revisions of releases 1.0 to 1.2 keep 10 ps, because a 900 MHz layout of
   the 2.1 RTL at 10 ps (or at 8 ps) filled more than the floorplan check's
@@ -435,8 +427,7 @@ for fix and fix fast, LEF equal to metal's, 11 of 11 bad inputs caught).
 | cells, taps and macros in the core | 51.88% | 51.9% | same layout |
 
 Open in 2.1: no `make release` of the eight levels from a clean checkout (about
-four hours on this machine); the limits files of the two levels are
-not in the lock; 8 ps of hold margin where earlier 900 MHz revisions keep 10
+four hours on this machine); 8 ps of hold margin where earlier 900 MHz revisions keep 10
 ps; no sign-off at the base's 1.149 ns (870 MHz parts take the 1.111 ns one).
 
 ## Building
