@@ -476,7 +476,9 @@ covers it and the run in which it was seen to work.
        the netlist hashes.
      - ``make check-defs`` beside ``make check-netlists`` in ``make
        signoff``, with a bad input (one register moved by a site); the hashes
-       were taken from a build of the release 1.2 inputs and held through
+       of the five 1.2 layouts were taken from a build of the release 1.2
+       inputs (the fast layout's, with its netlist, joined after release
+       2.0, from the clean build of run 41) and held through
        every rebuild of this work, and held in the clean-checkout runs 32,
        34 and 36 and in release run 37, which exited 0
    * - 5.5

@@ -894,8 +894,9 @@ second patch on top. Make applies them to copies under ``build/src``, and each
 revision synthesizes, simulates and signs off its own copy. ``make
 check-netlists`` compares each synthesized netlist with the one its release
 signed off: ``04be7918...`` for ``wcb`` and ``wcb_eco``, ``75c54b26...`` for
-``wcb_eco2`` and ``wcb_spare``, and ``61d5a6d9...`` for ``wcb_metal``. The 1.2
-value reaches the layout only through the metal-only ECO on the spare cells.
+``wcb_eco2`` and ``wcb_spare``, ``61d5a6d9...`` for ``wcb_metal`` and
+``9d893ca1...`` for ``wcb_fast``. The 1.2 value reaches the 900 MHz layout only
+through the metal-only ECO on the spare cells.
 
 Release 2.1 adds a third patch, ``eco/release_2_1.patch`` (commit
 ``ea5b67e``), for three faults that cases at the ports and a crossing
@@ -1170,7 +1171,9 @@ the base layout with other cells, and the ECO scripts would then run on
 databases that were never signed off, while the netlist hashes still matched
 because synthesis is untouched. Make therefore checks each released level's
 routed DEF against the hash recorded at its release, beside the synthesized
-netlists of ``make check-netlists``.
+netlists of ``make check-netlists``. Once released, the fast level's own DEF
+and netlist join both lists (``159a1dc4...`` and ``9d893ca1...``), so a
+setting changed for a later layout cannot rebuild it unseen either.
 
 Flow timer against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
