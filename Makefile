@@ -190,7 +190,7 @@ release:
 # Each revision's synthesized netlist must equal, byte for byte, the one that its release signed off.
 NETLIST_HASHES := eco/released_netlists.sha256
 
-check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST) $(SYNTH_FAST_NETLIST)
+check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST) $(SYNTH_FAST_NETLIST) $(fix_NETLIST)
 	@sha256sum --strict -c $(NETLIST_HASHES) || { echo "check-netlists: a synthesized netlist differs from its release: FAIL"; exit 1; }
 	@echo "check-netlists: $$(wc -l < $(NETLIST_HASHES)) netlists equal to their releases: PASS"
 
@@ -199,7 +199,7 @@ check-netlists: $(SYNTH_NETLIST) $(SYNTH_ECO2_NETLIST) $(SYNTH_METAL_NETLIST) $(
 # changed for a later level cannot rebuild a released layout unseen. The hashes come from a clean build.
 DEF_HASHES := eco/released_defs.sha256
 RELEASED_DEFS = $(FINAL_DIR)/final.def $(ECO_OUT)/final.def $(ECO2_OUT)/final.def $(SPARE_OUT)/final.def $(METAL_OUT)/final.def \
-    $(FAST_OUT)/final.def
+    $(FAST_OUT)/final.def $(fix_OUT)/final.def
 
 check-defs: $(RELEASED_DEFS)
 	@sha256sum --strict -c $(DEF_HASHES) || { echo "check-defs: a routed DEF differs from its release: FAIL"; exit 1; }

@@ -477,8 +477,8 @@ covers it and the run in which it was seen to work.
      - ``make check-defs`` beside ``make check-netlists`` in ``make
        signoff``, with a bad input (one register moved by a site); the hashes
        of the five 1.2 layouts were taken from a build of the release 1.2
-       inputs (the fast layout's, with its netlist, joined after release
-       2.0, from the clean build of run 41) and held through
+       inputs (the fast and 2.1 layouts', with their netlists, joined after
+       releases 2.0 and 2.1, from the clean build of run 41) and held through
        every rebuild of this work, and held in the clean-checkout runs 32,
        34 and 36 and in release run 37, which exited 0
    * - 5.5

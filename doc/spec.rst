@@ -894,8 +894,9 @@ second patch on top. Make applies them to copies under ``build/src``, and each
 revision synthesizes, simulates and signs off its own copy. ``make
 check-netlists`` compares each synthesized netlist with the one its release
 signed off: ``04be7918...`` for ``wcb`` and ``wcb_eco``, ``75c54b26...`` for
-``wcb_eco2`` and ``wcb_spare``, ``61d5a6d9...`` for ``wcb_metal`` and
-``9d893ca1...`` for ``wcb_fast``. The 1.2 value reaches the 900 MHz layout only
+``wcb_eco2`` and ``wcb_spare``, ``61d5a6d9...`` for ``wcb_metal``,
+``9d893ca1...`` for ``wcb_fast`` and ``ea00255b...`` for ``wcb_fix`` and
+``wcb_fix_fast``. The 1.2 value reaches the 900 MHz layout only
 through the metal-only ECO on the spare cells.
 
 Release 2.1 adds a third patch, ``eco/release_2_1.patch`` (commit
@@ -1171,9 +1172,10 @@ the base layout with other cells, and the ECO scripts would then run on
 databases that were never signed off, while the netlist hashes still matched
 because synthesis is untouched. Make therefore checks each released level's
 routed DEF against the hash recorded at its release, beside the synthesized
-netlists of ``make check-netlists``. Once released, the fast level's own DEF
-and netlist join both lists (``159a1dc4...`` and ``9d893ca1...``), so a
-setting changed for a later layout cannot rebuild it unseen either.
+netlists of ``make check-netlists``. Once released, a later layout's own DEF
+and netlist join both lists (fast: ``159a1dc4...`` and ``9d893ca1...``; the
+2.1 layout: ``a66a8f87...`` and ``ea00255b...``), so a setting changed for a
+still later layout cannot rebuild it unseen either.
 
 Flow timer against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
