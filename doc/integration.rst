@@ -11,8 +11,8 @@ Warpath-WCB specification.
 Revisions and views
 -------------------
 
-Six revisions are signed off from a clean checkout, and fix and fix fast in
-the working build. The first five have the same outline, pins, power grid and
+Eight revisions are signed off, all eight in one release run from a clean
+checkout. The first five have the same outline, pins, power grid and
 clock tree, so they can be swapped without changing the floorplan of the top
 level. Fast is a new layout at 1 GHz with the metal
 revision's abstract (see Speed grades below). Fix and fix fast are one new

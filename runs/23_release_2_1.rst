@@ -206,3 +206,82 @@ Not run
 - The limits files of the two levels are not in the lock (see the README).
 - The fault bench runs in Verilator only, and the sign-off's gate-level runs
   use the locked bench, not the fault bench.
+
+
+Run 41, the release run of the eight levels
+-------------------------------------------
+
+Run 41 is ``make release`` from a fresh clone of ``ba7c550`` with an empty
+build folder and an empty home, the lock beside it, on the machine of runs 37
+to 40. It started at 07:08:45 and exited 0 at 11:25:26 (15,401 s). The builds
+took 35 minutes (until 07:43), and the eight sign-offs ran one after another,
+by their report folders:
+
+================  ===================  =======  ==========================================
+level             ended                minutes  beside it
+================  ===================  =======  ==========================================
+``wcb``           08:19:08             35.5     the project's checks and the hand-off
+``wcb_eco``       08:46:42             27.6     the checks and hand-off until 08:35
+``wcb_eco2``      09:13:38             26.9     nothing
+``wcb_spare``     09:41:02             27.4     nothing
+``wcb_metal``     10:05:38             24.6     nothing
+``wcb_fast``      10:33:59             28.4     nothing
+``wcb_fix``       10:56:32             22.5     nothing
+``wcb_fix_fast``  11:25:17             28.8     nothing
+================  ===================  =======  ==========================================
+
+CI (``.ci/run`` on its own clean clone of ``ba7c550``, empty home) ran
+beside the builds and ``wcb``'s sign-off and passed in 1,070 s. The make of
+the project's checks and the hand-off beside the sign-offs ended at 08:35
+with exit status 0.
+
+.. code-block:: text
+
+   check-netlists: 3 netlists equal to their releases: PASS
+   check-defs: 5 routed DEFs equal to their releases: PASS
+   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_fix_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check cases: 23 of 23 checks failed on their bad inputs: PASS
+   floorplan check: 19 passed, 0 failed            (six times, one for each layout)
+   handoff build/handoff/fix: 56 checks, 0 failed: PASS
+   handoff build/handoff/fix_fast: 56 checks, 0 failed: PASS
+   handoff drop-in build/handoff/fix/wcb.lef against build/handoff/metal/wcb.lef: 4 checks, 0 failed: PASS
+   handoff drop-in build/handoff/fix_fast/wcb.lef against build/handoff/metal/wcb.lef: 4 checks, 0 failed: PASS
+   handoff cases: 11 of 11 failed the read-back check
+
+The figures, from each level's ``report.json``, equal those of runs 32 (the
+six levels up to ``wcb_fast``), 39 and 40:
+
+==================  ========  ==========  =========  ========  ========  ===============
+level               period    setup       hold       power     drop      hits per cycle
+==================  ========  ==========  =========  ========  ========  ===============
+``wcb``             1.149 ns  +82.2 ps    +7.1 ps    151.2 mW  2.20%     none
+``wcb_eco``         1.111 ns  +65.7 ps    +11.4 ps   155.4 mW  2.26%     none
+``wcb_eco2``        1.111 ns  +50.9 ps    +11.4 ps   155.4 mW  2.26%     0.727, 0.667
+``wcb_spare``       1.111 ns  +50.9 ps    +11.4 ps   155.4 mW  2.26%     0.727, 0.667
+``wcb_metal``       1.111 ns  +50.8 ps    +11.4 ps   155.4 mW  2.26%     0.727, 0.727
+``wcb_fast``        1.000 ns  +38.9 ps    +9.0 ps    168.2 mW  2.42%     0.727, 0.727
+``wcb_fix``         1.111 ns  +106.0 ps   +9.9 ps    154.7 mW  2.26%     0.727, 0.727
+``wcb_fix_fast``    1.000 ns  +45.3 ps    +9.9 ps    168.3 mW  2.45%     0.727, 0.727
+==================  ========  ==========  =========  ========  ========  ===============
+
+The hand-off of the eight revisions passed 54, 54, 54, 56, 56, 56, 56 and 56
+checks, and the LEF of fast, fix and fix fast equals the metal revision's. The
+clean build's 2.1 DEF (sha256 ``a66a8f87...``) and synthesized netlist
+(``ea00255b...``) equal those of the working build that runs 39 and 40 signed
+off, and its fast DEF (``159a1dc4...``) and netlist (``9d893ca1...``) those of
+release 2.0. Every level keeps the mutant survivor (the reset value of
+``w2_valid``). This is the first ``make release`` of the eight levels that
+exited 0, so release 2.1 is commit ``ba7c550``.
+
+After the run, the fast and 2.1 layouts' DEFs and netlists joined the released
+hashes (``8f1ad62`` for fast, ``bba6f6e`` for 2.1), so ``make check-defs`` now
+compares seven DEFs and ``make check-netlists`` five netlists; both passed in
+the working build, whose files equal the clean build's. No release run has
+checked them in that form yet.

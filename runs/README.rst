@@ -51,6 +51,7 @@ run   commit     stage reached               setup            TNS       hold    
 38    06fa42d    2.1 layout, partial runs    +45.3 / +106.0   0         +9.9 ps                            0     30,620 um2 die    `23_release_2_1.rst`_
 39    073b758    2.1 at 1 GHz, release bars  +45.3 ps         0         +9.9 ps                            0     30,620 um2 die    `23_release_2_1.rst`_
 40    073b758    2.1 at 900 MHz, rel. bars   +106.0 ps        0         +9.9 ps                            0     30,620 um2 die    `23_release_2_1.rst`_
+41    ba7c550    release 2.1, all PASS       +45.3 / +106.0   0         +9.9 ps                            0     30,620 um2 die    `23_release_2_1.rst`_
 ====  =========  ==========================  ===============  ========  =============  ==================  ====  ================  ===========================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst

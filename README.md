@@ -60,20 +60,19 @@ figures to the last digit.
 
 ## Status
 
-Release 2.0 is commit `33063a7`. Run 37, `make release` from a fresh clone
-of it with an empty build folder and home, exited 0 after 14,125 s: the three
-netlists and five released DEFs equal to their releases, SIGNOFF PASS under
-the release bars for all six levels with the figures of run 32, and beside
-them every project check (23 of 23 bad inputs caught) and the hand-off of six
-revisions (11 of 11 bad inputs caught). The record is
-[runs/22_release_2_0.rst](runs/22_release_2_0.rst).
+Release 2.1 is commit `ba7c550`. Run 41, `make release` from a fresh clone
+of it with an empty build folder and home, exited 0 after 15,401 s: the three
+netlists and five DEFs of releases 1.0 to 1.2 equal to their releases, SIGNOFF
+PASS under the release bars for all eight levels with the figures of runs 32,
+39 and 40, and beside them every project check (23 of 23 bad inputs caught,
+floorplan 19 of 19 on six layouts) and the hand-off of eight revisions (11 of
+11 bad inputs caught). The fast and 2.1 layouts' DEFs and netlists from that
+clean build now join the released hashes (`bba6f6e`). The record is
+[runs/23_release_2_1.rst](runs/23_release_2_1.rst). Release 2.0 is commit
+`33063a7` (run 37, [runs/22_release_2_0.rst](runs/22_release_2_0.rst)).
 
-Release 2.1 (`wcb_fix` at 900 MHz, `wcb_fix_fast` at 1 GHz, one layout) gave
-SIGNOFF PASS under the release bars for both levels in the working build at
-`073b758` (runs 39 and 40), with every project check and the hand-off of all
-eight revisions there. It has no release run from a clean checkout yet. CI
-(`.ci/run` on a clean clone, empty home) passed at `f7f58ec` in 977 s (and at
-`ec3898a` in 927 s, with a release run beside it).
+CI (`.ci/run` on a clean clone, empty home) passed at `ba7c550` in 1,070 s,
+beside run 41.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
@@ -333,7 +332,7 @@ study in [runs/20_timer_correlation.rst](runs/20_timer_correlation.rst).
 
 | figure | metal (1.2, 900 MHz) | fast (2.0, 1 GHz) |
 |---|---|---|
-| sign-off | PASS under the release bars (runs 25, 32 and 37) | PASS (run 28); under the release bars in the working build (run 30) and from a clean checkout (runs 32 and 37) |
+| sign-off | PASS under the release bars (runs 25, 32 and 37) | PASS (run 28); under the release bars in the working build (run 30) and from a clean checkout (runs 32, 37 and 41) |
 | setup, hold | +50.8, +11.4 ps | +38.9, +9.0 ps |
 | SLVT and LVT share of the cells | 2.0%, 7.3% | 4.5%, 10.2% |
 | power, sign-off estimate | 155.4 mW (run 32) | 168.2 mW (4.95 mW in the clock) |
@@ -410,13 +409,15 @@ levels in `make signoff` and CI. The record is
 ![Routed block, release 2.1](runs/img/wcb_fix_routed.png)
 
 Both levels gave SIGNOFF PASS under the release bars in the working build at
-`073b758` (the layout of `06fa42d`), one after the other after release run 37
-had ended. `make handoff` there read back all eight revisions (56 checks each
-for fix and fix fast, LEF equal to metal's, 11 of 11 bad inputs caught).
+`073b758` (the layout of `06fa42d`, runs 39 and 40), and again with the same
+figures in release run 41 from a clean checkout of `ba7c550`, whose clean
+build gave the same DEF (`a66a8f87...`) and netlist (`ea00255b...`). The
+hand-off read back all eight revisions there (56 checks each for fix and fix
+fast, LEF equal to metal's, 11 of 11 bad inputs caught).
 
 | figure | fast (2.0, 1 GHz) | fix (2.1, 900 MHz) | fix fast (2.1, 1 GHz) |
 |---|---|---|---|
-| sign-off, release bars | PASS (run 37) | PASS (run 40, 2,125 s) | PASS (run 39, 1,623 s) |
+| sign-off, release bars | PASS (runs 37 and 41) | PASS (run 40, 2,125 s; run 41) | PASS (run 39, 1,623 s; run 41) |
 | setup, hold | +38.9, +9.0 ps | +106.0, +9.9 ps | +45.3, +9.9 ps |
 | power, sign-off estimate | 168.2 mW | 154.7 mW | 168.3 mW |
 | static drop, VDD | 2.42% | 2.26% | 2.45% |
@@ -426,9 +427,8 @@ for fix and fix fast, LEF equal to metal's, 11 of 11 bad inputs caught).
 | hit BIRsp wait, each response | unbounded (design review 6.1) | 77 loads at most | 77 loads at most |
 | cells, taps and macros in the core | 51.88% | 51.9% | same layout |
 
-Open in 2.1: no `make release` of the eight levels from a clean checkout (about
-four hours on this machine); 8 ps of hold margin where earlier 900 MHz revisions keep 10
-ps; no sign-off at the base's 1.149 ns (870 MHz parts take the 1.111 ns one).
+Open in 2.1: 8 ps of hold margin where earlier 900 MHz revisions keep 10 ps;
+no sign-off at the base's 1.149 ns (870 MHz parts take the 1.111 ns one).
 
 ## Building
 
