@@ -71,8 +71,9 @@ clean build now join the released hashes (`bba6f6e`). The record is
 [runs/23_release_2_1.rst](runs/23_release_2_1.rst). Release 2.0 is commit
 `33063a7` (run 37, [runs/22_release_2_0.rst](runs/22_release_2_0.rst)).
 
-CI (`.ci/run` on a clean clone, empty home) passed at `ba7c550` in 1,070 s,
-beside run 41.
+CI (`.ci/run` on a clean clone, empty home) passed at `18b5d68` in 889 s,
+with `make check-netlists` on five netlists, and at `ba7c550` in 1,070 s,
+beside run 41; the commit after `18b5d68` changes only this paragraph.
 
 Release 1.0 holds the base (870 MHz) and the 900 MHz timing ECO, both from the
 RTL frozen at `f3890a1`. Release 1.1 adds `wcb_eco2`, a functional ECO on the
